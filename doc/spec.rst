@@ -1,0 +1,272 @@
+Compressibility pre-screener: specification
+============================================
+
+The pre-screener sits in the compression path of an all-flash array
+controller. Every 4 KB block passes it on a 512-bit AXI4-Stream, and for each
+block it returns a 28-bit verdict that picks bypass, fast LZ or strong LZ
+before the compressor pool commits the block. It is built in ASAP7 at 1.4 GHz
+as one top level, ``prescreen``, and one hardened ``lane`` placed four times
+(``u_lane0`` to ``u_lane3``).
+
+What the ports and registers show is in the Interface note. This note says how
+the design produces it.
+
+Data flow
+---------
+
+* The intake registers each beat at the west edge, behind a two-entry skid
+  buffer, and frames blocks by tlast.
+* The sampler keeps beats 0, 4, ..., 60 of each block and writes each kept beat
+  as two 256-bit words into the sample buffer of the block's lane
+  (fakeram7_64x256, two slots of 32 words). Blocks are dealt to lanes 0 to 3
+  round-robin.
+* A feed port per buffer reads one word every four cycles and sends it to its
+  lane as four 64-bit words, one a cycle, while it holds credits.
+* Each lane counts a byte histogram, a hashed pair histogram and repeated
+  4-byte windows over the sample, W bytes a cycle, then estimates order-0 and
+  order-1 entropy and picks the class.
+* The top pairs each result with the block's tag and sequence number from a
+  per-lane tag FIFO and writes the verdict into the reorder queue
+  (fakeram7_64x28) at the slot of its sequence number. The queue's head is
+  read into a two-entry output buffer that drives the verdict port.
+* AHB-Lite registers on clk_fabric hold the thresholds, statistics and
+  interrupt state, and reach the core through four-phase handshakes.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - per lane
+     - top
+     - total
+   * - byte histogram bank
+     - fakeregfile_64x64 (1R1W)
+     - 8
+     -
+     - 32
+   * - pair histogram bank
+     - fakeregfile_128x64 (1R1W)
+     - 8
+     -
+     - 32
+   * - sample buffer
+     - fakeram7_64x256 (1RW)
+     -
+     - 4
+     - 4
+   * - reorder queue
+     - fakeram7_64x28 (1RW)
+     -
+     - 1
+     - 1
+
+Every macro sits behind its own wrapper (``bank_byte``, ``bank_pair``,
+``sample_ram``, ``reorder_ram``). The kit ships no usable simulation model for
+these four, so ``sim/`` holds one for each, with the LEF's pins and a
+one-cycle read: an address taken at a clock edge gives its data after that
+edge, and a read of a word written at the same edge returns the old word.
+
+Lane
+----
+
+Schedule
+  A sample takes 1,024/W = 128 update cycles and then 128 estimator cycles,
+  256 in all. The estimator's first read follows the last update read in the
+  next cycle, and the next sample's first update follows the last estimator
+  read in the next cycle, if its first word is waiting. Update cycles can have
+  gaps when the input buffer is empty; estimator cycles never do.
+
+Input buffer
+  16 words of 64 bits in flops, written from the registered smp_* inputs.
+  Each word taken gives a pulse on smp_ready.
+
+Bank pipeline
+  Each of the 2W banks has one pipeline that serves updates and estimator
+  reads:
+
+  #. S0: the bin (or the estimator's word number) is registered with its
+     operation;
+  #. S1: the macro takes the read address;
+  #. S2: the read word is registered;
+  #. S3: the forwarding compare and, for an update, the 16-bit increment of
+     one counter, drive the macro's write pins (address, word and mask) in the
+     same cycle. An estimator read writes zero to the whole word in S3 and
+     passes the forwarded word on.
+
+  A read taken at an edge misses the writes of the two operations ahead of it
+  (one is written at that same edge, the other at the next). Their address,
+  counter and value are kept in two registers, and S3 takes the newest match.
+  The result is as if every operation were done alone and in order. The
+  forwarding compare and the increment in one cycle, into the macro's write
+  pins, is the lane's hardest path, and it is repeated in all sixteen banks.
+
+Byte banks
+  Bank k counts byte k of every lane word. A bin is a byte value: word
+  v[7:2], counter v[1:0] (counter i in bits 16i+15 to 16i).
+
+Pair banks
+  Bank k counts the pair that starts at byte k of every lane word, at bin
+  hash9: word bin[8:2], counter bin[1:0]. The pair at the last byte of a word
+  needs the next word's byte 0, and at the end of a 64-byte beat the beat's
+  byte 0, so pairs are formed one word late from the current word and the
+  beat's first word, kept aside.
+
+Presence banks
+  W banks of 512 flops. Windows are formed one word late like the pairs, and
+  need the next word's first three bytes. The exchange gives each bank the
+  window at the lowest position that hashes to it, looks up its bit, counts a
+  repeat and sets the bit. At the first word of a sample the banks read as
+  empty and are written anew. Each bank is clocked in eight groups of 64
+  flops, each behind a clock gate that opens for the group's writes and for
+  the clear.
+
+Estimator
+  In estimator cycle j, every bank reads its word j (byte banks for j below
+  64, pair banks for all 128). For each of the four counters of the word the
+  W banks' values are added (a sum of at most 1,024, 11 bits). Each sum goes
+  through a leading-one detect, the 64-entry T table and a multiply by the
+  count, and the four terms are added into the histogram's accumulator. Then
+  h0 and h1 are formed and limited as the Interface note gives.
+
+Classifier
+  The thresholds are captured with the sample's first word, and the repeat
+  count is frozen at the last update. Both travel with the sample into the
+  estimator, because the classifier finishes a few cycles into the next
+  sample: a lane holds two sets.
+
+Clearing
+  After a reset the lane writes zero to every word of every bank for 128
+  cycles before it takes a word.
+
+Top
+---
+
+Intake and framing
+  A beat is registered at the west edge. The frame counter counts beats of the
+  block and gives short and long blocks class 3 as the Interface note says.
+  A framing error's verdict goes straight to the reorder queue; its sample
+  still runs through the lane, padded with whatever the buffer slot holds,
+  and the lane's result is dropped. The intake keeps a block's first beat at
+  least 64 cycles after the previous block's, so each lane gets a sample no
+  more than once in 256 cycles.
+
+Sampler and sample buffers
+  Kept beats go to the buffer of the current lane as two words at slot base +
+  2k and + 2k + 1. The feed of each buffer reads a word only once it has been
+  written, or once its block has ended early, and a sample's words in order.
+  Lane 3's feed is pipelined through two extra stages because it crosses the
+  channel between lanes 2 and 3.
+
+Tag FIFOs
+  Each lane has a FIFO of four entries holding tag, sequence number and a
+  framing flag for each sample in the lane or its buffer.
+
+Reorder queue
+  64 slots; slot = sequence number mod 64. Valid bits are flops. A slot is
+  reserved at a block's first beat and freed when its verdict is read from
+  the queue, and a new block is not started while all 64 are reserved.
+  Writes come first on the macro's single port, from a write queue of one
+  entry per source. The head is read when its valid bit is set and the
+  output buffer has room.
+
+Output buffer
+  Two entries. m_verdict_ready drives its pop and load enable through one gate
+  level, so a verdict is handed out exactly once.
+
+Crossings
+  Thresholds fabric to core, snapshots and interrupt events core to fabric,
+  each by a four-phase request and acknowledge through two-flop
+  synchronizers. Each payload sits in flops without reset that the sender
+  loads only when it starts a new request with both ends idle, so a reset of
+  the sender cannot change a payload that the receiver is capturing. Each
+  domain holds its end idle while its own reset or the synchronized reset of
+  the other domain is active. Synchronizers sit behind ``sync_2ff``, and clock
+  gates behind ``clock_gate``.
+
+Cycle budget
+------------
+
+Latency is counted from the edge that takes a block's last beat to the edge
+after which m_verdict_valid is high. A good block at full rate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - beat 0 accepted to first sample word in the lane's input buffer (intake, buffer write, read, feed, lane input)
+     - 7 (9 for lane 3)
+   * - 128 update cycles and 128 estimator cycles, from the first word taken
+     - 256
+   * - bank pipeline after the last estimator read (S1 to S3)
+     - 3
+   * - estimator adders, table, multiply, accumulate, h0 and h1, class
+     - 10
+   * - result flop, tag FIFO, queue write
+     - 3
+   * - valid bit to head read, output buffer
+     - 3
+   * - total from beat 0
+     - 282 (284)
+   * - less 63 cycles from beat 0 to beat 63
+     - 219 (221)
+
+The limit is 1,024/W + 100 = 228 cycles, so the design keeps 7 cycles in
+hand. The pipeline depth P counted after the estimator's last read is 19,
+against the 35 that the limit leaves.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+     - uncertainty (hold, setup)
+   * - clk_core
+     - clk_core
+     - 0.714 ns
+     - 10 ns
+     - 8 ps, 21 ps
+   * - clk_fabric
+     - clk_fabric
+     - 1.25 ns
+     - 10 ns
+     - 8 ps, 38 ps
+
+The clocks are asynchronous. Flops use synchronous reset, since the kit's scan
+flops have none. Each reset is used directly in its own domain and is
+synchronized into the other. test_mode opens every clock gate and bypasses the
+reset synchronizers. Modes are ``func`` and ``shift``.
+
+Scan
+----
+
+Scan flops replace every flop after the floorplan, and chains are stitched by
+location after global placement: 8 a lane, 7 for the top's clk_core flops and
+one for its clk_fabric flops. No chain mixes clocks or ends on a synchronizer's
+first stage.
+
+Levels and floorplan
+--------------------
+
+Lane: about 171 x 114 um at 62% utilization, ports on the west short edge,
+pair banks in a row along the north edge and byte banks along the south edge,
+pins facing west into gaps that hold their pipelines. Signals use M1 to M6, and
+the supply pins are M6 straps.
+
+Top: an L with a 1.25:1 bounding box of 482.5 x 386 um, the northeast corner
+notched 40% of the width by 45% of the height. Lanes 0 to 2 are stacked beside
+the sampler strip with 12 um channels; lane 3 lies under the notch. The
+intake is on the west edge, the verdict on the notch's inner edges, AHB-Lite
+and scan on the south edge. Signals use M1 to M7, M8 and M9 carry power.
+
+The static drop limit of 3% per rail is split as 2.0% for the top and 1.0%
+inside a lane.
