@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+reading of the plan added cases S1 to S4. Every fix below is in the
+specification. The last column names the testbench run (``+test=NAME``) or the
+flow check that covers the case.
+
+Budgets recomputed and found to hold: lane area and utilization (62%), the
+macro pin gaps (about 13 um a bank), the top outline and lane positions, pin
+counts per edge, the histogram loop at the slow corner, the port budgets, the
+latency budget, the 256-cycle sample interval, the drop split against the
+estimated power, and the cell counts against the sign-off capacity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - One repeated 64-byte record of 64 distinct bytes: h0 = 6.0 and the true
+       h1 is 0, but two pairs sharing a hash bin make S1 larger than S0, and a
+       7-bit h1 wraps to 127 (incompressible).
+     - serious
+     - h1 is computed signed and limited to 0 to 127; h0 is tested first.
+     - ``patterns``
+   * - R2
+     - At full rate the classifier finishes a few cycles into the next sample,
+       so a single capture register hands it the next sample's thresholds and
+       a repeat count that has restarted.
+     - serious
+     - Thresholds and the frozen repeat count travel with the sample; a lane
+       holds two sets.
+     - ``thresholds``
+   * - R3
+     - If smp_ready means the lane has left its estimator phase, the next
+       sample arrives 4 to 8 cycles late and a block takes 65 to 66 cycles.
+     - serious
+     - The lane has a 16-word input buffer and returns credits, so the next
+       sample waits at the lane when the estimator ends.
+     - ``workload`` (cycles_per_block)
+   * - R4
+     - Windows at the end of a sample need the next sample's bytes, which for
+       the last block of a burst never come.
+     - minor
+     - Windows and pairs wrap within their 64-byte beat.
+     - ``patterns`` (last block of a burst)
+   * - R5
+     - A core reset after beat 20 of a block: with fixed 64-beat counting the
+       source's beat 21 becomes beat 0 and every later block mixes two.
+     - serious
+     - Framing by tlast, class 3 for short and long blocks, and after a core
+       reset the first beat accepted starts a block. Lost verdicts are stated.
+     - ``reset_core``, ``framing``
+   * - R6
+     - A toggle handshake whose core end is reset alone shows a false event,
+       and thresholds in the two domains drift apart after a one-sided reset.
+     - serious
+     - Four-phase handshakes only, each reset synchronized into the other
+       domain, both ends idle during either reset, thresholds resent after
+       either reset.
+     - ``reset_fabric``, ``reset_both``
+   * - R7
+     - rst_fabric_n released on an edge, and a NONSEQ at the next edge meets
+       flops held by a reset synchronizer, so the write is dropped with OKAY.
+     - serious
+     - Each reset is used directly in its own domain and synchronized only into
+       the other.
+     - ``reset_fabric`` (access in the first cycle)
+   * - R8
+     - A registered m_verdict_ready makes a verdict leave twice, or a ready
+       drop loses one.
+     - serious
+     - m_verdict_ready drives the pop and load enable of a two-entry output
+       buffer through one gate level.
+     - ``backpressure``
+   * - R9
+     - A 20 ps setup reserve against an expected kit-update cost of 15 to
+       25 ps.
+     - minor
+     - 30 ps reserve at the slow corner before the update, and the derived kit
+       built early to measure it.
+     - placed database timed with the derived kit
+   * - R10
+     - Registered AHB inputs cannot give hreadyout and hrdata in the data phase.
+     - minor
+     - AHB inputs may pass the address-phase decode into their first flops.
+     - ``registers``; sign-off port budgets
+   * - R11
+     - The first drawing put the notch at 42% of the width and buffer 3 far from
+       its feed path.
+     - minor
+     - Notch at x 289.5 to 482.5 and y 212.3 to 386, 10 um margins, buffer 3 in
+       the sampler strip with its feed through the lane 1 and 2 channel.
+     - floorplan check in CI
+   * - S1
+     - The consumer stalls for 4,600 cycles at full intake rate: 64 slots fill
+       and verdict 66 overwrites unread verdict 2.
+     - serious
+     - A slot is reserved at a block's first beat and freed when its verdict
+       leaves the queue; a new block waits while all 64 are reserved.
+     - ``queue_full``
+   * - S2
+     - A one-beat block with tlast still takes 256 lane cycles, so its verdict
+       and those of later blocks on its lane come about 278 cycles after their
+       last beat.
+     - serious
+     - A framing error's verdict goes straight to the queue and its lane result
+       is dropped; the next block starts at least 64 cycles after the short
+       block's first beat.
+     - ``framing``
+   * - S3
+     - After a short block on lane 3 the next sample reaches the lane's input
+       buffer early; a free-space ready with a 10-cycle round trip overflows it.
+     - serious
+     - smp_ready is a credit pulse for each word taken; the feed starts with 16
+       credits, the buffer's depth.
+     - ``patterns``, ``framing``
+   * - S4
+     - A reset of one domain changes a crossing's payload while the other
+       domain captures it.
+     - serious
+     - Payload flops have no reset and are loaded only when a new request
+       starts with both ends idle.
+     - ``reset_fabric``, ``reset_both`` (reset in each cycle of a transfer)
