@@ -128,10 +128,11 @@ the first beat accepted starts a block.
 Short and long blocks are framing errors. They get class 3, with h0 and h1 zero,
 and are counted in STAT_FRAMING.
 
-The first beats of two successive blocks are at least 64 cycles apart.
-s_axis_tready is held low after a short block until 64 cycles have passed
-since its first beat was accepted, so every lane keeps its fixed 256-cycle
-schedule. s_axis_tready is also low while:
+Successive blocks start at least 64 cycles apart, so every lane keeps its
+fixed 256-cycle schedule. After a short block, the next block's first beat can
+be accepted in the next cycle and is then held in the intake register, with
+s_axis_tready low, until 64 cycles have passed since the short block started.
+s_axis_tready is also low while:
 
 * rst_core_n is low, and after it until the lanes have cleared their banks
   (128 cycles) and the core holds a threshold set sent after the last reset of
@@ -141,8 +142,7 @@ schedule. s_axis_tready is also low while:
 * a new block would start and all 64 reorder queue slots are reserved (a slot
   is reserved at a block's first beat and freed when its verdict is read from
   the queue);
-* the skid buffer holds a beat (at most one cycle after back-pressure from the
-  sampler).
+* the intake register holds a beat that cannot move on (the cases above).
 
 Outside these cases, s_axis_tready is high, and the intake takes one beat a
 cycle without limit. tready is never lowered in the middle of a good block for
@@ -337,8 +337,9 @@ response.
 
 ERROR responses
   A transfer of another size or to an address that is not a multiple of 4,
-  and a write of 1 to SNAP bit 0 while core_active is 0, get a two-cycle
-  ERROR response and change nothing.
+  and any write to SNAP while core_active is 0, get a two-cycle ERROR
+  response and change nothing. The SNAP case is decided in the address phase,
+  before the write data is known, so it does not depend on the data.
 
 THRESH
   A write stores the set in the fabric domain and sets thresh_pending. The set
@@ -346,6 +347,7 @@ THRESH
   the core has acknowledged it. A write while a set is in flight is held, and
   sent when the first has finished, so the core always ends with the last set
   written. After either reset ends, the fabric sends its whole set again.
+  That resend does not set thresh_pending, and core_active shows its end.
 
 STATUS.core_active
   1 when the core is out of reset, its lanes have cleared their banks, and the
@@ -353,7 +355,8 @@ STATUS.core_active
 
 Statistics
   The core counts each verdict in its class counter when the consumer takes it
-  (32 bits, wrapping), and adds each good block's R to the repeat sum. A SNAP
+  (32 bits, wrapping), and adds each good block's R to the repeat sum when its
+  verdict is written into the reorder queue, which can be earlier. A SNAP
   request makes the core copy all five counters in one cycle and send them to
   the fabric, which updates the STAT registers together and sets snap_done.
   A SNAP request while one is busy is ignored. The core's counters are

@@ -14,8 +14,8 @@ the design produces it.
 Data flow
 ---------
 
-* The intake registers each beat at the west edge, behind a two-entry skid
-  buffer, and frames blocks by tlast.
+* The intake registers each beat at the west edge, with s_axis_tready from a
+  flop that is set a cycle ahead, and frames blocks by tlast.
 * The sampler keeps beats 0, 4, ..., 60 of each block and writes each kept beat
   as two 256-bit words into the sample buffer of the block's lane
   (fakeram7_64x256, two slots of 32 words). Blocks are dealt to lanes 0 to 3
