@@ -1,0 +1,16 @@
+// Integrated clock gate, opened by enable or by test_mode.
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic clk_gated
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_mode),
+    .GCLK (clk_gated)
+  );
+
+endmodule
