@@ -82,27 +82,31 @@ Schedule
 
 Input buffer
   16 words of 64 bits in flops, written from the registered smp_* inputs.
-  Each word taken gives a pulse on smp_ready.
+  Each word taken gives a pulse on smp_ready. The lane counts 1,024/W words a
+  sample and uses smp_first only to capture the thresholds, so the feed must
+  send every sample whole, framing errors included.
 
 Bank pipeline
-  Each of the 2W banks has one pipeline that serves updates and estimator
-  reads:
+  Each of the 2W banks has one pipeline that serves updates, clears and
+  estimator reads:
 
   #. S0: the bin (or the estimator's word number) is registered with its
-     operation;
-  #. S1: the macro takes the read address;
-  #. S2: the read word is registered;
-  #. S3: the forwarding compare and, for an update, the 16-bit increment of
-     one counter, drive the macro's write pins (address, word and mask) in the
-     same cycle. An estimator read writes zero to the whole word in S3 and
-     passes the forwarded word on.
+     operation, and drives the macro's read address;
+  #. S1: the macro takes the read address at the edge that ends S0;
+  #. S2: the read word arrives. The counter is selected, incremented and
+     registered, and so are the forwarding compares against the operations
+     ahead;
+  #. S3: a three-way select between the registered sum and the two forwarded
+     sums drives the macro's write pins (address, word and mask). An estimator
+     read or a clear writes zero to the whole word in S3, and the estimator
+     read passes the forwarded word on.
 
   A read taken at an edge misses the writes of the two operations ahead of it
   (one is written at that same edge, the other at the next). Their address,
   counter and value are kept in two registers, and S3 takes the newest match.
-  The result is as if every operation were done alone and in order. The
-  forwarding compare and the increment in one cycle, into the macro's write
-  pins, is the lane's hardest path, and it is repeated in all sixteen banks.
+  The result is as if every operation were done alone and in order. The macro
+  read, counter select and increment into a flop is the lane's hardest path,
+  and it is repeated in all sixteen banks.
 
 Byte banks
   Bank k counts byte k of every lane word. A bin is a byte value: word
