@@ -1,0 +1,194 @@
+include tools/checks.mk
+
+CHECKS := build/checks
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+OPENROAD ?= openroad
+PYTHON ?= python3 -B
+OPENROAD_BATCH = $(OPENROAD) -exit -no_splash -threads 4
+
+# LEVEL VIEWS
+# Each check reads the newest layout that the flow has written. Any of these
+# can be set on the command line, and the top's checks need the lane LEF
+# that its layout was made with.
+newest = $(firstword $(shell ls -t $(1) 2>/dev/null))
+LANE_LAYOUTS = build/lane/lane_final.def build/lane/lane_routed.def build/lane/lane_cts.def build/lane/lane_placed.def
+PRESCREEN_LAYOUTS = build/prescreen/final.def build/prescreen/route.def build/prescreen/cts.def build/prescreen/placed.def
+LANE_LAYOUT ?= $(call newest,$(LANE_LAYOUTS))
+PRESCREEN_LAYOUT ?= $(call newest,$(PRESCREEN_LAYOUTS))
+LANE_PLACED_DEF ?= build/lane/lane_placed.def
+PRESCREEN_PLACED_DEF ?= build/prescreen/placed.def
+LANE_LEF ?= build/lane/lane.lef
+LANE_LIB_SLOW ?= build/lane/lane_slow.lib
+
+# KIT
+kit_libs = $(foreach vt,RVT LVT SLVT, \
+    $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+LANE_MACROS = fakeregfile_64x64 fakeregfile_128x64
+PRESCREEN_MACROS = fakeram7_64x256 fakeram7_64x28
+CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)
+LANE_LEFS = $(KIT_LEFS) $(foreach macro,$(LANE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+PRESCREEN_LEFS = $(KIT_LEFS) $(foreach macro,$(PRESCREEN_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(LANE_LEF)
+MACRO_SLOW_LIBS = $(foreach macro,$(LANE_MACROS) $(PRESCREEN_MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+
+# LAYER VALUES
+# After the kit update these point at its setRC.tcl and rcx_patterns.rules.
+CHECKS_SET_RC ?= $(PLATFORM_DIR)/setRC.tcl
+CHECKS_RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+
+.PHONY: checks check-floorplan-lane check-floorplan-prescreen check-floorplan-test \
+    check-slvt-lane check-slvt-prescreen check-banned-lane check-banned-prescreen \
+    check-scan-lane check-scan-prescreen check-scan-test check-flat-timing
+
+checks: check-floorplan-lane check-floorplan-prescreen check-floorplan-test \
+    check-slvt-lane check-slvt-prescreen check-banned-lane check-banned-prescreen \
+    check-scan-lane check-scan-prescreen check-scan-test check-flat-timing \
+    check-equivalence-lane check-equivalence-prescreen
+
+# FLOORPLAN AND SCAN STRUCTURE
+check-floorplan-lane:
+	@mkdir -p $(CHECKS)
+	LAYOUT=$(LANE_PLACED_DEF) LEFS="$(LANE_LEFS)" SETTINGS=scripts/floorplan_lane.tcl \
+	    $(OPENROAD_BATCH) -log $(CHECKS)/floorplan_lane.log scripts/floorplan_check.tcl
+
+check-floorplan-prescreen:
+	@mkdir -p $(CHECKS)
+	LAYOUT=$(PRESCREEN_PLACED_DEF) LEFS="$(PRESCREEN_LEFS)" SETTINGS=scripts/floorplan_prescreen.tcl \
+	    $(OPENROAD_BATCH) -log $(CHECKS)/floorplan_prescreen.log scripts/floorplan_check.tcl
+
+# A lane with smp_valid moved to the north edge must fail on its pin edges.
+check-floorplan-test:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) tests/cases/floorplan_pin_north.py $(LANE_PLACED_DEF) $(CHECKS)/lane_pin_north.def
+	! LAYOUT=$(CHECKS)/lane_pin_north.def LEFS="$(LANE_LEFS)" SETTINGS=scripts/floorplan_lane.tcl \
+	    $(OPENROAD_BATCH) scripts/floorplan_check.tcl > $(CHECKS)/floorplan_pin_north.log 2>&1
+	grep '^FAIL pins_on_wrong_edge .*smp_valid:north' $(CHECKS)/floorplan_pin_north.log
+
+# CELL MIX
+# At most 32% SLVT cells in each level, and none of the cells that the kit
+# update bans.
+LANE_CELLS_VIEW ?= $(or $(call newest,build/lane/lane_final.v $(LANE_LAYOUTS)),build/lane/synth.v)
+PRESCREEN_CELLS_VIEW ?= $(or $(call newest,$(PRESCREEN_LAYOUTS)),build/prescreen/synth.v)
+BANNED_CELLS = $(CHECKS)/kit_update/banned_cells.txt
+
+$(BANNED_CELLS): eco/kit_update.tcl
+	tclsh eco/kit_update.tcl $(CHECKS)/kit_update
+
+check-slvt-lane:
+	$(PYTHON) scripts/slvt_share.py $(LANE_CELLS_VIEW) --level lane --max 32
+
+check-slvt-prescreen:
+	$(PYTHON) scripts/slvt_share.py $(PRESCREEN_CELLS_VIEW) --level prescreen --max 32
+
+check-banned-lane: $(BANNED_CELLS)
+	$(PYTHON) scripts/banned_cells.py $(LANE_CELLS_VIEW) --level lane --banned $(BANNED_CELLS)
+
+check-banned-prescreen: $(BANNED_CELLS)
+	$(PYTHON) scripts/banned_cells.py $(PRESCREEN_CELLS_VIEW) --level prescreen --banned $(BANNED_CELLS)
+
+# NETLISTS AND PARASITICS FROM THE LAYOUTS
+# Each level's views are written again when its newest layout changes, even
+# to an older file.
+.PHONY: checks-force
+checks-force:
+
+$(CHECKS)/views/lane.layout: checks-force
+	@mkdir -p $(@D)
+	@echo "$(LANE_LAYOUT)" | cmp -s - $@ || echo "$(LANE_LAYOUT)" > $@
+
+$(CHECKS)/views/prescreen.layout: checks-force
+	@mkdir -p $(@D)
+	@echo "$(PRESCREEN_LAYOUT)" | cmp -s - $@ || echo "$(PRESCREEN_LAYOUT)" > $@
+
+$(CHECKS)/views/lane.v $(CHECKS)/views/lane.spef &: $(LANE_LAYOUT) $(CHECKS)/views/lane.layout scripts/level_views.tcl
+	@mkdir -p $(@D)
+	test -n "$(LANE_LAYOUT)"
+	LEFS="$(LANE_LEFS)" LIBS="$(call kit_libs,SS) $(MACRO_SLOW_LIBS)" LAYOUT=$(LANE_LAYOUT) \
+	    NETLIST=$(CHECKS)/views/lane.v SPEF=$(CHECKS)/views/lane.spef \
+	    SET_RC=$(CHECKS_SET_RC) RCX_RULES=$(CHECKS_RCX_RULES) \
+	    $(LAYOUT_SHELL) scripts/level_views.tcl > $(CHECKS)/views/lane.log 2>&1 \
+	    || { tail -5 $(CHECKS)/views/lane.log; exit 1; }
+	tail -1 $(CHECKS)/views/lane.log
+
+$(CHECKS)/views/prescreen.v $(CHECKS)/views/prescreen.spef &: $(PRESCREEN_LAYOUT) $(CHECKS)/views/prescreen.layout \
+        scripts/level_views.tcl
+	@mkdir -p $(@D)
+	test -n "$(PRESCREEN_LAYOUT)"
+	LEFS="$(PRESCREEN_LEFS)" LIBS="$(call kit_libs,SS) $(MACRO_SLOW_LIBS) $(LANE_LIB_SLOW)" \
+	    LAYOUT=$(PRESCREEN_LAYOUT) NETLIST=$(CHECKS)/views/prescreen.v SPEF=$(CHECKS)/views/prescreen.spef \
+	    SET_RC=$(CHECKS_SET_RC) RCX_RULES=$(CHECKS_RCX_RULES) \
+	    $(LAYOUT_SHELL) scripts/level_views.tcl > $(CHECKS)/views/prescreen.log 2>&1 \
+	    || { tail -5 $(CHECKS)/views/prescreen.log; exit 1; }
+	tail -1 $(CHECKS)/views/prescreen.log
+
+# SCAN SHIFT
+# The lane runs alone, and the top runs with four copies of the lane's
+# netlist, so that chains 0 to 31 shift through the lanes too.
+SCAN_LANE_NETLIST ?= $(CHECKS)/views/lane.v
+SCAN_PRESCREEN_NETLIST ?= $(CHECKS)/views/prescreen.v
+SCAN_ARGS = --kit-models $(PLATFORM_DIR)/verilog/stdcell \
+    --lef $(CELL_LEFS) $(foreach macro,$(LANE_MACROS) $(PRESCREEN_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# $(call scan_shift,LEVEL,CHAINS,NETLISTS,MODELS)
+define scan_shift
+	$(PYTHON) scripts/scan_shift.py $(3) --top $(1) --chains $(2) $(SCAN_ARGS) \
+	    --macro-models $(4) --out $(CHECKS)/scan_$(1)
+	$(SCAN_SIMULATOR) $(CHECKS)/scan_$(1)/files.f > $(CHECKS)/scan_$(1)/shift.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|scan )' $(CHECKS)/scan_$(1)/shift.log; \
+	    [ $$status -eq 0 ] || { grep -i -m 5 error $(CHECKS)/scan_$(1)/shift.log; exit 1; }
+	grep -q '^scan $(1): $(2) passed, 0 failed' $(CHECKS)/scan_$(1)/shift.log
+endef
+
+check-scan-lane: $(SCAN_LANE_NETLIST)
+	$(call scan_shift,lane,8,$(SCAN_LANE_NETLIST),$(foreach macro,$(LANE_MACROS),sim/$(macro).v))
+
+check-scan-prescreen: $(SCAN_PRESCREEN_NETLIST) $(SCAN_LANE_NETLIST)
+	$(call scan_shift,prescreen,40,$(SCAN_PRESCREEN_NETLIST) $(SCAN_LANE_NETLIST), \
+	    $(foreach macro,$(LANE_MACROS) $(PRESCREEN_MACROS),sim/$(macro).v))
+
+# A lane netlist with one chain cut must fail.
+check-scan-test: $(SCAN_LANE_NETLIST)
+	@mkdir -p $(CHECKS)/scan_cut
+	$(PYTHON) tests/cases/scan_chain_cut.py $(SCAN_LANE_NETLIST) $(CHECKS)/scan_cut/lane_cut.v
+	! $(PYTHON) scripts/scan_shift.py $(CHECKS)/scan_cut/lane_cut.v --top lane --chains 8 $(SCAN_ARGS) \
+	    --macro-models $(foreach macro,$(LANE_MACROS),sim/$(macro).v) --out $(CHECKS)/scan_cut \
+	    > $(CHECKS)/scan_cut/trace.log 2>&1
+	grep -E '^FAIL' $(CHECKS)/scan_cut/trace.log
+
+# FLAT TIMING
+# The top's netlist with the lane's netlist in each of its four places, and
+# each level's own parasitics. Sign-off's extraction is taken where it is no
+# older than the level's newest layout. Otherwise the layout's own views are
+# used, which before routing are estimates.
+SIGNOFF_CORNER_slow ?= SS
+SIGNOFF_CORNER_fast ?= FF
+signoff_spef = build/signoff/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
+level_layout = $(if $(filter lane,$(1)),$(LANE_LAYOUT),$(PRESCREEN_LAYOUT))
+from_signoff = $(shell [ -f $(call signoff_spef,$(1),slow) ] && [ -f $(call signoff_spef,$(1),fast) ] \
+    && [ -f build/signoff/$(1)/layout/final.v ] && [ ! $(call level_layout,$(1)) -nt $(call signoff_spef,$(1),slow) ] \
+    && echo yes)
+flat_netlist = $(if $(call from_signoff,$(1)),build/signoff/$(1)/layout/final.v,$(CHECKS)/views/$(1).v)
+flat_spef = $(if $(call from_signoff,$(1)),$(call signoff_spef,$(1),$(2)),$(CHECKS)/views/$(1).spef)
+flat_source = $(if $(call from_signoff,$(1)),sign-off extraction,$(shell cat $(CHECKS)/views/$(1).spef.source 2>/dev/null))
+
+FLAT_INPUTS = $(call flat_netlist,prescreen) $(call flat_netlist,lane) \
+    $(call flat_spef,prescreen,slow) $(call flat_spef,prescreen,fast) \
+    $(call flat_spef,lane,slow) $(call flat_spef,lane,fast)
+
+check-flat-timing: $(FLAT_INPUTS)
+	failed=0; for mode in func shift; do \
+	    TOP_NETLIST=$(call flat_netlist,prescreen) LANE_NETLIST=$(call flat_netlist,lane) \
+	    SLOW_LIBS="$(call kit_libs,SS) $(MACRO_SLOW_LIBS)" FAST_LIBS="$(call kit_libs,FF) $(MACRO_SLOW_LIBS)" \
+	    SDC=constraints/prescreen.sdc LANES="u_lane0 u_lane1 u_lane2 u_lane3" \
+	    TOP_SPEF_SLOW=$(call flat_spef,prescreen,slow) TOP_SPEF_FAST=$(call flat_spef,prescreen,fast) \
+	    LANE_SPEF_SLOW=$(call flat_spef,lane,slow) LANE_SPEF_FAST=$(call flat_spef,lane,fast) \
+	    PARASITICS="top $(call flat_source,prescreen), lane $(call flat_source,lane)" \
+	    CLOCK_TREE=$(if $(filter $(PRESCREEN_PLACED_DEF),$(PRESCREEN_LAYOUT)),0,1) SIGNOFF_MODE=$$mode \
+	    $(LAYOUT_SHELL) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_$$mode.log 2>&1 || failed=1; \
+	    grep -E '^(PASS|FAIL|flat|     )' $(CHECKS)/flat_timing_$$mode.log; \
+	done; exit $$failed
