@@ -128,11 +128,10 @@ the first beat accepted starts a block.
 Short and long blocks are framing errors. They get class 3, with h0 and h1 zero,
 and are counted in STAT_FRAMING.
 
-Successive blocks start at least 64 cycles apart, so every lane keeps its
-fixed 256-cycle schedule. After a short block, the next block's first beat can
-be accepted in the next cycle and is then held in the intake register, with
-s_axis_tready low, until 64 cycles have passed since the short block started.
-s_axis_tready is also low while:
+The first beats of two successive blocks are at least 64 cycles apart, so
+every lane keeps its fixed 256-cycle schedule. After a short block,
+s_axis_tready is low until 64 cycles have passed since its first beat was
+accepted. s_axis_tready is also low while:
 
 * rst_core_n is low, and after it until the lanes have cleared their banks
   (128 cycles) and the core holds a threshold set sent after the last reset of
@@ -142,11 +141,14 @@ s_axis_tready is also low while:
 * a new block would start and all 64 reorder queue slots are reserved (a slot
   is reserved at a block's first beat and freed when its verdict is read from
   the queue);
-* the intake register holds a beat that cannot move on (the cases above).
+* the intake register holds a beat that cannot move on, which happens only in
+  the cases above.
+
+Each of these holds tready low before a block's first beat, so it is never
+lowered in the middle of a good block for any reason but a reset.
 
 Outside these cases, s_axis_tready is high, and the intake takes one beat a
-cycle without limit. tready is never lowered in the middle of a good block for
-any reason but a reset.
+cycle without limit.
 
 Verdict stream
 --------------
