@@ -34,9 +34,9 @@ stage = "layout"
 reason = "flops become scan flops after the floorplan and the eight chains are stitched after global placement"
 
 # PORT BUDGETS
-# Lane inputs go straight into flops at the west edge and outputs come from
-# flops. On the channel path from a top flop to a lane flop the top takes 60%
-# of the period and the lane keeps 40%.
+# Lane inputs go straight into flops and outputs come from flops. On the
+# channel path from a top flop to a lane flop the top takes 60% of the period
+# and the lane keeps 40%.
 [[timing.port]]
 name = "*"
 input_pct = [0, 60]
