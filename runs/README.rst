@@ -1,0 +1,130 @@
+Runs
+====
+
+Every layout run that decided something, failed ones too. Slacks are in ps
+at the slow corner (setup) and the fast corner (hold), with scan flops, clock
+gates, 5% derates and the clock uncertainty in. Placed and clock-tree figures
+come from estimated parasitics, routed figures from extraction with the kit's
+rules. Area is the standard-cell area without fill. The records beside this
+table give the paths, the causes and the fixes.
+
+Lane
+----
+
+Record: lane-first-layouts.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+   * - s1 (stand-in netlist)
+     - placed
+     - -28.9
+     - -480
+     -
+     -
+     -
+     -
+   * - r1 (first netlist, 182.7 x 121.8 um)
+     - placed
+     - -43.0
+     - -1689
+     -
+     -
+     -
+     -
+   * - r2 (setup repair after placement)
+     - placed
+     - -18.2
+     - -649
+     -
+     -
+     -
+     -
+   * - r3 (RTL of 09:46)
+     - clock tree
+     - -46.7
+     - -620
+     - -82.5 (test_mode)
+     -
+     -
+     -
+   * - r4 (RTL of 09:54)
+     - routed
+     - +20.5 (placed)
+     - 0
+     - +10.0 (tree)
+     - 23
+     - 487
+     -
+   * - r5 (160.0 x 107.2 um)
+     - routed
+     - +33.3 (placed)
+     - 0
+     -
+     -
+     - 798
+     -
+   * - r6 (banks on the M5 grid)
+     - routed
+     - +30.1 (placed)
+     - 0
+     - +10.0 (tree)
+     -
+     - 0
+     -
+   * - r7 (kit RC in estimates)
+     - routed
+     - +9.1
+     - 0
+     - +11.2
+     - 2
+     - 0
+     -
+   * - r8 (pins in the middle band)
+     - routed
+     - +8.9
+     - 0
+     - +12.8
+     - 0
+     - 3
+     -
+   * - r9 (M5 blockage beside bank pins)
+     - routed
+     - +4.1
+     - 0
+     - +11.3
+     - 0
+     - 0
+     -
+   * - r10 (banks on their own leaves)
+     - routed
+     - +8.7
+     - 0
+     - +12.3
+     - 0
+     - 0
+     -
+   * - r11 (rails doubled on M2)
+     - routed
+     - +9.8
+     - 0
+     - +12.4
+     - 0
+     - 0
+     -
+   * - r12 (M5 straps 2.5 um apart)
+     - routed
+     - +12.1
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 7103
