@@ -3,6 +3,7 @@ module ahb_regs (
   input  logic         clk_fabric,
   input  logic         rst_fabric_n,
   input  logic         core_reset_n,      // rst_core_n as seen in the fabric domain
+  input  logic         fabric_echo_n,     // rst_fabric_n back from the core domain
 
   input  logic         ahb_hsel,
   input  logic [11:0]  ahb_haddr,
@@ -48,16 +49,30 @@ module ahb_regs (
 
   localparam logic [24:0] THRESH_RESET = {11'd256, 7'd80, 7'd120};
 
-  logic end_rst_n;
-  logic core_active;
+  // END RESET
 
-  assign end_rst_n = rst_fabric_n && core_reset_n;
+  // As in the core, the crossing ends stay idle after a fabric reset until
+  // its echo is back.
+  logic end_rst_n;
+
+  assign end_rst_n = rst_fabric_n && core_reset_n && fabric_echo_n;
+
+  // CORE STATE
+
+  // Just after a reset the synchronized core_active can still show the core
+  // as it was before. It counts only once the core has acknowledged a set
+  // sent after the reset.
+  logic core_active_seen;
+  logic set_delivered;
+  logic core_active;
 
   sync_2ff u_sync_active (
     .clk (clk_fabric),
     .d   (core_active_async),
-    .q   (core_active)
+    .q   (core_active_seen)
   );
+
+  assign core_active = core_active_seen && set_delivered;
 
   // ADDRESS PHASE
 
@@ -168,13 +183,14 @@ module ahb_regs (
     end
   end
 
-  // A core reset drops the transfer in flight, so a written set is owed again.
+  // A core reset or the echo of a fabric reset drops the transfer in flight,
+  // so a written set is owed again.
   always_ff @(posedge clk_fabric) begin
     if (!rst_fabric_n) begin
       dirty         <= 1'b1;
       user_dirty    <= 1'b0;
       user_inflight <= 1'b0;
-    end else if (!core_reset_n) begin
+    end else if (!end_rst_n) begin
       dirty         <= 1'b1;
       user_dirty    <= user_dirty_next || user_inflight;
       user_inflight <= 1'b0;
@@ -183,6 +199,13 @@ module ahb_regs (
       user_dirty    <= user_dirty_next;
       user_inflight <= user_inflight_next;
     end
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    if (!end_rst_n)
+      set_delivered <= 1'b0;
+    else if (thresh_acked)
+      set_delivered <= 1'b1;
   end
 
   always_ff @(posedge clk_fabric) begin

@@ -3,6 +3,7 @@ module cdc_core (
   input  logic         clk_core,
   input  logic         rst_core_n,
   input  logic         fabric_reset_n,    // rst_fabric_n as seen in the core domain
+  input  logic         core_echo_n,       // rst_core_n back from the fabric domain
 
   input  logic         thresh_req,
   input  logic [24:0]  thresh_payload,
@@ -25,10 +26,15 @@ module cdc_core (
   output logic         core_active
 );
 
-  // Both ends of every crossing stay idle while either reset is active.
+  // END RESET
+
+  // Both ends of every crossing stay idle while either reset is active, and
+  // after a core reset until its echo is back. By then the fabric ends have
+  // been seen in reset, so no request, acknowledge or event from before the
+  // reset is still on its way.
   logic end_rst_n;
 
-  assign end_rst_n = rst_core_n && fabric_reset_n;
+  assign end_rst_n = rst_core_n && fabric_reset_n && core_echo_n;
 
   // LANE CLEARING
 

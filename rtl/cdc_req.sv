@@ -1,7 +1,7 @@
 // Sending end of a four-phase request and acknowledge crossing.
 module cdc_req (
   input  logic clk,
-  input  logic rst_n,      // own reset and the other domain's, both active low
+  input  logic rst_n,      // own reset, the other domain's and the echo, all active low
   input  logic start,
   input  logic ack_async,
   output logic req,

@@ -31,14 +31,15 @@ module intake (
 
   // REGISTERED BEAT
 
-  // The beat register doubles as the skid entry. tready is predicted one cycle
-  // ahead from flops, so a beat that lands here while tready is high always
-  // moves on in the same cycle, and a first beat that must wait holds the
-  // register while tready is low.
+  // tready is set a cycle ahead, so that a first beat is only taken when its
+  // block can start. Every beat in the register moves on in the next cycle.
   logic         tready_q;
+  logic         accept;
   logic         beat_valid;
   logic [11:0]  beat_user;
   logic         beat_last;
+
+  assign accept = tready_q && s_axis_tvalid;
 
   always_ff @(posedge clk_core) begin
     if (tready_q) begin
@@ -54,25 +55,19 @@ module intake (
   logic         dropping;              // long block cut, beats dropped up to tlast
   logic [5:0]   beat_count;
   logic [11:0]  block_tag;
-  logic [6:0]   gap_count;             // cycles since the last block start, to 64
+  logic [6:0]   gap_count;             // cycles since the last first beat was taken, to 64
   logic [6:0]   reserved;              // reorder queue slots held, 0 to 64
   logic [5:0]   seq_count;
 
-  logic first;
-  logic start_ok;
-  logic proceed;
   logic beat_63;
   logic framing_error;
 
-  assign first    = beat_valid && !block_open;
-  assign start_ok = gap_count[6] && !reserved[6];
-  assign proceed  = beat_valid && (block_open || start_ok);
-  assign beat_63  = (beat_count == 6'd63);
+  assign beat_63 = (beat_count == 6'd63);
 
-  assign sample_start  = first && start_ok;
-  assign beat_keep     = proceed && !dropping && (beat_count[1:0] == 2'd0);
+  assign sample_start  = beat_valid && !block_open;
+  assign beat_keep     = beat_valid && !dropping && (beat_count[1:0] == 2'd0);
   assign beat_word     = beat_count[5:2];
-  assign sample_end    = proceed && !dropping && (beat_last || beat_63);
+  assign sample_end    = beat_valid && !dropping && (beat_last || beat_63);
   assign framing_error = beat_last ^ beat_63;
 
   assign block_tag_now = block_open ? block_tag : beat_user;
@@ -88,12 +83,9 @@ module intake (
       seq_count  <= 6'd0;
       lane_now   <= 4'b0001;
     end else begin
-      if (tready_q)
-        beat_valid <= s_axis_tvalid;
-      else if (proceed)
-        beat_valid <= 1'b0;
+      beat_valid <= accept;
 
-      if (proceed) begin
+      if (beat_valid) begin
         block_open <= !beat_last;
         if (beat_last) begin
           dropping   <= 1'b0;
@@ -120,40 +112,63 @@ module intake (
 
   // SPACING AND RESERVATIONS
 
+  // A beat taken in this cycle starts a block if the last beat taken before
+  // it closed one. The spacing counts from the port, one cycle ahead of the
+  // sample start.
+  logic first_now;
+  logic slot_freed;                    // slot_free a cycle late
+
+  assign first_now = beat_valid ? beat_last : !block_open;
+
+  // Frees are counted a cycle late, to keep the queue's read decision off
+  // this counter. That only delays a start when the queue is full.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      gap_count <= 7'd64;
-      reserved  <= 7'd0;
+      gap_count  <= 7'd64;
+      reserved   <= 7'd0;
+      slot_freed <= 1'b0;
     end else begin
-      if (sample_start)
+      if (accept && first_now)
         gap_count <= 7'd1;
       else if (!gap_count[6])
         gap_count <= gap_count + 7'd1;
 
-      if (sample_start && !slot_free)
+      slot_freed <= slot_free;
+
+      if (sample_start && !slot_freed)
         reserved <= reserved + 7'd1;
-      else if (!sample_start && slot_free)
+      else if (!sample_start && slot_freed)
         reserved <= reserved - 7'd1;
     end
   end
 
   // TREADY
 
-  // Frees are left out of the prediction, because they only make room.
-  logic first_next;
+  // The next beat starts a block when the beat taken now has tlast, or when
+  // none is taken and the last one closed a block. tready is then held low
+  // until 64 cycles have passed since the last first beat and a queue slot
+  // is free. A block started in the last two cycles is not yet counted in
+  // reserved, but the spacing holds the next one off anyway. Frees are left
+  // out, because they only make room.
+  logic spaced_next;
   logic start_ok_next;
+  logic hold_next;
 
-  assign first_next    = beat_valid ? (!proceed || beat_last) : !block_open;
-  assign start_ok_next = !sample_start && (gap_count[6] || (gap_count[5:0] == 6'd63)) && !reserved[6];
+  assign spaced_next   = gap_count[6] || (gap_count[5:0] == 6'd63);
+  assign start_ok_next = spaced_next && !reserved[6];
+  assign hold_next     = accept ? (s_axis_tlast && (first_now || !start_ok_next)) : (first_now && !start_ok_next);
 
+  // The port has a flop of its own, so that the beat register's enables do
+  // not load it.
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n)
-      tready_q <= 1'b0;
-    else
-      tready_q <= core_ready && (!first_next || start_ok_next);
+    if (!rst_core_n) begin
+      tready_q      <= 1'b0;
+      s_axis_tready <= 1'b0;
+    end else begin
+      tready_q      <= core_ready && !hold_next;
+      s_axis_tready <= core_ready && !hold_next;
+    end
   end
-
-  assign s_axis_tready = tready_q;
 
   // FRAMING VERDICT
 

@@ -57,6 +57,47 @@ module prescreen (
   assign fabric_reset_in_core_n = test_mode ? rst_fabric_n : fabric_sync_n;
   assign core_reset_in_fabric_n = test_mode ? rst_core_n : core_sync_n;
 
+  // Each synchronized reset is also sent back to its own domain. Its echo
+  // holds the crossing ends there until the other domain has seen the reset
+  // end.
+  logic fabric_echo_sync_n;
+  logic core_echo_sync_n;
+  logic fabric_echo_wait;
+  logic core_echo_wait;
+  logic fabric_echo_n;
+  logic core_echo_n;
+
+  sync_2ff u_sync_fabric_echo (
+    .clk (clk_fabric),
+    .d   (fabric_sync_n),
+    .q   (fabric_echo_sync_n)
+  );
+
+  sync_2ff u_sync_core_echo (
+    .clk (clk_core),
+    .d   (core_sync_n),
+    .q   (core_echo_sync_n)
+  );
+
+  // A reset shorter than the round trip ends before its echo starts. The
+  // wait flag bridges that gap, so the ends see one unbroken reset.
+  always_ff @(posedge clk_fabric) begin
+    if (!rst_fabric_n)
+      fabric_echo_wait <= 1'b1;
+    else if (!fabric_echo_sync_n)
+      fabric_echo_wait <= 1'b0;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n)
+      core_echo_wait <= 1'b1;
+    else if (!core_echo_sync_n)
+      core_echo_wait <= 1'b0;
+  end
+
+  assign fabric_echo_n = test_mode ? rst_fabric_n : (fabric_echo_sync_n && !fabric_echo_wait);
+  assign core_echo_n   = test_mode ? rst_core_n : (core_echo_sync_n && !core_echo_wait);
+
   // One reset flop for each lane, placed at the lane's edge.
   logic [3:0] lane_rst_n;
 
@@ -465,6 +506,7 @@ module prescreen (
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
     .fabric_reset_n (fabric_reset_in_core_n),
+    .core_echo_n    (core_echo_n),
     .thresh_req     (thresh_req),
     .thresh_payload (thresh_payload),
     .thresh_ack     (thresh_ack),
@@ -489,6 +531,7 @@ module prescreen (
     .clk_fabric        (clk_fabric),
     .rst_fabric_n      (rst_fabric_n),
     .core_reset_n      (core_reset_in_fabric_n),
+    .fabric_echo_n     (fabric_echo_n),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),
     .ahb_htrans        (ahb_htrans),
