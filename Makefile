@@ -43,7 +43,7 @@ early: lane-place prescreen-place
 	signoff run signoff/prescreen.toml --early build/prescreen/placed.def --out build/signoff/prescreen.early
 
 ci:
-	bash .ci/run
+	bash scripts/ci.sh
 
 clean:
 	rm -rf build/lane build/prescreen build/signoff build/kit_update

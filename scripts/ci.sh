@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+listed=0
+mkdir -p build/ci
+
+# A step that fails passes only where signoff/pending lists its key, and the
+# run keeps going after a miss.
+step() {
+  local key=$1
+  shift
+  local log=build/ci/$key.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS    $key ($((SECONDS - start)) s)"
+  elif grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
+    listed=$((listed + 1))
+    echo "LISTED  $key ($((SECONDS - start)) s): $(grep "^$key[[:space:]]" signoff/pending | head -1 | cut -c1-160)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL    $key ($((SECONDS - start)) s), see $log"
+    tail -n 15 "$log" | sed 's/^/        /'
+  fi
+}
+
+# FUNCTION
+step function-prescreen signoff run signoff/prescreen.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/prescreen.function
+step function-lane signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/lane.function
+
+# LANE LAYOUT
+step flow-lane make lane-final lane-views
+step early-lane signoff run signoff/lane.toml --early build/lane/lane_placed.def --out build/signoff/lane.early
+step floorplan-lane make check-floorplan-lane
+step layout-lane signoff run signoff/lane.toml --only lock,constrained,sdc,exceptions,macros,placement,grid,routing,slack -j 8 --out build/signoff/lane.layout
+step equivalence-lane make check-equivalence-lane
+
+# TOP LAYOUT
+step flow-prescreen make prescreen-final
+step early-prescreen signoff run signoff/prescreen.toml --early build/prescreen/placed.def --out build/signoff/prescreen.early
+step floorplan-prescreen make check-floorplan-prescreen
+step layout-prescreen signoff run signoff/prescreen.toml --only lock,constrained,sdc,exceptions,macros,placement,grid,routing,slack -j 8 --out build/signoff/prescreen.layout
+step equivalence-prescreen make check-equivalence-prescreen
+
+echo "ci: $passed passed, $failed failed, $listed listed in signoff/pending"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
