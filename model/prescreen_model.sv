@@ -122,16 +122,10 @@ package prescreen_model_pkg;
     return longint'(count) * (longint'(4096) * e + T_TABLE[m]);
   endfunction
 
-  // ENTROPY AND REPEATS OF ONE SAMPLE
-  function automatic stats_t sample_stats(sample_t sample);
+  // SUMS OF ONE SAMPLE
+  function automatic void sample_sums(sample_t sample, output longint s0, output longint s1);
     int byte_count [256];
     int pair_count [512];
-    longint s0 = 0;
-    longint s1 = 0;
-    longint difference;
-    longint h0;
-    longint h1;
-    stats_t stats;
 
     foreach (byte_count[v]) begin
       byte_count[v] = 0;
@@ -143,13 +137,27 @@ package prescreen_model_pkg;
       byte_count[sample[n]]++;
       pair_count[hash9(sample[n], sample[succ(n)])]++;
     end
+
+    s0 = 0;
+    s1 = 0;
     foreach (byte_count[v]) begin
       s0 += clogc(byte_count[v]);
     end
     foreach (pair_count[v]) begin
       s1 += clogc(pair_count[v]);
     end
+  endfunction
 
+  // ENTROPY AND REPEATS OF ONE SAMPLE
+  function automatic stats_t sample_stats(sample_t sample);
+    longint s0;
+    longint s1;
+    longint difference;
+    longint h0;
+    longint h1;
+    stats_t stats;
+
+    sample_sums(sample, s0, s1);
     h0 = 160 - (s0 >>> 18);
     if (h0 > 127) begin
       h0 = 127;

@@ -11,6 +11,17 @@ module prescreen_tb;
   localparam int SAMPLE_SLACK = 40;          // sample start can trail beat 0 by this many cycles
   localparam int CONTENTION_WINDOW = 600;    // consumer stalls this recent void the latency check
   localparam int MAX_BEATS = 128;
+  localparam int LAST_SAMPLED_BEAT = 60;
+  localparam longint STEP = 64'd1 << 18;     // one step of h0 and h1 in S0 and S0 - S1
+  localparam longint STEP_WINDOW = 512;
+  localparam int STEP_BLOCKS = 20;           // the first 12 beside a step of h1, the rest of h0
+  localparam int unsigned STEP_SEEDS [STEP_BLOCKS] = '{
+    32'h5EED_01D1, 32'h5EED_03E6, 32'h5EED_0701, 32'h5EED_0732, 32'h5EED_07B9, 32'h5EED_0FBB,
+    32'h5EED_2226, 32'h5EED_236F, 32'h5EED_2752, 32'h5EED_2850, 32'h5EED_2CDB, 32'h5EED_2EA6,
+    32'h5EED_1156, 32'h5EED_127B, 32'h5EED_14BB, 32'h5EED_14C8, 32'h5EED_300A, 32'h5EED_3124,
+    32'h5EED_31E3, 32'h5EED_3222
+  };
+  localparam int EARLY_LAST = 191;           // last beat by this cycle after beat 0 keeps the full-rate due time
   localparam int LANE3_SHORT_LENGTHS [4] = '{1, 5, 32, 61};
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
 
@@ -321,6 +332,7 @@ module prescreen_tb;
     stats_t stats;
     longint first_cycle;
     longint last_cycle;
+    bit sampled_full_rate;                   // beats 0 to 60 taken in consecutive cycles
     int number;
   } block_t;
 
@@ -362,11 +374,15 @@ module prescreen_tb;
       current.first_cycle = core_cycle;
       current.number = blocks_since_reset;
       current.good = 1'b0;
+      current.sampled_full_rate = 1'b1;
       current_sample = '0;
       blocks_since_reset++;
       blocks_started++;
     end
     current_sample = sample_byte_set(current_sample, beat_index, beat_t'(s_axis_tdata));
+    if (beat_index <= LAST_SAMPLED_BEAT && core_cycle != current.first_cycle + beat_index) begin
+      current.sampled_full_rate = 1'b0;
+    end
     if (s_axis_tlast || beat_index == 63) begin
       current.good = s_axis_tlast && beat_index == 63;
       current.last_cycle = core_cycle;
@@ -425,6 +441,7 @@ module prescreen_tb;
   // INTAKE DRIVER
   int intake_gap_percent = 0;
   bit abort_on_core_reset = 1'b0;
+  int last_beat_pause = 0;                 // cycles with tvalid low before a block's last beat
   int sent_blocks = 0;
   logic [11:0] next_tag = 12'h100;
 
@@ -436,6 +453,10 @@ module prescreen_tb;
     build_block(kind, seed, beats);
     core_align();
     for (int beat = 0; beat < beats; beat++) begin
+      if (beat == beats - 1 && last_beat_pause > 0) begin
+        s_axis_tvalid = 1'b0;
+        repeat (last_beat_pause) @(negedge clk_core);
+      end
       while (intake_gap_percent > 0 && random_below(100) < intake_gap_percent) begin
         s_axis_tvalid = 1'b0;
         @(negedge clk_core);
@@ -518,6 +539,8 @@ module prescreen_tb;
   bit latency_check = 1'b1;
   int latency_max = 0;
   int latency_count = 0;
+  int late_last_count = 0;
+  int late_last_worst = 0;
   bit measure_interval = 1'b0;
   longint interval_first = 0;
   longint interval_last = 0;
@@ -597,6 +620,19 @@ module prescreen_tb;
       end
       if (latency > LATENCY_LIMIT) begin
         fail($sformatf("block %0d: verdict valid %0d cycles after its last beat, limit %0d", b.number, latency, LATENCY_LIMIT));
+      end
+
+      // Beats 61 to 63 are not sampled, so holding them back must not delay the verdict past the
+      // time that a full-rate last beat would have allowed.
+      if (b.sampled_full_rate && b.last_cycle - b.first_cycle > 63 && b.last_cycle - b.first_cycle <= EARLY_LAST) begin
+        late_last_count++;
+        if (verdict_visible_cycle - b.first_cycle > late_last_worst) begin
+          late_last_worst = int'(verdict_visible_cycle - b.first_cycle);
+        end
+        if (verdict_visible_cycle - b.first_cycle > 63 + LATENCY_LIMIT) begin
+          fail($sformatf("block %0d: last beat held back %0d cycles, verdict valid %0d cycles after its first beat, limit %0d",
+                         b.number, b.last_cycle - b.first_cycle - 63, verdict_visible_cycle - b.first_cycle, 63 + LATENCY_LIMIT));
+        end
       end
     end
   endfunction
@@ -783,6 +819,17 @@ module prescreen_tb;
       fail($sformatf("thresh_pending clear two cycles after a THRESH write (STATUS %08h)", status));
     end
     wait_core_ready();
+  endtask
+
+  task automatic wait_snap_idle(string what);
+    logic [31:0] status;
+    for (int i = 0; i < 100; i++) begin
+      reg_read(ADDR_STATUS, status);
+      if (!status[2]) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: snap_busy stays set, a snapshot was lost (STATUS %08h)", what, status));
   endtask
 
   // Counts are frozen by holding off the consumer, so the snapshot can be compared exactly.
@@ -1195,9 +1242,36 @@ module prescreen_tb;
     send_block(random_kind(), next_random(seed_state), beats);
   endtask
 
+  // Finds a block whose S0 - S1 (or S0) lies within STEP_WINDOW above or below a step of h1 (or h0),
+  // with both neighbouring steps inside the range, so that a small error in the sums shows.
+  function automatic bit find_step_block(bit difference, bit above, inout int unsigned seed, output int kind);
+    int kinds [4] = '{KIND_TEXT, KIND_RECORD, KIND_WALK, KIND_LOW};
+    longint s0;
+    longint s1;
+    longint value;
+    longint step_index;
+    longint offset;
+    for (int tries = 0; tries < 20000; tries++) begin
+      kind = kinds[seed % 4];
+      build_block(kind, seed, LAST_SAMPLED_BEAT + 1);
+      sample_sums(built_sample(), s0, s1);
+      value = difference ? s0 - s1 : s0;
+      step_index = value / STEP;
+      offset = value % STEP;
+      if ((difference ? (step_index >= 1 && step_index <= 126) : (step_index >= 34 && step_index <= 159))
+          && (above ? offset < STEP_WINDOW : offset >= STEP - STEP_WINDOW)) begin
+        return 1'b1;
+      end
+      seed++;
+    end
+    return 1'b0;
+  endfunction
+
   task automatic test_hard_cases();
     stats_t stats;
     int unsigned perm_seed = 0;
+    int unsigned step_seed;
+    int step_kind;
 
     // one record of 64 distinct bytes, chosen so that pair collisions give S1 above S0
     for (int unsigned seed = 1; seed < 400 && perm_seed == 0; seed++) begin
@@ -1216,6 +1290,19 @@ module prescreen_tb;
     send_block(KIND_CONST, 32'h5A00, 64);
     send_block(KIND_ZERO, 1, 64);
     send_block(KIND_CONST, 32'hFF00, 64);
+
+    // blocks just beside a step of h1, then of h0
+    // Each search starts at a seed that qualified when these blocks were chosen, so it normally ends
+    // at once. A change to the block kinds or the model only makes it longer.
+    for (int i = 0; i < STEP_BLOCKS; i++) begin
+      step_seed = STEP_SEEDS[i];
+      if (!find_step_block(i < 12, i % 2 == 0, step_seed, step_kind)) begin
+        fail($sformatf("no block found beside a step (%s, %s)", i < 12 ? "h1" : "h0", i % 2 == 0 ? "above" : "below"));
+      end
+      stats = kind_stats(step_kind, step_seed);
+      $display("step block %0d: kind %0d seed %08h, h0 %0d h1 %0d, S0 %0d S1 %0d", i, step_kind, step_seed, stats.h0, stats.h1, stats.s0, stats.s1);
+      send_block(step_kind, step_seed, 64);
+    end
 
     // the last block of a burst, then silence
     wait_drain(1000, 50);
@@ -1236,7 +1323,23 @@ module prescreen_tb;
     send_on_lane(3, 61);
     send_good(3);
     send_good(4);
+    wait_drain(2000, 50);
+
+    // a source that stalls before the last beat, twice on every lane to reach both buffer slots
+    for (int i = 0; i < 8; i++) begin
+      while (sent_blocks % 4 != i % 4) begin
+        send_block(KIND_RANDOM, next_random(seed_state), 1);
+      end
+      last_beat_pause = 120 - 12 * i;
+      send_block(random_kind(), next_random(seed_state), 64);
+      last_beat_pause = 0;
+    end
+    send_good(4);
     wait_drain();
+    $display("hard cases: %0d blocks with a late last beat, verdict at most %0d cycles after beat 0", late_last_count, late_last_worst);
+    if (late_last_count < 8) begin
+      fail($sformatf("%0d blocks checked with a late last beat, expected 8", late_last_count));
+    end
     snapshot_check("hard cases");
   endtask
 
@@ -1553,6 +1656,23 @@ module prescreen_tb;
       reg_expect(UNUSED_ADDRESSES[i], 32'h0, "unused address");
     end
 
+    // test_mode raised and dropped while both domains are in reset
+    fork
+      both_reset(40, 24);
+      begin
+        idle_core(4);
+        test_mode = 1'b1;
+        idle_core(12);
+        if (s_axis_tready || m_verdict_valid || !ahb_hreadyout || ahb_hresp || irq) begin
+          fail($sformatf("ports not idle in reset with test_mode: tready %b valid %b hreadyout %b hresp %b irq %b",
+                         s_axis_tready, m_verdict_valid, ahb_hreadyout, ahb_hresp, irq));
+        end
+        test_mode = 1'b0;
+      end
+    join
+    wait_core_ready();
+    reg_expect(ADDR_STATUS, 32'h1, "STATUS after reset with test_mode");
+
     // read and write
     reg_write(ADDR_THRESH, 32'hFFFF_FFFF);
     reg_expect(ADDR_THRESH, THRESH_MASK, "THRESH all ones");
@@ -1696,6 +1816,34 @@ module prescreen_tb;
     end
     reg_write(ADDR_IRQ_STATUS, 32'h3);
     reg_write(ADDR_IRQ_ENABLE, 32'h0);
+
+    // SNAP in every cycle
+    // A SNAP written just after a snapshot lands reaches the core while that snapshot's data
+    // handshake is still closing. The rounds are spaced unevenly to walk the phase of the two clocks.
+    consumer_pause = 1'b1;
+    idle_core(3);
+    stat_new = '{class_count[0], class_count[1], class_count[2], class_count[3], repeat_sum};
+    for (int round = 0; round < 24; round++) begin
+      ahb_clear();
+      for (int i = 0; i < AHB_OPS; i++) begin
+        ahb_add(1'b1, ADDR_SNAP, 32'h1);
+      end
+      ahb_run();
+      for (int i = 0; i < AHB_OPS; i++) begin
+        if (ahb_op_error[i]) begin
+          fail($sformatf("SNAP write %0d of round %0d got ERROR", i, round));
+        end
+      end
+      idle_fabric(round % 4);
+    end
+    wait_snap_idle("SNAP in every cycle");
+    for (int i = 0; i < 5; i++) begin
+      reg_expect(ADDR_STAT_BYPASS + 12'(4 * i), stat_new[i], "STAT after SNAP in every cycle");
+    end
+    reg_expect(ADDR_IRQ_STATUS, 32'h2, "IRQ_STATUS after SNAP in every cycle");
+    reg_write(ADDR_IRQ_STATUS, 32'h2);
+    consumer_pause = 1'b0;
+
     snapshot_check("registers");
   endtask
 
