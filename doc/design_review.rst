@@ -28,7 +28,7 @@ estimated power, and the cell counts against the sign-off capacity.
        7-bit h1 wraps to 127 (incompressible).
      - serious
      - h1 is computed signed and limited to 0 to 127; h0 is tested first.
-     - ``patterns``
+     - ``hard_cases``
    * - R2
      - At full rate the classifier finishes a few cycles into the next sample,
        so a single capture register hands it the next sample's thresholds and
@@ -49,7 +49,7 @@ estimated power, and the cell counts against the sign-off capacity.
        the last block of a burst never come.
      - minor
      - Windows and pairs wrap within their 64-byte beat.
-     - ``patterns`` (last block of a burst)
+     - ``hard_cases`` (last block of a burst)
    * - R5
      - A core reset after beat 20 of a block: with fixed 64-beat counting the
        source's beat 21 becomes beat 0 and every later block mixes two.
@@ -120,7 +120,7 @@ estimated power, and the cell counts against the sign-off capacity.
      - serious
      - smp_ready is a credit pulse for each word taken; the feed starts with 16
        credits, the buffer's depth.
-     - ``patterns``, ``framing``
+     - ``hard_cases``, ``framing``
    * - S4
      - A reset of one domain changes a crossing's payload while the other
        domain captures it.
