@@ -130,11 +130,22 @@ Presence banks
 
 Estimator
   In estimator cycle j, every bank reads its word j (byte banks for j below
-  64, pair banks for all 128). For each of the four counters of the word the
-  W banks' values are added (a sum of at most 1,024, 11 bits). Each sum goes
-  through a leading-one detect, the 64-entry T table and a multiply by the
-  count, and the four terms are added into the histogram's accumulator. Then
-  h0 and h1 are formed and limited as the Interface note gives.
+  64, pair banks for all 128). The estimator takes one word a cycle through
+  twelve stages:
+
+  #. E1 and E2: for each of the four counters of the word, the W banks'
+     values are added in two halves and then whole (a count c of at most
+     1,024, 11 bits).
+  #. E3 and E4: the leading one of c gives the exponent e and the six bits
+     below it, which address the 64-entry T table.
+  #. E5 to E7: the term c * L(c) = c * T + (c * e) << 12 is formed from
+     products of T with three-bit digits of c and of e with the two halves of
+     c (E5), their sums as three partial products (E6) and the term (E7).
+  #. E8 and E9: the four terms of each histogram are added in pairs, then
+     whole.
+  #. E10 and E11: S0 accumulates the byte sums. The word's byte sum less its
+     pair sum is formed in E10 and accumulates into S0 - S1 in E11.
+  #. E12: h0 and h1 are formed and limited as the Interface note gives.
 
 Classifier
   The thresholds are captured with the sample's first word, and the repeat
@@ -188,7 +199,11 @@ Crossings
   loads only when it starts a new request with both ends idle, so a reset of
   the sender cannot change a payload that the receiver is capturing. Each
   domain holds its end idle while its own reset or the synchronized reset of
-  the other domain is active. Synchronizers sit behind ``sync_2ff``, and clock
+  the other domain is active, and after its own reset until that reset has
+  come back to it through the other domain's synchronizer and a third one
+  (the echo). The round trip through two synchronizers can take longer than
+  the shortest reset, so without the echo a request or acknowledge from
+  before the reset could still arrive after it. Synchronizers sit behind ``sync_2ff``, and clock
   gates behind ``clock_gate``.
 
 Cycle budget
@@ -208,19 +223,19 @@ after which m_verdict_valid is high. A good block at full rate:
      - 256
    * - bank pipeline after the last estimator read (S1 to S3)
      - 3
-   * - estimator adders, table, multiply, accumulate, h0 and h1, class
-     - 10
+   * - estimator stages E1 to E12 and the class
+     - 13
    * - result flop, tag FIFO, queue write
      - 3
    * - valid bit to head read, output buffer
      - 3
    * - total from beat 0
-     - 282 (284)
+     - 285 (287)
    * - less 63 cycles from beat 0 to beat 63
-     - 219 (221)
+     - 222 (224)
 
-The limit is 1,024/W + 100 = 228 cycles, so the design keeps 7 cycles in
-hand. The pipeline depth P counted after the estimator's last read is 19,
+The limit is 1,024/W + 100 = 228 cycles, so the design keeps 4 cycles in
+hand. The pipeline depth P counted after the estimator's last read is 22,
 against the 35 that the limit leaves.
 
 Clocks, resets and modes

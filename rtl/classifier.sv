@@ -65,7 +65,7 @@ module classifier (
     end
   end
 
-  // E10, CLASS
+  // E13, CLASS
 
   logic [1:0] class_code;
 

@@ -16,7 +16,7 @@ module estimator #(
   output logic [6:0]    h1
 );
 
-  // E1 TO E6, ONE TERM PER COUNTER POSITION
+  // E1 TO E7, ONE TERM PER COUNTER POSITION
 
   logic [25:0] byte_term [4];
   logic [25:0] pair_term [4];
@@ -48,45 +48,66 @@ module estimator #(
 
   // CONTROL ALONG THE STAGES
 
-  logic [6:0] first_pipe;
-  logic [7:0] last_pipe;
+  logic [9:0]  first_pipe;
+  logic [10:0] last_pipe;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       first_pipe <= '0;
       last_pipe  <= '0;
     end else begin
-      first_pipe <= {first_pipe[5:0], word_first};
-      last_pipe  <= {last_pipe[6:0], word_last};
+      first_pipe <= {first_pipe[8:0], word_first};
+      last_pipe  <= {last_pipe[9:0], word_last};
     end
   end
 
-  // E7, SUM OF THE WORD
+  // E8, SUMS OF TWO TERMS
+
+  logic [25:0] byte_part [2];
+  logic [25:0] pair_part [2];
+
+  always_ff @(posedge clk_core) begin
+    byte_part[0] <= byte_term[0] + byte_term[1];
+    byte_part[1] <= byte_term[2] + byte_term[3];
+    pair_part[0] <= pair_term[0] + pair_term[1];
+    pair_part[1] <= pair_term[2] + pair_term[3];
+  end
+
+  // E9, SUM OF THE WORD
 
   logic [25:0] byte_sum;
   logic [25:0] pair_sum;
 
   always_ff @(posedge clk_core) begin
-    byte_sum <= byte_term[0] + byte_term[1] + byte_term[2] + byte_term[3];
-    pair_sum <= pair_term[0] + pair_term[1] + pair_term[2] + pair_term[3];
+    byte_sum <= byte_part[0] + byte_part[1];
+    pair_sum <= pair_part[0] + pair_part[1];
   end
 
-  // E8, ACCUMULATE S0 AND S0 - S1
+  // E10, ACCUMULATE S0 AND FORM THE WORD'S DIFFERENCE
 
   logic [25:0]        s0;
+  logic signed [26:0] word_difference;
+
+  always_ff @(posedge clk_core) begin
+    if (first_pipe[8])
+      s0 <= byte_sum;
+    else
+      s0 <= s0 + byte_sum;
+    word_difference <= $signed({1'b0, byte_sum}) - $signed({1'b0, pair_sum});
+  end
+
+  // E11, ACCUMULATE S0 - S1
+
   logic signed [26:0] difference;
 
   always_ff @(posedge clk_core) begin
-    if (first_pipe[6]) begin
-      s0         <= byte_sum;
-      difference <= $signed({1'b0, byte_sum}) - $signed({1'b0, pair_sum});
-    end else begin
-      s0         <= s0 + byte_sum;
-      difference <= difference + $signed({1'b0, byte_sum}) - $signed({1'b0, pair_sum});
-    end
+    if (first_pipe[9])
+      difference <= word_difference;
+    else
+      difference <= difference + word_difference;
   end
 
-  // E9, ENTROPIES
+  // E12, ENTROPIES
 
   logic [7:0] s0_high;
   logic [6:0] h0_raw;
@@ -99,7 +120,7 @@ module estimator #(
     if (!rst_core_n)
       done <= 1'b0;
     else
-      done <= last_pipe[7];
+      done <= last_pipe[10];
     h0 <= (s0_high < 8'd33) ? 7'd127 : h0_raw;
     if (difference[26])
       h1 <= 7'd0;

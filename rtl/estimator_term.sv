@@ -1,4 +1,4 @@
-// One counter position of a histogram: bin count c and its term c * L(c), six stages.
+// One counter position of a histogram: bin count c and its term c * L(c), seven stages.
 module estimator_term #(
   parameter int W = 8,
   localparam int COUNT_BITS = $clog2(1024 / W) + 1,
@@ -78,20 +78,37 @@ module estimator_term #(
     count_e4    <= count_e3;
   end
 
-  // E5, PARTIAL PRODUCTS
-  // c * L = c * T + (c * e) << 12, with c * T split at bit 6 of c.
+  // E5, PRODUCTS OF THREE-BIT DIGITS
+  // c * L = c * T + (c * e) << 12, with c taken three bits at a time against
+  // T and six bits at a time against e.
+
+  logic [14:0] digit_product [3];
+  logic [13:0] digit_top;
+  logic [9:0]  exp_low;
+  logic [7:0]  exp_high;      // c[10:6] * e stays below 2^8
+
+  always_ff @(posedge clk_core) begin
+    digit_product[0] <= 15'(count_e4[2:0]) * 15'(table_e4);
+    digit_product[1] <= 15'(count_e4[5:3]) * 15'(table_e4);
+    digit_product[2] <= 15'(count_e4[8:6]) * 15'(table_e4);
+    digit_top        <= 14'(count_e4[10:9]) * 14'(table_e4);
+    exp_low          <= 10'(count_e4[5:0]) * 10'(exponent_e4);
+    exp_high         <= 8'(count_e4[10:6]) * 8'(exponent_e4);
+  end
+
+  // E6, PARTIAL PRODUCTS
 
   logic [17:0] product_low;
   logic [16:0] product_high;
   logic [13:0] product_exp;   // c * e stays below 2^14
 
   always_ff @(posedge clk_core) begin
-    product_low  <= count_e4[5:0] * table_e4;
-    product_high <= count_e4[10:6] * table_e4;
-    product_exp  <= 14'(count_e4 * exponent_e4);
+    product_low  <= 18'(digit_product[0]) + {digit_product[1], 3'b0};
+    product_high <= 17'(digit_product[2]) + {digit_top, 3'b0};
+    product_exp  <= 14'(exp_low) + {exp_high, 6'b0};
   end
 
-  // E6, TERM
+  // E7, TERM
 
   always_ff @(posedge clk_core) begin
     term <= 26'(product_low) + {3'b0, product_high, 6'b0} + {product_exp, 12'b0};
