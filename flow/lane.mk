@@ -4,6 +4,8 @@ LANE_CONFIG ?= flow/lane/config.mk
 LANE_RESULTS = $(abspath $(LANE_BUILD))/orfs/results/asap7/lane/base
 LANE_HOOKS = $(addprefix flow/scripts/,dont_use.tcl lane_macros.tcl lane_taps.tcl lane_pdn.tcl \
   scan_swap.tcl scan_stitch.tcl place_repair.tcl post_cts.tcl)
+LANE_VIEW_DIR = $(abspath $(LANE_BUILD))
+LANE_VIEWS = $(addprefix $(LANE_VIEW_DIR)/,lane.lef lane_slow.lib lane_typical.lib lane_fast.lib lane.gds)
 LANE_FLOW_FILES = flow/lane.mk $(LANE_CONFIG) constraints/lane.sdc $(LANE_HOOKS) $(LAYOUT_FLOW_FILES)
 
 # The netlist and the SDC are put in place of synthesis results, and -o keeps
@@ -15,13 +17,14 @@ LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
   $(LAYOUT_FLOW_ARGS) \
   -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc
 
-.PHONY: lane-synth lane-place lane-cts lane-route lane-final
+.PHONY: lane-synth lane-place lane-cts lane-route lane-final lane-views
 
 lane-synth: build/lane/synth.v
 lane-place: $(LANE_BUILD)/lane_placed.def
 lane-cts: $(LANE_BUILD)/lane_cts.def
 lane-route: $(LANE_BUILD)/lane_routed.def
 lane-final: $(LANE_BUILD)/lane_final.gds
+lane-views: $(LANE_VIEWS)
 
 # PLACEMENT
 # A new netlist or flow file starts the layout afresh.
@@ -52,3 +55,24 @@ $(LANE_BUILD)/lane_final.gds: $(LANE_BUILD)/lane_routed.def
 	cp $(LANE_RESULTS)/6_final.def $(LANE_BUILD)/lane_final.def
 	cp $(LANE_RESULTS)/6_final.v $(LANE_BUILD)/lane_final.v
 	cp $(LANE_RESULTS)/6_final.gds $@
+
+# VIEWS FOR THE TOP
+# The timing model counts a driving cell into every arc, so the views are
+# written from the constraints without it. The top drives the ports itself.
+$(LANE_VIEW_DIR)/lane_views.sdc: constraints/lane.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+$(LANE_VIEW_DIR)/lane.lef $(LANE_VIEW_DIR)/lane_slow.lib $(LANE_VIEW_DIR)/lane_typical.lib \
+$(LANE_VIEW_DIR)/lane_fast.lib &: $(LANE_BUILD)/lane_final.gds $(LANE_VIEW_DIR)/lane_views.sdc \
+    flow/scripts/lane_views.tcl
+	rm -f $(LANE_VIEW_DIR)/lane.lef $(LANE_VIEW_DIR)/lane_*.lib
+	for corner in slow typical fast; do \
+	  $(LANE_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/lane_views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_SDC=$(LANE_VIEW_DIR)/lane_views.sdc VIEW_DIR=$(LANE_VIEW_DIR) \
+	    > $(LANE_VIEW_DIR)/views_$$corner.log 2>&1; \
+	done
+	test -s $(LANE_VIEW_DIR)/lane.lef -a -s $(LANE_VIEW_DIR)/lane_slow.lib \
+	  -a -s $(LANE_VIEW_DIR)/lane_typical.lib -a -s $(LANE_VIEW_DIR)/lane_fast.lib
+
+$(LANE_VIEW_DIR)/lane.gds: $(LANE_BUILD)/lane_final.gds
+	cp $< $@

@@ -26,6 +26,16 @@ model = ["sim/fakeregfile_64x64.v"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
+# The bench runs the lane inside the whole top, whose memories need their
+# models too.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.v"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

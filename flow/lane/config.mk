@@ -57,3 +57,6 @@ export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/place_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# Setup repair after the tree and after global routing keeps 50 ps in hand,
+# as after placement, for the 30 ps that must be left after routing.
+export SETUP_SLACK_MARGIN = 50

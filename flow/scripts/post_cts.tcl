@@ -3,7 +3,8 @@
 set ::clock_tree_built 1
 source $::env(LANE_SDC)
 estimate_parasitics -placement
-repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
