@@ -86,7 +86,25 @@ modes = ["func"]
 reason = "rst_core_n enters clk_fabric only through its two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_fabric_n", "rst_core_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so scan controls both resets directly"
+scheme = "synchroniser"
+from = ["u_ahb.u_event.ack", "u_ahb.u_snap.req", "u_ahb.u_snap_data.ack", "u_ahb.u_thresh.req",
+        "u_cdc_core.u_event.req", "u_cdc_core.u_snap.ack", "u_cdc_core.u_snap_data.req", "u_cdc_core.u_thresh.ack",
+        "u_cdc_core.core_active"]
+reason = "four-phase requests and acknowledges and the core_active status bit, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_sync_core_reset.sync_out", "u_sync_fabric_reset.sync_out"]
+reason = "each synchronized reset is echoed back to its own domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.thresh_payload"]
+to = ["u_cdc_core.cfg_h0_bypass", "u_cdc_core.cfg_h1_strong", "u_cdc_core.cfg_rep_fast"]
+reason = "the threshold set stays still while its request is up, and the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_core.snap_payload"]
+to = ["u_ahb.stat"]
+reason = "the snapshot stays still while its request is up, and the fabric loads it on the synchronized request"

@@ -1,0 +1,81 @@
+PRESCREEN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+PRESCREEN_FLOW := $(PRESCREEN_ROOT)/flow/prescreen
+RAM_DIR = $(PLATFORM_DIR)
+
+export DESIGN_NAME = prescreen
+export DESIGN_NICKNAME = prescreen
+export PLATFORM = asap7
+
+# LIBRARIES
+# The platform takes taps, ties and hold buffers from the first threshold.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+
+LANE_LEF ?= $(PRESCREEN_ROOT)/build/lane/lane.lef
+LANE_LIB_SLOW ?= $(PRESCREEN_ROOT)/build/lane/lane_slow.lib
+LANE_LIB_FAST ?= $(PRESCREEN_ROOT)/build/lane/lane_fast.lib
+LANE_GDS ?= $(PRESCREEN_ROOT)/build/lane/lane.gds
+
+RAM_LIBS = $(RAM_DIR)/lib/NLDM/fakeram7_64x256.lib $(RAM_DIR)/lib/NLDM/fakeram7_64x28.lib
+export ADDITIONAL_LEFS = $(RAM_DIR)/lef/fakeram7_64x256.lef $(RAM_DIR)/lef/fakeram7_64x28.lef $(LANE_LEF)
+export ADDITIONAL_LIBS = $(RAM_LIBS) $(LANE_LIB_SLOW)
+export ADDITIONAL_GDS = $(wildcard $(LANE_GDS))
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_LIBS) $(LANE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_LIBS) $(LANE_LIB_FAST)
+# The memories, and the lane's register files inside its GDS, have no layout.
+export GDS_ALLOW_EMPTY ?= fake.*
+
+# The flow drops SDC_FILE after synthesis, and the tree step reads the
+# constraints again under a name of their own.
+export SDC_FILE = $(PRESCREEN_ROOT)/constraints/prescreen.sdc
+export PRESCREEN_SDC = $(SDC_FILE)
+
+# FLOORPLAN
+# An L: the bounding box less the northeast notch (x 289.5 to 482.5, y 212.3
+# to 386). The core keeps 1.08 um (four rows) inside every edge.
+export DIE_AREA = 0 0 482.5 0 482.5 212.3 289.5 212.3 289.5 386 0 386
+export CORE_AREA = 1.08 1.08 481.42 1.08 481.42 211.22 288.42 211.22 288.42 384.92 1.08 384.92
+export MACRO_PLACEMENT_TCL = $(PRESCREEN_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 2
+export IO_CONSTRAINTS = $(PRESCREEN_FLOW)/pins.tcl
+export PDN_TCL = $(PRESCREEN_FLOW)/pdn.tcl
+export PRE_FLOORPLAN_TCL = $(PRESCREEN_ROOT)/flow/scripts/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(PRESCREEN_ROOT)/flow/scripts/scan_swap.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PRESCREEN_ROOT)/flow/scripts/prescreen_scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PRESCREEN_FLOW)/port_buffers.tcl
+export PRE_DETAIL_PLACE_TCL = $(PRESCREEN_ROOT)/flow/scripts/dont_use.tcl
+export POST_DETAIL_PLACE_TCL = $(PRESCREEN_FLOW)/post_place.tcl
+export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 15
+
+# CLOCK TREE
+# Port budgets count from the mean register arrival, so the constraints are
+# read again once the tree is built and timing is repaired after that.
+export PRE_CTS_TCL = $(PRESCREEN_FLOW)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PRESCREEN_FLOW)/post_cts.tcl
+export MIN_CLK_ROUTING_LAYER = M5
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PRESCREEN_ROOT)/flow/scripts/dont_use.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PRESCREEN_ROOT)/flow/scripts/dont_use.tcl
+
+# FILL
+# Spare rows take decap. No signal is routed on M1, so decap after routing
+# meets no wire there. Each threshold brings its own cells, since the implant
+# layers must match.
+export FILL_CELLS = $(foreach vt,L R SL,$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(vt)) \
+    FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# REPORTS
+export PRE_FINAL_REPORT_TCL = $(PRESCREEN_FLOW)/layer_rc.tcl
+export SKIP_REPORT_METRICS = 1
