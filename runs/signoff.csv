@@ -1,0 +1,29 @@
+name,figure,value
+lane,bench_cycles_per_block,64
+lane,bench_verdict_latency_cycles,225
+lane,cell_area_um2,7304.84
+lane,core_area_um2,17064.2
+lane,die_area_um2,17150.6
+lane,excepted_endpoints,0
+lane,exceptions,4
+lane,hold_slack_ns,0.012062
+lane,period_ns,0.714
+lane,power_mw,170.931
+lane,setup_slack_ns,0.036108
+lane,synth_cells,39873
+lane,timed_endpoints,47950
+lane,wire_length_um,217661
+lane_eco,bench_cycles_per_block,64
+lane_eco,bench_verdict_latency_cycles,225
+lane_eco,cell_area_um2,7304.84
+lane_eco,core_area_um2,17064.2
+lane_eco,die_area_um2,17150.6
+lane_eco,excepted_endpoints,0
+lane_eco,exceptions,4
+lane_eco,hold_slack_ns,0.012173
+lane_eco,period_ns,0.714
+lane_eco,power_mw,171.082
+lane_eco,setup_slack_ns,0.021421
+lane_eco,synth_cells,39873
+lane_eco,timed_endpoints,47950
+lane_eco,wire_length_um,217661
