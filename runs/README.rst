@@ -128,3 +128,77 @@ Record: lane-first-layouts.rst.
      - 0
      - 0
      - 7103
+   * - r13 (estimator in twelve stages)
+     - placed
+     - +30.0
+     - 0
+     -
+     -
+     -
+     -
+   * - r14 (10% late derate in synthesis, dropped)
+     - placed
+     - +21.1
+     - 0
+     -
+     -
+     -
+     -
+   * - r15 (repair margins 50 ps placed, 35 ps routed)
+     - routed, signed off
+     - +36.1
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 7305
+
+Top
+---
+
+Record: prescreen-first-layouts.rst. Slacks are on clk_core; clk_fabric is
+met by over 100 ps in every run listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+   * - stand-in lane, first placement
+     - placed
+     - -53.2
+     -
+     -
+     -
+     -
+     -
+   * - stand-in lane, setup repair after placement
+     - placed
+     - +29.2
+     - 0
+     -
+     -
+     -
+     -
+   * - lane abstract, rst_core_n pin on the west edge
+     - routed
+     - +21.3
+     - 0
+     -
+     - 0
+     - 0
+     -
+   * - lane abstract, rst_core_n pin beside the register block
+     - routed
+     - +54.1
+     - 0
+     - +17.6
+     - 0
+     - 0
+     -

@@ -1,10 +1,10 @@
-Lane: first layouts (runs s1 and r1 to r12)
-============================================
+Lane: layouts r1 to r15
+=======================
 
 All runs are at full size, slow corner for setup and fast corner for hold,
 with scan flops, clock gates, 5% derates and the 21/8 ps uncertainty in. The
 flow is run through flow/lane.mk with 8 threads. Slacks in ps. Unless a line
-says otherwise, figures come from one report script (estimate from the
+says otherwise, figures come from one report script (the layout tool, estimate from the
 placement for placed and CTS databases, global routes for 5_1, extraction with
 the kit's rules for 5_2) on the database named.
 
@@ -31,12 +31,20 @@ Runs
                              leaves
  r11  09:54  160.0 x 107.2   rails doubled on M2               44795  10040  63.6%   +29.7 / 0        +10.0/+8.9  0         +9.8/+12.4   0
  r12  09:54  160.0 x 107.2   M5 straps 2.5 um apart            44774  10040  63.8%   +28.4 / 0        +5.4/+9.4   0         +12.1/+12.3  0
+ r13  11:16  160.0 x 107.2   estimator re-pipelined (+3 cycles) 45873  10793  65.6%   +30.0 / 0        -           -         -            -
+ r14  11:16  160.0 x 107.2   r13 with a 10% late derate in      46331  10793  65.6%   +21.1 / 0        -           -         -            -
+                             synthesis (dropped)
+ r15  11:16  160.0 x 107.2   r13 with setup margins: 50 ps at   45959  10793  65.4%   +60.6 / 0        +55.2/+9.3  0         +36.7/+12.0  0
+                             placement, tree and global route,
+                             35 ps after routing
                              (build/lane, current)
+
+::
 
  (f) the flow's own figure after its setup repair
  * from the post-route repair's own extraction (RCX-0911)
 
-r12 in detail::
+r12 in detail (build/lane)::
 
  stage      insts   buffers  std area  util    setup WNS  hold WNS (fast)  TNS
  placed     44774     816    6763 um2  63.8%     +28.4       -1.8 (ideal)   0
@@ -44,6 +52,8 @@ r12 in detail::
  grt        47538    3723    7037      65.4%     +10.0      +10.4           0
  route      48686    4871    7103      65.8%     +12.1      +12.3           0
  final (flow report): worst slack +11.99, clk_core period_min 702.0 ps
+
+::
 
  CTS-0901  Latency 250.9 - 262.7 ps, skew 11.9 ps, largest slew at a register 42.1 ps
  GRT       Total 1654306 / 357012 / 21.58%, overflow 0 / 0 / 0
@@ -53,7 +63,7 @@ r12 in detail::
 Causes and fixes
 ----------------
 
-The first netlist was sized from the synthesized area, which includes the Liberty
+The first netlist was sized from synthesis's area, which includes the Liberty
 area of the sixteen banks. Taking them out gives 5720 um2 of cells; with the
 scan twins (+0.0729 um2 a flop) and the banks' 4120 um2 of LEF area, 62% needs
 17050 um2 of core, 160.0 x 106.65 um at 1.5:1. One spare row at the north and
@@ -102,7 +112,7 @@ reached 72 to 104 ps, and sign-off's clock check failed on the r7 layout::
   fail slew/func/TT: 63.692 ps (at most 60), g_byte_bank[7].u_pipe.s3_slot_mask[1]$_DFF_P_/CLK; 6 of 10040 pins over
 
 Clusters of 16 sinks did not help (56 to 69 ps, macro 7 to 13 ps late).
-Left on the tree, the tree builder gives each bank a leaf of its own two pins
+Left on the tree, the layout tool gives each bank a leaf of its own two pins
 (BUFx10, slew 37 ps) that arrives within 1 to 11 ps of the S3 flops, so r10
 keeps that and the detach and join hooks were dropped.
 
@@ -111,7 +121,7 @@ the r10 layout, all at the M5 straps, where the grid's stacked vias from the
 M1 rails met signal vias. The stock grid doubles the rails on M2 and lands
 its vias there; r11 does the same and the deck is clean (seeds 1 to 3).
 
-A static drop run (layout tool, slow corner, input activity 0.1, the banks at the
+A static drop run (the layout tool, slow corner, input activity 0.1, the banks at the
 1.5 and 2.0 mW of the limits) read 1.42% on VDD and 1.44% on VSS for r11,
 against the lane's 1.0%. The worst pins sat in the last 3.4 um of rows west
 of byte bank 3, on hold buffers beside its pins, which hung from a strap
@@ -178,10 +188,13 @@ What failed or went unchecked
              wire_length_um=2.0531e+05 period_ns=0.714
              setup_slack_ns=0.016583 hold_slack_ns=0.0122
 
+::
+
   The deck samples 38 of 187 windows a run; seeds 2 and 3 pass too.
   Function, logic (equiv, rtl, structure, crossings), power and drop were
   not run here; the drop figures above are our own estimate. The banks'
   timing views are typical only.
+
 * The RTL changed twice while these runs were made; r4 onwards use the lane
   RTL committed at 09:55.
 * Flow timing after the tree differs by the estimate that each report uses
@@ -195,3 +208,189 @@ What failed or went unchecked
   synth.v, lane_placed.def and lane_final.def, byte for byte.
 * Views of the lane for the top (LEF, Liberty per corner) are not made by
   this flow yet.
+
+Runs r13 to r15
+===============
+
+r15 in detail (build/lane)::
+
+ stage      insts   buffers  std area  util    setup WNS  hold WNS (fast)  TNS
+ placed     45959    1049    7041 um2  65.4%     +60.6       -3.5 (ideal)   0
+ cts        47891    2846    7280      66.8%     +55.2       +9.3           0
+ grt        48858    3809    7375      67.4%     +57.0       +3.8           0
+ route      50030    4981    7439      67.7%     +36.7      +12.0           0
+ final (flow report): worst slack +36.48, clk_core period_min 677.5 ps
+
+::
+
+ CTS-0901  Latency 239.8 - 254.7 ps, skew 14.9 ps, largest slew at a register 42.2 ps
+ GRT       Total 1648392 / 379649 / 23.03%, overflow 0 / 0 / 0
+ DRT       54, 10, 1, 0 violations over the first four passes; 0 after the
+           post-route repair (RCX-0911 Round 1 kept: setup 36.679, hold 12.004,
+           pins at or over limits 0)
+ Scan      8 chains of 1349 or 1350 flops, 2459 to 4147 um each
+
+Estimator
+---------
+
+In r12 the estimator's stages E5 to E8 sat 12 to 16 ps above the clock after
+routing, with 14 to 21 gates each. The RTL now splits them, for three more
+cycles of latency::
+
+ old stage                        new stages
+ E5 partial products (6x12)       E5 products of T with three-bit digits of c,
+                                  and of e with the two halves of c
+                                  E6 their sums (three partial products)
+ E6 term (three rows)             E7 term (unchanged)
+ E7 word sum (four rows)          E8 two sums of two terms, E9 their sum
+ E8 difference + byte - pair      E10 S0 accumulates, the word's byte sum
+    (27 bits, first-word select)      less its pair sum is registered
+                                  E11 S0 - S1 accumulates (two rows)
+ E9 h0, h1                        E12 h0, h1
+
+The lane unit test passes in Verilator (seeds 1 to 3) and the simulator
+(seed 1); back-to-back samples still come 256 cycles apart. The sign-off bench
+(lock, design, bench of signoff/prescreen.toml) passes 16 of 16::
+
+  FIGURE cycles_per_block 64.00
+  FIGURE verdict_latency_cycles 225          (222 before, limit 228)
+  thresholds: 49 blocks, 49 verdicts checked (12 against two sets)
+
+Cause and fix
+-------------
+
+r13, the new RTL on the r12 flow, placed at +30.0 ps, no better than r12
+(+28.4). Synthesis spends all spare time on area, so the shorter stages came
+out just as close to the clock (FLOW-040: met with 1 ps to spare, the latest
+path now byte_sum to word_difference as a slow subtract). The worst placed
+paths were u_exchange.look_bit (+30.0) and the E7 term (+35.6).
+
+r14 gave synthesis a late derate of 10%, 5% over that of layout, to hold the
+margin in the netlist. It placed at +21.1 ps: the worst paths moved to the E3
+leading-one select (11 gates of OA331 and AO332) and the presence lookup,
+which the estimate had built to the clock. The derate was dropped.
+
+r15 keeps the margin in the layout's repairs instead. r10 to r12 lost 16 to
+21 ps from placement to routing, and 30 ps must be left after routing, so setup
+repair after detailed placement aims at 50 ps (place_repair.tcl), as does
+the repair after the tree and after global routing (SETUP_SLACK_MARGIN = 50,
+post_cts.tcl passes it on). The post-route repair on extracted wires aims at
+35 ps (tools/post_route.tcl). Placed +60.6, routed +36.7. The new registers
+add 1.8 points of utilization at placement (r13 against r12), and the margins
+cost little (67.7% after routing against 65.8% for r12).
+
+::
+
+               placed   cts     grt     route   hold (route, fast)
+ r12           +28.4    +5.4    +10.0   +12.1   +12.3
+ r15           +60.6    +55.2   +57.0   +36.7   +12.0
+
+Worst paths (r15)
+-----------------
+
+Placed (slack under 65 ps, all in the estimator but one)::
+
+ end register                                        start register                       slack  gates  logic ps
+ u_pair_term.product_high (E6)                       u_pair_term.digit_product[2]         60.6    20    513
+ u_pair_term.high_sum (E1)                           g_pair_bank[6].u_pipe.est_word       61.7    16    490
+ u_pair_term.product_low (E6)                        u_pair_term.digit_product[0]         61.7    19    522
+ u_estimator.pair_part[0] (E8)                       u_pair_term.term                     61.7    15    493
+ u_pair_term.digit_top (E5)                          u_pair_term.table_e4                 62.4    15    493
+ u_estimator.word_difference (E10)                   u_estimator.byte_sum                 62.9    16    506
+ g_presence_bank[5].u_bank.repeat_hit                u_exchange.look_bit                  63.3    12    404
+
+Routed and extracted: one port path, then register paths from 63 ps on.
+
+::
+
+ u_classifier.cfg_h0_bypass_q[0]                     cfg_h0_bypass[0]                     36.7     -      -
+ u_buffer.in_data                                    smp_data                             63.2     -      -
+ u_estimator.g_counter[1].u_pair_term.product_high   ...u_pair_term.digit_product[2]      63.4    20    511
+ u_estimator.g_counter[2].u_byte_term.exp_low (E5)   ...u_byte_term.exponent_e4           63.6    10    462
+ g_pair_bank[5].u_pipe.fwd1_plus                     g_pair_bank[5].u_pipe.s3_take_far    64.2    12    428
+
+The port path runs 150 um from the pin to the classifier's threshold flop,
+and hold repair made its port buffer an HB1xp67 (slew 150 ps at the flop,
+setup 53 ps)::
+
+     1   12.7   59.4   21.8  705.1 ^ cfg_h0_bypass[0] (in)
+     1    6.4  149.7  111.8  816.8 ^ input21/Y (HB1xp67_ASAP7_75t_R)
+               149.9    3.5  820.4 ^ u_classifier.cfg_h0_bypass_q[0]$_DFF_P_/D (SDFHx2_ASAP7_75t_R)
+
+Late kit update (r15)
+---------------------
+
+Timed with eco/kit_update.tcl's derived views (capacitance +12% on M1 to M7)::
+
+              current kit   derived kit
+ placed r15     +60.6          +51.2
+ routed r15     +36.7          +21.6
+
+Under the derived views the register paths lose about 3 ps (worst +59.9 on
+g_pair_bank[5].u_pipe.fwd1_plus); the port path above loses 15 ps and decides
+the figure. No banned cell is used.
+
+Views for the top
+-----------------
+
+make lane-views writes build/lane/lane.lef (write_abstract_lef, from the
+slow session), lane_slow.lib, lane_typical.lib and lane_fast.lib (one session
+each, write_timing_model on the extracted 6_final.odb with propagated clocks),
+and lane.gds, a copy of the final GDS. The constraints are constraints/lane.sdc
+without the set_driving_cell line (build/lane/lane_views.sdc), in the flow's
+mode, so that scan_en, test_mode and the chains keep their arcs. The
+clock-to-output of res_valid reads 338 ps slow, 240 ps typical and 185 ps
+fast. The pins match the abstract that stood in for it under
+build/prescreen_flow/views_lane/.
+
+Without the driving cell, the view sessions read +63.4 ps setup at the slow
+corner and -1.5 ps hold at the fast one. The hold figure is an input port
+taken with an ideal edge; sign-off times the lane with the driver (+12.1 ps).
+
+Sign-off (r15)
+--------------
+
+signoff run signoff/lane.toml -j 8 on the r15 layout passed 21 checks
+(placement, grid, macros, structure, equiv, rtl, crossings, electrical,
+parasitics, corners, slack, clocks, sdc, constrained, exceptions, routing,
+drc, lvs, size, design, lock)::
+
+  figures: synth_cells=39873 die_area_um2=17151 core_area_um2=17064 cell_area_um2=7304.8
+           wire_length_um=2.1766e+05 period_ns=0.714 setup_slack_ns=0.036108
+           hold_slack_ns=0.012062 timed_endpoints=47950
+
+::
+
+  setup SS +36.1 ps, hold FF +12.1 ps; clock skew 18.7 ps, port skew 9.4 ps,
+  clock slew 30.3 ps.
+
+bench, coverage, mutants, gatesim, power and ir could not build the bench::
+
+  error run: the bench does not build: %Error-MODMISSING: rtl/sample_ram.sv:11:3:
+  Cannot find file containing module: 'fakeram7_64x256'
+
+The lane is tested inside the whole top, and signoff/lane.toml named only the
+register files as macros. With the top's two memories added (models only),
+these six checks pass in a partial run (build/lanefix/signoff_bench)::
+
+  figures: bench_cycles_per_block=64 bench_verdict_latency_cycles=225 power_mw=170.93
+           ir_drop_pct=0.85 (limit 1.0) lines 100% branches 100% mutants 86.7%
+
+record failed because runs/signoff.csv had no row for lane. A whole run with
+--record on the same layout and the corrected configuration
+(build/signoff/lane, kept in runs/signoff/lane.txt) ends SIGNOFF PASS: 27
+passed, not applicable frozen, antenna, rebuilt, levels, goals, faults,
+record.
+
+What failed or went unchecked (r15)
+-----------------------------------
+
+* Under the derived kit the routed lane keeps +21.6 ps, set by the one port
+  path above; register paths keep about +60 ps.
+* The drc deck ran on 38 of 187 windows (seed 1 only).
+* Mutant 29 survives: digit_top[3] of u_pair_term in counter 2 stuck at 0.
+  It only shows for a pair bin at counter position 2 with a count of 513 to
+  1,023, which no bench test makes.
+* The synthesis estimate still builds every stage to the clock, so the 50 ps
+  comes from the layout's repairs. A netlist change that lengthens a path
+  beyond what repair can mend will show at placement first.
