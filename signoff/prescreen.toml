@@ -108,3 +108,9 @@ scheme = "qualified"
 from = ["u_cdc_core.snap_payload"]
 to = ["u_ahb.stat"]
 reason = "the snapshot stays still while its request is up, and the fabric loads it on the synchronized request"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[7]", "ahb_hwdata[15]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "AHB-Lite tells NONSEQ from SEQ by htrans[0], which a subordinate without wait states does not need, and no register has a field at write data bits 7, 15 or 27 to 31"
