@@ -22,9 +22,16 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # LANES
-# The lanes' M6 supply straps join the M7 straps that cross them.
+# Each lane draws about 240 mA through its M6 supply straps. M7 at a quarter
+# of the core pitch lands a strap of each net within 1.35 um of every point
+# of those straps, and M8 at half pitch keeps the M7 runs short. M7 is barely
+# used for signals over the lanes, and 0.544 is its widest legal strap.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells lane -halo {1 1 1 1}
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 0
+add_pdn_stripe -grid lanes -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 0
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M7 M8}
+add_pdn_connect -grid lanes -layers {M8 M9} -cut_pitch 0.114
 
 # MEMORIES
 # Supply pins are M4 rails. M5 straps at a fifth of the core pitch join them
