@@ -276,14 +276,45 @@ first stage.
 Levels and floorplan
 --------------------
 
-Lane: about 171 x 114 um at 62% utilization, ports on the west short edge,
-pair banks in a row along the north edge and byte banks along the south edge,
-pins facing west into gaps that hold their pipelines. Signals use M1 to M6, and
-the supply pins are M6 straps.
+Lane: 160.0 x 107.2 um, ports on the west short edge, pair banks in a row
+along the north edge and byte banks along the south edge, pins facing west
+into gaps that hold their pipelines. Signals use M2 to M6 (M1 carries cell
+pins and rails only), and the supply pins are M6 straps. The size comes from
+the first synthesis at 62% utilization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - um2
+   * - synthesized area less the banks' Liberty area (9,756 - 4,036)
+     - 5,720
+   * - scan flops, 0.0729 um2 more for each of 10,040 flops
+     - 732
+   * - bank LEF area, 8 x 8.36 x 28 and 8 x 8.36 x 33.6
+     - 4,120
+   * - total to place
+     - 10,572
+   * - core at 62%
+     - 17,052
+
+At 1.5:1 this is 2,963 sites by 395 rows (160.0 x 106.65 um), and one spare row
+at the north and south edges keeps the strap ends inside the die. Each bank
+slot is 20.0 um wide, which leaves an 11.6 um pipeline gap west of each bank,
+and the middle band between the bank rows is 45 um high. The plan's 171 x
+114 um came from an estimate of 8,000 um2 of cells; the lane needs less.
+
+Lane ports take 60% of the period outside the lane. A transfer between a top
+flop and a lane flop has 714 - 21 = 693 ps. The top spends its share on its
+flop, the sampler strip and the channel wire; the lane keeps 40% (286 ps) for
+its port buffer, the wire to its first flop and setup.
 
 Top: an L with a 1.25:1 bounding box of 482.5 x 386 um, the northeast corner
 notched 40% of the width by 45% of the height. Lanes 0 to 2 are stacked beside
-the sampler strip with 12 um channels; lane 3 lies under the notch. The
+the sampler strip with channels of 12 um at most; lane 3 lies under the notch.
+The outline keeps the plan's size, which was derived from a 171 x 114 um lane,
+so the stack of the smaller lanes is centred with 20.2 um margins north and
+south. The
 intake is on the west edge, the verdict on the notch's inner edges, AHB-Lite
 and scan on the south edge. Signals use M1 to M7, M8 and M9 carry power.
 
