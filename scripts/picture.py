@@ -16,8 +16,9 @@ view.load_layer_props(layer_properties)
 view.max_hier()
 
 # ROUTING LAYERS ONLY
-# Cell layers fill the whole core at this scale, so M3 to M9 are shown.
-colours = {30: 0x2e8b57, 40: 0x1f5fbf, 50: 0xe08a1e, 60: 0xc8283c, 70: 0x7a3fb0, 80: 0x9a9a9a, 90: 0x606060}
+# Cell layers fill the whole core at this scale, and the M8 and M9 supply
+# mesh hides the rest, so M3 to M7 are shown.
+colours = {30: 0x2e8b57, 40: 0x1f5fbf, 50: 0xe08a1e, 60: 0xc8283c, 70: 0x7a3fb0}
 layout = view.cellview(0).layout()
 for node in view.each_layer():
     index = node.layer_index()
