@@ -1,0 +1,317 @@
+Kit update ECO
+==============
+
+The foundry's yield and model update came after first sign-off. It bars the
+xp33 cells at every threshold and the SLVT flops, latches and clock gates,
+and it raises wire capacitance per unit length by 12% on M1 to M7, in the
+layer RC and in the extraction rules. We take it into the routed lane and top
+by a layout ECO, so the RTL, synthesis and floorplan stay as signed off. One
+lane ECO serves all four placements (``u_lane0`` to ``u_lane3``).
+
+The derived kit is built from the installed one by ``make kit-update``, which
+writes ``setRC.tcl``, ``rcx_patterns.rules`` and ``banned_cells.txt`` into
+``build/kit_update/``. The ECO, the timing runs and the lane's views use
+these three files only.
+
+ECO round
+---------
+
+``eco.tcl`` runs one round on a routed database, the same script for both
+levels:
+
+* load both corners' Liberty and the routed database, extract with the
+  updated rules and read the flow's constraints with the tree built;
+* bar the banned cells and the level's own list of barred cells;
+* take the fillers out and open an incremental global route;
+* swap every banned instance for an allowed cell of the same function;
+* legalize the swapped cells that changed footprint, with every other cell
+  locked, and strip the wires of their nets;
+* close the global route and route the stripped nets in detail;
+* repair setup and hold on the updated extraction, which reroutes what it
+  changes (``tools/eco_repair.tcl``);
+* fill, join the supplies and write the database, DEF and netlist.
+
+The repair may size, buffer and move cells only. It rebuilds no logic, swaps
+no pins and copies no registers, so the frozen logic check holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - banned cell
+     - replacement
+     - footprint
+     - routing
+   * - SLVT flop, latch or clock gate
+     - LVT twin, else RVT twin
+     - same
+     - unchanged
+   * - xp33 gate
+     - next larger size of the same function and threshold
+     - may grow
+     - nets of the cell routed again
+
+An xp33 gate first takes a size that the level's own list allows (both
+levels bar ``*xp*`` and ``*x1p*``), so ``NAND2xp33`` becomes ``NAND2x1``
+rather than ``NAND2xp5``. A family that has no such size falls back to the
+nearest size that the update allows. A cell with no allowed size stops the
+round with its name, because it would need a change of logic.
+
+The lane's routing step keeps 35 ps of setup slack in hand for this update,
+so the lane's ECO may spend it and aims at 0 ps of setup and the flow's
+10 ps of hold. The top's ECO keeps the margins of the top's routing step,
+20 ps of setup and 15 ps of hold.
+
+Lane views
+----------
+
+The top's ECO times the lanes by the ECO'd lane's views. ``views.tcl``
+writes one Liberty file per corner, each from a session of its own, because
+a second corner loaded beside it gives every view the slow clock-to-output.
+The constraints are the lane's without ``set_driving_cell``, which would
+otherwise count the port driver into every arc. The slow session also writes
+the LEF abstract.
+
+Running
+-------
+
+The ECO starts from copies of the frozen databases under
+``build/eco/LEVEL/start/``, because the flows rewrite their results in place.
+``make lane-eco`` rebuilds the frozen lane first if its sources changed, and
+``make prescreen-eco`` needs the top's results from ``make prescreen-final``.
+To take the present layouts as they stand, add
+``-o build/lane/lane_final.gds``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result under ``build/eco/``
+   * - ``lane-eco``
+     - ``lane/lane.def``, ``lane.gds``, ``lane.lef``, ``lane_{slow,typical,fast}.lib``,
+       ``swaps.tsv``, ``banned.txt``, ``timing.txt``
+   * - ``prescreen-eco``
+     - ``prescreen/prescreen.def``, ``prescreen.gds``, ``swaps.tsv``,
+       ``banned.txt``, ``timing.txt``
+   * - ``eco-test``
+     - ``test/LEVEL/``: the ECO on copies seeded with banned cells
+   * - ``eco-report``
+     - before and after tables of both levels
+   * - ``signoff-lane-eco``, ``signoff-prescreen-eco``
+     - full sign-off of each level, the lane first
+   * - ``signoff-lane-eco-start``, ``signoff-prescreen-eco-start``
+     - sign-off's slack of the frozen layouts with the updated rules
+
+Each level's timing is read before the ECO with the kit's rules
+(``timing_start_kit.txt``) and with the updated rules
+(``timing_start.txt``), and after it (``timing.txt``): both modes, the slow
+and fast corners, one session each. The top's start is timed with the lane
+views that it was built with.
+
+The sign-off configurations ``signoff/lane_eco.toml`` and
+``signoff/prescreen_eco.toml`` include the locked limits unchanged and give
+every corner the updated rules. Their ``[frozen]`` table compares the ECO'd
+layout with the frozen start and keeps logic, pins, pin order and outline.
+The top's lane macro points at the ECO'd lane's views and GDS.
+
+Which tool runs each step is given in ``tools/``.
+
+Run record
+----------
+
+The frozen pair is the lane of run r15 and the top built on its abstract,
+with the denser M7 and M8 straps over the lanes, as the two flows left them
+in ``build/lane`` and ``build/prescreen``. Two earlier pairs went through the
+same round while the flows were still changing. The first passed every lane
+check but ``rtl``, because the RTL had moved on after its layout. The second
+failed only top checks that its frozen start failed as well (unlisted
+crossings and unread inputs, the drop and a port buffer), which the top's
+own work has since closed or listed.
+
+Neither level holds a banned cell. The lane flow never loads the SLVT
+libraries, and both flows bar ``*xp*`` and the SLVT sequential cells, so the
+ECO swaps nothing and its work is timing alone. The router's columns come
+from ``make eco-report``, the functional mode at the slow and the fast
+corner. The shift mode has 3.7 ns of setup slack or more at both levels and
+the hold slack of the functional mode.
+
+.. list-table:: Lane (ps)
+   :header-rows: 1
+
+   * - figure
+     - router, kit rules
+     - router, updated rules
+     - router, after ECO
+     - sign-off, kit rules
+     - sign-off, after ECO
+   * - banned cells
+     -
+     - 0
+     - 0
+     -
+     -
+   * - instances swapped
+     -
+     -
+     - 0
+     -
+     - 0
+   * - setup WNS / TNS, SS
+     - 35.3 / 0
+     - 20.2 / 0
+     - 20.2 / 0
+     - 36.1 / 0
+     - 21.4 / 0
+   * - hold WNS, SS
+     - 30.9
+     - 34.7
+     - 34.7
+     -
+     - 30.5
+   * - setup WNS / TNS, FF
+     - 151.3 / 0
+     - 147.8 / 0
+     - 147.8 / 0
+     -
+     - 154.4 / 0
+   * - hold WNS, FF
+     - 11.3
+     - 12.4
+     - 12.4
+     - 12.1
+     - 12.2
+
+.. list-table:: Top (ps)
+   :header-rows: 1
+
+   * - figure
+     - router, kit rules
+     - router, updated rules
+     - router, after ECO
+     - sign-off, kit rules
+     - sign-off, after ECO
+   * - banned cells
+     -
+     - 0
+     - 0
+     -
+     -
+   * - instances swapped
+     -
+     -
+     - 0
+     -
+     - 0
+   * - setup WNS / TNS, SS
+     - 45.9 / 0
+     - 41.0 / 0
+     - 41.0 / 0
+     - 46.3 / 0
+     - TOP_SS
+   * - hold WNS, SS
+     - 44.6
+     - 44.6
+     - 44.6
+     -
+     - TOP_HOLD_SS
+   * - setup WNS / TNS, FF
+     - 183.4 / 0
+     - 180.0 / 0
+     - 180.0 / 0
+     -
+     - TOP_FF
+   * - hold WNS, FF
+     - 17.5
+     - 17.7
+     - 17.7
+     -
+     - TOP_HOLD_FF
+
+The sign-off figures before the update are those of the flows' own runs in
+the run records. Sign-off's slack of the frozen starts with the updated
+rules equals its slack after the ECO at both levels, since the ECO changed
+no cell and no wire.
+
+The update costs the lane 15 ps of setup slack at the slow corner and the
+top 5 ps, inside the 30 ps reserve that the design review set against an
+expected 15 to 25 ps. The lane's worst path is the input budget from
+``cfg_h0_bypass[0]`` into the classifier, whose long wire from the west edge
+takes most of the added capacitance. Hold gains up to 4 ps, because the
+slower wires delay the early paths too. With slack left at every corner the
+repair had nothing to do at either level, and the round only placed the fill
+again. Sign-off's frozen check counts no cell added, removed, resized or
+moved and no net rerouted at either level.
+
+.. code-block:: text
+
+   SIGNOFF PASS lane_eco: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record
+   TOP_VERDICT
+
+Flat timing of the top with the ECO'd lane in its four places
+(``make eco-flat-timing``), on sign-off's extraction with the updated rules,
+meets setup by FLAT_SETUP ps and leaves FLAT_BOUNDARY ps of hold on the worst
+path into a lane. FLAT_REST
+
+Seeded test
+-----------
+
+Because the frozen levels hold no banned cell, ``make eco-test`` seeds
+copies of them by hand: 200 x1 gates of the lane become their xp33 sizes,
+and at the top 100 gates become xp33 and 100 scan flops their SLVT twins.
+Each seeded copy fails the banned cell check, and the ECO must clear it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - seeded
+     - swapped
+     - new footprint
+     - nets routed again
+     - slack, seeded
+     - slack, after ECO
+     - banned after
+   * - lane
+     - 200
+     - 200
+     - 200
+     - 428
+     - setup -18.9 ps, SS
+     - setup 20.6 ps, SS
+     - 0
+   * - top
+     - 200
+     - 200
+     - 100
+     - 217
+     - hold 7.1 ps, FF
+     - hold 17.8 ps, FF
+     - 0
+
+The flops went to their LVT twins in place and need no new wire. They are
+faster to the clock than the RVT flops that they were seeded from, so the
+top lost hold at the fast corner, and the repair added hold buffers back to
+the 15 ps margin. The gates went back to x1 and were legalized and rerouted,
+and the router closed with no violation in the lane.
+
+SEEDED_SIGNOFF
+
+Open points
+-----------
+
+* The swap path has been run only on the seeded copies, not on a real
+  layout, since none holds a banned cell.
+* An xp33 family with no other allowed size (``AOI333``, ``OAI222`` and the
+  like) stops the round. Its cure, the non-inverting cell and an inverter,
+  is not written.
+* The top's detailed route leaves 30 shorts and 30 end-of-line faults on M5
+  at the ``m_verdict_*`` pins on the notch's south edge, where the notch
+  counts as an obstruction. They come from the frozen pins, are in the
+  frozen top too, and no ECO wire mends them.
+* ``signoff/prescreen_eco.toml`` repeats the modes, crossings and scan
+  entries of ``signoff/prescreen.toml``, and the lane's ECO configuration
+  repeats ``signoff/lane.toml``. A change there must be made here too.
+* The lane's ECO configuration lists the top's two memories, because the
+  lane is tested inside the top's testbench.
+* The top's start is timed before the ECO with the views that it was built
+  with. Sign-off's start run uses the ECO'd lane's views instead, which the
+  lane ECO leaves unchanged apart from the updated extraction.

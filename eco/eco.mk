@@ -1,0 +1,356 @@
+include tools/eco.mk
+
+ECO_BUILD := build/eco
+ECO_PLATFORM = $(FLOW_HOME)/platforms/asap7
+ECO_LIB_DIR = $(ECO_PLATFORM)/lib/NLDM
+ECO_PYTHON ?= python3 -B
+ECO_LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3) -B
+KLAYOUT ?= klayout
+
+.PHONY: lane-eco prescreen-eco eco eco-test eco-report eco-flat-timing \
+    signoff-lane-eco signoff-prescreen-eco signoff-eco signoff-lane-eco-start signoff-prescreen-eco-start
+
+eco: lane-eco prescreen-eco
+
+# KIT UPDATE
+# The rule for these three files is in the Makefile.
+KIT_UPDATE_DIR = build/kit_update
+ECO_SET_RC = $(KIT_UPDATE_DIR)/setRC.tcl
+ECO_RCX_RULES = $(KIT_UPDATE_DIR)/rcx_patterns.rules
+ECO_BANNED = $(KIT_UPDATE_DIR)/banned_cells.txt
+KIT_RCX_RULES = $(ECO_PLATFORM)/rcx_patterns.rules
+
+# KIT
+# $(call eco_kit_libs,CORNER,THRESHOLDS)
+eco_kit_libs = $(foreach vt,$(2), \
+    $(ECO_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(ECO_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(ECO_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(ECO_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(ECO_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+eco_fill_cells = $(foreach vt,$(1), \
+    $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+eco_lefs = $(ECO_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,$(1),$(ECO_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+eco_cell_gds = $(foreach vt,$(1),$(ECO_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# PARASITICS
+# One extraction serves every corner, since the kit has one set of rules:
+# $(call eco_extract,DATABASE,RULES,SPEF).
+define eco_extract
+	ECO_DATABASE=$(1) ECO_RCX_RULES=$(2) ECO_SPEF=$(3) \
+	    $(ECO_SHELL) eco/extract.tcl > $(3).log 2>&1 || { tail -5 $(3).log; exit 1; }
+	tail -1 $(3).log
+endef
+
+# TIMING
+# Setup and hold of a routed database in both modes at the slow and the fast
+# corner, one session each: $(call eco_timing,LEVEL,DATABASE,SPEF,SS_LIBS,FF_LIBS,OUT).
+define eco_timing
+	@mkdir -p $(dir $(6))
+	rm -f $(6) $(6).*.log
+	for corner in SS FF; do for mode in func shift; do \
+	    if [ $$corner = SS ]; then libs="$(4)"; else libs="$(5)"; fi; \
+	    ECO_LIBS="$$libs" ECO_DATABASE=$(2) ECO_SPEF=$(3) ECO_SDC=constraints/$(1).sdc \
+	        ECO_CORNER=$$corner SIGNOFF_MODE=$$mode \
+	        $(ECO_TIMING_SHELL) eco/timing.tcl > $(6).$$corner.$$mode.log 2>&1 & \
+	done; done; wait
+	cat $(6).SS.func.log $(6).FF.func.log $(6).SS.shift.log $(6).FF.shift.log | grep '^slack' > $(6).tmp
+	test $$(wc -l < $(6).tmp) -eq 8 || { grep -h -i error $(6).*.log | head -5; exit 1; }
+	mv $(6).tmp $(6)
+	cat $(6)
+endef
+
+# Banned cells of a layout; a count above zero is a result, not an error:
+# $(call eco_banned,LEVEL,VIEW,OUT).
+define eco_banned
+	@mkdir -p $(dir $(3))
+	$(ECO_PYTHON) scripts/banned_cells.py $(2) --level $(1) --banned $(ECO_BANNED) > $(3) || [ $$? -eq 1 ]
+	tail -1 $(3)
+endef
+
+# One ECO round on a routed database:
+# $(call eco_round,START,SDC,SS_LIBS,FF_LIBS,DONT_USE,FILL,MARGINS,OUT).
+define eco_round
+	@mkdir -p $(8)
+	ECO_START=$(1) ECO_SDC=$(2) ECO_LIBS_SLOW="$(3)" ECO_LIBS_FAST="$(4)" \
+	    ECO_SET_RC=$(ECO_SET_RC) ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_BANNED=$(ECO_BANNED) \
+	    ECO_DONT_USE="$(5)" ECO_FILL_CELLS="$(6)" ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) $(7) ECO_OUT=$(8) \
+	    $(ECO_SHELL) eco/eco.tcl > $(8)/eco.log 2>&1 || { tail -5 $(8)/eco.log; exit 1; }
+	grep '^eco ' $(8)/eco.log
+endef
+
+# STREAM
+# The technology file names its LEFs relative to the DEF's folder, so it is
+# written next to the DEF: $(call eco_gds,DEF,LEFS,GDS_FILES,EMPTY_CELLS,OUT).
+define eco_gds
+	$(ECO_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ECO_PLATFORM)/KLayout/asap7.lyt \
+	    --output $(dir $(1))klayout.lyt --lef-files $(2) --reference-dir $(dir $(1))
+	GDS_ALLOW_EMPTY='$(4)' $(KLAYOUT) -zz -rd design_name=$(basename $(notdir $(1))) -rd in_def=$(1) \
+	    -rd in_files="$(3)" -rd seal_file= -rd out_file=$(5) -rd tech_file=$(dir $(1))klayout.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(5).log 2>&1 || { rm -f $(5); tail -5 $(5).log; exit 1; }
+	grep -i 'warning\|orphan' $(5).log
+endef
+
+# LANE
+LANE_ECO := $(ECO_BUILD)/lane
+LANE_ECO_START := $(LANE_ECO)/start
+LANE_ECO_VTS = RVT LVT
+LANE_ECO_BANKS = fakeregfile_64x64 fakeregfile_128x64
+LANE_ECO_LIBS_SS = $(call eco_kit_libs,SS,$(LANE_ECO_VTS)) $(foreach bank,$(LANE_ECO_BANKS),$(ECO_LIB_DIR)/$(bank).lib)
+LANE_ECO_LIBS_TT = $(call eco_kit_libs,TT,$(LANE_ECO_VTS)) $(foreach bank,$(LANE_ECO_BANKS),$(ECO_LIB_DIR)/$(bank).lib)
+LANE_ECO_LIBS_FF = $(call eco_kit_libs,FF,$(LANE_ECO_VTS)) $(foreach bank,$(LANE_ECO_BANKS),$(ECO_LIB_DIR)/$(bank).lib)
+LANE_ECO_LEFS = $(call eco_lefs,R L) $(foreach bank,$(LANE_ECO_BANKS),$(ECO_PLATFORM)/lef/$(bank).lef)
+
+# The lane flow's own bar, to which the update adds its cells, and the
+# lane's fill. The lane's routing step keeps 35 ps of setup in hand for the
+# update, which the ECO may spend, so it aims at zero. Hold keeps the flow's
+# margin.
+LANE_ECO_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+LANE_ECO_FILL = $(call eco_fill_cells,R L)
+LANE_ECO_MARGINS = SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=10
+
+lane-eco: $(LANE_ECO)/timing_start_kit.txt $(LANE_ECO)/timing_start.txt $(LANE_ECO)/banned_start.txt \
+    $(LANE_ECO)/lane.gds $(LANE_ECO)/lane.lef $(LANE_ECO)/banned.txt $(LANE_ECO)/timing.txt $(LANE_ECO)/wells.txt
+
+# The lane flow rewrites its results in place, so the ECO starts from copies.
+$(LANE_ECO_START)/6_final.odb: $(LANE_BUILD)/lane_final.gds
+	@mkdir -p $(@D)
+	cp -p $(LANE_RESULTS)/6_final.def $(LANE_RESULTS)/6_final.gds $(@D)/
+	cp -p $(LANE_NETLIST) $(@D)/synth.v
+	cp -p $(LANE_RESULTS)/6_final.odb $@
+
+$(LANE_ECO)/start.spef: $(LANE_ECO_START)/6_final.odb $(ECO_BANNED) eco/extract.tcl
+	$(call eco_extract,$<,$(ECO_RCX_RULES),$@)
+
+$(LANE_ECO)/start_kit.spef: $(LANE_ECO_START)/6_final.odb eco/extract.tcl
+	$(call eco_extract,$<,$(KIT_RCX_RULES),$@)
+
+$(LANE_ECO)/timing_start.txt: $(LANE_ECO)/start.spef eco/timing.tcl
+	$(call eco_timing,lane,$(LANE_ECO_START)/6_final.odb,$<,$(LANE_ECO_LIBS_SS),$(LANE_ECO_LIBS_FF),$@)
+
+$(LANE_ECO)/timing_start_kit.txt: $(LANE_ECO)/start_kit.spef eco/timing.tcl
+	$(call eco_timing,lane,$(LANE_ECO_START)/6_final.odb,$<,$(LANE_ECO_LIBS_SS),$(LANE_ECO_LIBS_FF),$@)
+
+$(LANE_ECO)/banned_start.txt: $(LANE_ECO_START)/6_final.odb $(ECO_BANNED)
+	$(call eco_banned,lane,$(LANE_ECO_START)/6_final.def,$@)
+
+# ECO ROUND
+$(LANE_ECO)/lane.odb $(LANE_ECO)/lane.def &: $(LANE_ECO_START)/6_final.odb $(ECO_BANNED) eco/eco.tcl \
+        $(ECO_REPAIR_TCL) constraints/lane.sdc | $(LANE_ECO)/timing_start.txt $(LANE_ECO)/timing_start_kit.txt \
+        $(LANE_ECO)/banned_start.txt
+	$(call eco_round,$<,constraints/lane.sdc,$(LANE_ECO_LIBS_SS),$(LANE_ECO_LIBS_FF),$(LANE_ECO_DONT_USE), \
+	    $(LANE_ECO_FILL),$(LANE_ECO_MARGINS),$(LANE_ECO))
+
+$(LANE_ECO)/lane.spef: $(LANE_ECO)/lane.odb eco/extract.tcl
+	$(call eco_extract,$<,$(ECO_RCX_RULES),$@)
+
+$(LANE_ECO)/timing.txt: $(LANE_ECO)/lane.spef eco/timing.tcl
+	$(call eco_timing,lane,$(LANE_ECO)/lane.odb,$<,$(LANE_ECO_LIBS_SS),$(LANE_ECO_LIBS_FF),$@)
+
+$(LANE_ECO)/banned.txt: $(LANE_ECO)/lane.def
+	$(ECO_PYTHON) scripts/banned_cells.py $< --level lane --banned $(ECO_BANNED) > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	tail -1 $@
+
+$(LANE_ECO)/lane.gds: $(LANE_ECO)/lane.def
+	$(call eco_gds,$<,$(LANE_ECO_LEFS),$(call eco_cell_gds,R L),fake.*,$@)
+
+# Sign-off's wells item at the top misses the lanes' own taps, so the own
+# well-tap check reads both streams.
+$(LANE_ECO)/wells.txt: $(LANE_ECO)/lane.gds
+	$(ECO_LAYOUT_PYTHON) scripts/wells_check.py $< lane > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	tail -1 $@
+
+# LANE VIEWS
+# Each corner's Liberty comes from a session of its own, and the constraints
+# lose their driving cell, which the top supplies.
+$(LANE_ECO)/views.sdc: constraints/lane.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+$(LANE_ECO)/lane.lef $(LANE_ECO)/lane_slow.lib $(LANE_ECO)/lane_typical.lib $(LANE_ECO)/lane_fast.lib &: \
+        $(LANE_ECO)/lane.spef $(LANE_ECO)/views.sdc eco/views.tcl
+	for role in slow typical fast; do \
+	    case $$role in slow) libs="$(LANE_ECO_LIBS_SS)";; typical) libs="$(LANE_ECO_LIBS_TT)";; \
+	        *) libs="$(LANE_ECO_LIBS_FF)";; esac; \
+	    ECO_LIBS="$$libs" ECO_DATABASE=$(LANE_ECO)/lane.odb ECO_SPEF=$< ECO_SDC=$(LANE_ECO)/views.sdc \
+	        ECO_ROLE=$$role ECO_VIEWS=$(LANE_ECO) ECO_LEF=$$([ $$role = slow ] && echo $(LANE_ECO)/lane.lef) \
+	        $(ECO_TIMING_SHELL) eco/views.tcl > $(LANE_ECO)/views_$$role.log 2>&1 & \
+	done; wait
+	tail -qn 1 $(LANE_ECO)/views_slow.log $(LANE_ECO)/views_typical.log $(LANE_ECO)/views_fast.log
+	test -s $(LANE_ECO)/lane.lef -a -s $(LANE_ECO)/lane_slow.lib -a -s $(LANE_ECO)/lane_typical.lib \
+	    -a -s $(LANE_ECO)/lane_fast.lib
+
+# TOP
+PRESCREEN_ECO := $(ECO_BUILD)/prescreen
+PRESCREEN_ECO_START := $(PRESCREEN_ECO)/start
+PRESCREEN_ECO_VTS = LVT RVT SLVT
+PRESCREEN_ECO_RAMS = fakeram7_64x256 fakeram7_64x28
+PRESCREEN_ECO_RAM_LIBS = $(foreach ram,$(PRESCREEN_ECO_RAMS),$(ECO_LIB_DIR)/$(ram).lib)
+PRESCREEN_ECO_LIBS_SS = $(call eco_kit_libs,SS,$(PRESCREEN_ECO_VTS)) $(PRESCREEN_ECO_RAM_LIBS) $(LANE_ECO)/lane_slow.lib
+PRESCREEN_ECO_LIBS_FF = $(call eco_kit_libs,FF,$(PRESCREEN_ECO_VTS)) $(PRESCREEN_ECO_RAM_LIBS) $(LANE_ECO)/lane_fast.lib
+PRESCREEN_ECO_LEFS = $(call eco_lefs,L R SL) $(foreach ram,$(PRESCREEN_ECO_RAMS),$(ECO_PLATFORM)/lef/$(ram).lef) \
+    $(LANE_ECO)/lane.lef
+
+# The frozen top is timed before the ECO with the lane views that it was
+# built with.
+PRESCREEN_START_LIBS_SS = $(call eco_kit_libs,SS,$(PRESCREEN_ECO_VTS)) $(PRESCREEN_ECO_RAM_LIBS) \
+    $(PRESCREEN_ECO_START)/lane_slow.lib
+PRESCREEN_START_LIBS_FF = $(call eco_kit_libs,FF,$(PRESCREEN_ECO_VTS)) $(PRESCREEN_ECO_RAM_LIBS) \
+    $(PRESCREEN_ECO_START)/lane_fast.lib
+
+# The top flow's own bar and fill, and the margins of its routing step.
+PRESCREEN_ECO_DONT_USE = $(PRESCREEN_DONT_USE)
+PRESCREEN_ECO_FILL = $(call eco_fill_cells,L R SL)
+PRESCREEN_ECO_MARGINS = SETUP_SLACK_MARGIN=20 HOLD_SLACK_MARGIN=15
+
+prescreen-eco: $(PRESCREEN_ECO)/timing_start_kit.txt $(PRESCREEN_ECO)/timing_start.txt \
+    $(PRESCREEN_ECO)/banned_start.txt $(PRESCREEN_ECO)/prescreen.gds $(PRESCREEN_ECO)/banned.txt \
+    $(PRESCREEN_ECO)/timing.txt $(PRESCREEN_ECO)/wells.txt
+
+# The top has no rule for its results as files: make prescreen-final
+# builds them.
+$(PRESCREEN_ECO_START)/6_final.odb: $(PRESCREEN_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp -p $(PRESCREEN_RESULTS)/6_final.def $(PRESCREEN_RESULTS)/6_final.gds $(PRESCREEN_BUILD)/synth.v $(@D)/
+	cp -p $(LANE_LIB_SLOW) $(@D)/lane_slow.lib
+	cp -p $(LANE_LIB_FAST) $(@D)/lane_fast.lib
+	cp -p $(PRESCREEN_RESULTS)/6_final.odb $@
+
+$(PRESCREEN_ECO)/start.spef: $(PRESCREEN_ECO_START)/6_final.odb $(ECO_BANNED) eco/extract.tcl
+	$(call eco_extract,$<,$(ECO_RCX_RULES),$@)
+
+$(PRESCREEN_ECO)/start_kit.spef: $(PRESCREEN_ECO_START)/6_final.odb eco/extract.tcl
+	$(call eco_extract,$<,$(KIT_RCX_RULES),$@)
+
+$(PRESCREEN_ECO)/timing_start.txt: $(PRESCREEN_ECO)/start.spef eco/timing.tcl
+	$(call eco_timing,prescreen,$(PRESCREEN_ECO_START)/6_final.odb,$<, \
+	    $(PRESCREEN_START_LIBS_SS),$(PRESCREEN_START_LIBS_FF),$@)
+
+$(PRESCREEN_ECO)/timing_start_kit.txt: $(PRESCREEN_ECO)/start_kit.spef eco/timing.tcl
+	$(call eco_timing,prescreen,$(PRESCREEN_ECO_START)/6_final.odb,$<, \
+	    $(PRESCREEN_START_LIBS_SS),$(PRESCREEN_START_LIBS_FF),$@)
+
+$(PRESCREEN_ECO)/banned_start.txt: $(PRESCREEN_ECO_START)/6_final.odb $(ECO_BANNED)
+	$(call eco_banned,prescreen,$(PRESCREEN_ECO_START)/6_final.def,$@)
+
+# ECO ROUND
+$(PRESCREEN_ECO)/prescreen.odb $(PRESCREEN_ECO)/prescreen.def &: $(PRESCREEN_ECO_START)/6_final.odb \
+        $(ECO_BANNED) eco/eco.tcl $(ECO_REPAIR_TCL) constraints/prescreen.sdc \
+        $(LANE_ECO)/lane_slow.lib $(LANE_ECO)/lane_fast.lib | $(PRESCREEN_ECO)/timing_start.txt \
+        $(PRESCREEN_ECO)/timing_start_kit.txt $(PRESCREEN_ECO)/banned_start.txt
+	$(call eco_round,$<,constraints/prescreen.sdc,$(PRESCREEN_ECO_LIBS_SS),$(PRESCREEN_ECO_LIBS_FF), \
+	    $(PRESCREEN_ECO_DONT_USE),$(PRESCREEN_ECO_FILL),$(PRESCREEN_ECO_MARGINS),$(PRESCREEN_ECO))
+
+$(PRESCREEN_ECO)/prescreen.spef: $(PRESCREEN_ECO)/prescreen.odb eco/extract.tcl
+	$(call eco_extract,$<,$(ECO_RCX_RULES),$@)
+
+$(PRESCREEN_ECO)/timing.txt: $(PRESCREEN_ECO)/prescreen.spef eco/timing.tcl
+	$(call eco_timing,prescreen,$(PRESCREEN_ECO)/prescreen.odb,$<,$(PRESCREEN_ECO_LIBS_SS),$(PRESCREEN_ECO_LIBS_FF),$@)
+
+$(PRESCREEN_ECO)/banned.txt: $(PRESCREEN_ECO)/prescreen.def
+	$(ECO_PYTHON) scripts/banned_cells.py $< --level prescreen --banned $(ECO_BANNED) > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	tail -1 $@
+
+$(PRESCREEN_ECO)/prescreen.gds: $(PRESCREEN_ECO)/prescreen.def $(LANE_ECO)/lane.gds
+	$(call eco_gds,$<,$(PRESCREEN_ECO_LEFS),$(call eco_cell_gds,L R SL) $(LANE_ECO)/lane.gds,fake.*,$@)
+
+$(PRESCREEN_ECO)/wells.txt: $(PRESCREEN_ECO)/prescreen.gds
+	$(ECO_LAYOUT_PYTHON) scripts/wells_check.py $< prescreen > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	tail -1 $@
+
+# SEEDED TEST
+# The frozen levels hold no banned cell, so copies of them get some by hand:
+# thin gates at both levels and SLVT scan flops at the top, whose database
+# has that threshold. Each copy must fail the banned cell check before the
+# ECO and pass after it.
+ECO_TEST := $(ECO_BUILD)/test
+
+eco-test: $(ECO_TEST)/lane/banned.txt $(ECO_TEST)/prescreen/banned.txt
+
+# $(call eco_seed,LEVEL,START,THIN,SLVT,OUT)
+define eco_seed
+	@mkdir -p $(dir $(5))
+	ECO_START=$(2) ECO_SEEDED=$(5) ECO_THIN=$(3) ECO_SLVT=$(4) \
+	    $(ECO_SHELL) eco/tests/seed_banned.tcl > $(5).log 2>&1 || { tail -5 $(5).log; exit 1; }
+	tail -1 $(5).log
+	$(ECO_PYTHON) scripts/banned_cells.py $(basename $(5)).def --level $(1) --banned $(ECO_BANNED) \
+	    > $(basename $(5)).banned; test $$? -eq 1
+	tail -1 $(basename $(5)).banned
+endef
+
+$(ECO_TEST)/lane/start/6_final.odb: $(LANE_ECO_START)/6_final.odb $(ECO_BANNED) eco/tests/seed_banned.tcl
+	$(call eco_seed,lane,$<,200,0,$@)
+
+$(ECO_TEST)/lane/lane.def: $(ECO_TEST)/lane/start/6_final.odb eco/eco.tcl $(ECO_REPAIR_TCL)
+	$(call eco_round,$<,constraints/lane.sdc,$(LANE_ECO_LIBS_SS),$(LANE_ECO_LIBS_FF),$(LANE_ECO_DONT_USE), \
+	    $(LANE_ECO_FILL),$(LANE_ECO_MARGINS),$(@D))
+
+$(ECO_TEST)/prescreen/start/6_final.odb: $(PRESCREEN_ECO_START)/6_final.odb $(ECO_BANNED) eco/tests/seed_banned.tcl
+	$(call eco_seed,prescreen,$<,100,100,$@)
+
+$(ECO_TEST)/prescreen/prescreen.def: $(ECO_TEST)/prescreen/start/6_final.odb eco/eco.tcl $(ECO_REPAIR_TCL) \
+        $(LANE_ECO)/lane_slow.lib $(LANE_ECO)/lane_fast.lib
+	$(call eco_round,$<,constraints/prescreen.sdc,$(PRESCREEN_ECO_LIBS_SS),$(PRESCREEN_ECO_LIBS_FF), \
+	    $(PRESCREEN_ECO_DONT_USE),$(PRESCREEN_ECO_FILL),$(PRESCREEN_ECO_MARGINS),$(@D))
+
+# $(call eco_test_result,LEVEL,DEF,OUT)
+define eco_test_result
+	$(ECO_PYTHON) scripts/banned_cells.py $(2) --level $(1) --banned $(ECO_BANNED) > $(3).tmp || { cat $(3).tmp; exit 1; }
+	mv $(3).tmp $(3)
+	tail -1 $(3)
+	test $$(grep -c . $(dir $(3))swaps.tsv) -gt 1
+endef
+
+$(ECO_TEST)/lane/banned.txt: $(ECO_TEST)/lane/lane.def
+	$(call eco_test_result,lane,$<,$@)
+
+$(ECO_TEST)/prescreen/banned.txt: $(ECO_TEST)/prescreen/prescreen.def
+	$(call eco_test_result,prescreen,$<,$@)
+
+# SIGN-OFF
+# The lane runs first, because the top's level check reads its report. The
+# start runs time the frozen layouts with the updated rules, as sign-off
+# reads them.
+signoff-lane-eco: lane-eco
+	signoff run signoff/lane_eco.toml -j 4
+
+signoff-prescreen-eco: prescreen-eco
+	signoff run signoff/prescreen_eco.toml -j 4
+
+signoff-eco: signoff-lane-eco signoff-prescreen-eco
+
+signoff-lane-eco-start: $(LANE_ECO_START)/6_final.odb $(ECO_BANNED)
+	signoff run signoff/lane_eco.toml --only slack -D layout=$(LANE_ECO_START)/6_final \
+	    --out build/signoff/lane_eco.start -j 4
+
+signoff-prescreen-eco-start: $(PRESCREEN_ECO_START)/6_final.odb $(ECO_BANNED) $(LANE_ECO)/lane_slow.lib
+	signoff run signoff/prescreen_eco.toml --only slack -D layout=$(PRESCREEN_ECO_START)/6_final \
+	    --out build/signoff/prescreen_eco.start -j 4
+
+# FLAT TIMING
+# The top with the ECO'd lane netlist in its four places, each level with
+# sign-off's extraction by the updated rules. Both sign-off runs come first.
+ECO_MACRO_LIBS = $(foreach macro,$(LANE_ECO_BANKS) $(PRESCREEN_ECO_RAMS),$(ECO_LIB_DIR)/$(macro).lib)
+ECO_SIGNOFF_LANE = build/signoff/lane_eco
+ECO_SIGNOFF_TOP = build/signoff/prescreen_eco
+
+eco-flat-timing:
+	failed=0; for mode in func shift; do \
+	    TOP_NETLIST=$(ECO_SIGNOFF_TOP)/layout/final.v LANE_NETLIST=$(ECO_SIGNOFF_LANE)/layout/final.v \
+	    SLOW_LIBS="$(call eco_kit_libs,SS,$(PRESCREEN_ECO_VTS)) $(ECO_MACRO_LIBS)" \
+	    FAST_LIBS="$(call eco_kit_libs,FF,$(PRESCREEN_ECO_VTS)) $(ECO_MACRO_LIBS)" \
+	    SDC=constraints/prescreen.sdc LANES="u_lane0 u_lane1 u_lane2 u_lane3" \
+	    TOP_SPEF_SLOW=$(ECO_SIGNOFF_TOP)/parasitics/SS.spef TOP_SPEF_FAST=$(ECO_SIGNOFF_TOP)/parasitics/FF.spef \
+	    LANE_SPEF_SLOW=$(ECO_SIGNOFF_LANE)/parasitics/SS.spef LANE_SPEF_FAST=$(ECO_SIGNOFF_LANE)/parasitics/FF.spef \
+	    PARASITICS="sign-off extraction with the updated rules" CLOCK_TREE=1 SIGNOFF_MODE=$$mode \
+	    $(ECO_SHELL) scripts/flat_timing.tcl > $(ECO_BUILD)/flat_timing_$$mode.log 2>&1 || failed=1; \
+	    grep -E '^(PASS|FAIL|flat|     )' $(ECO_BUILD)/flat_timing_$$mode.log; \
+	done; exit $$failed
+
+# FIGURES
+eco-report:
+	$(ECO_PYTHON) eco/report.py
