@@ -202,3 +202,11 @@ met by over 100 ps in every run listed.
      - 0
      - 0
      -
+   * - M7 every 2.7 um and M8 every 5.4 um over the lanes (drop 2.95% to 1.29%)
+     - routed, whole sign-off
+     - +42.5
+     - 0
+     - +17.4
+     - 0
+     - 0
+     -
