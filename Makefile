@@ -10,6 +10,7 @@ include flow/lane.mk
 include flow/prescreen.mk
 -include scripts/checks.mk
 -include tools/checks.mk
+include tools/xprop.mk
 -include eco/eco.mk
 
 # FUNCTION

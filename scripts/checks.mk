@@ -49,7 +49,7 @@ checks: check-floorplan-lane check-floorplan-prescreen check-floorplan-test \
     check-slvt-lane check-slvt-prescreen check-banned-lane check-banned-prescreen \
     check-scan-lane check-scan-prescreen check-scan-test check-flat-timing \
     check-equivalence-lane check-equivalence-prescreen \
-    check-wells-lane check-wells-prescreen check-wells-test
+    check-wells-lane check-wells-prescreen check-wells-test check-xprop
 
 # FLOORPLAN AND SCAN STRUCTURE
 check-floorplan-lane:
