@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all bench lane prescreen signoff signoff-lane signoff-prescreen early ci kit-update handoff clean
+.PHONY: all bench lane prescreen signoff signoff-lane signoff-prescreen early ci kit-update handoff clean lane-unit
 
 all: lane prescreen
 
@@ -68,3 +68,19 @@ ci:
 
 clean:
 	rm -rf build/lane build/prescreen build/signoff build/kit_update
+
+# LANE UNIT TEST
+LANE_UNIT_BUILD := build/lane_unit
+LANE_UNIT_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/lane.json'))['files']))")
+
+lane-unit:
+	@mkdir -p $(LANE_UNIT_BUILD)
+	verilator --binary --timing -j 4 --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module lane_unit_tb -Mdir $(LANE_UNIT_BUILD)/obj tests/lane_unit_tb.sv $(LANE_UNIT_RTL) \
+	    sim/fakeregfile_64x64.v sim/fakeregfile_128x64.v \
+	    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(LANE_UNIT_BUILD)/build.log 2>&1
+	for seed in 1 2 3; do \
+	    $(LANE_UNIT_BUILD)/obj/Vlane_unit_tb +verilator+rand+reset+2 +verilator+seed+$$seed > $(LANE_UNIT_BUILD)/run_$$seed.log || exit 1; \
+	    grep -q "^BENCH PASS" $(LANE_UNIT_BUILD)/run_$$seed.log || exit 1; \
+	    ! grep -q "BENCH FAIL" $(LANE_UNIT_BUILD)/run_$$seed.log || exit 1; \
+	done
