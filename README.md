@@ -91,7 +91,8 @@ versions and steps in tools/README.rst.
 | `make ci` | the test command: testbench with coverage and mutants at both levels, both levels through detailed routing, the early and layout sign-off groups, the floorplan checks and the equivalence proofs |
 | `make lane-final`, `make prescreen-final` | one level from RTL to GDS into build/ |
 | `make signoff` | every level to GDS, the ECO, the whole sign-off of every configuration, and the own checks |
-| `make checks` | the own checks: floorplan and scan structure, scan shift, SLVT share, banned cells, well taps, flat timing, equivalence |
+| `make checks` | the own checks: floorplan and scan structure, scan shift, SLVT share, banned cells, well taps, flat timing, equivalence, and the four-state reset check |
+| `make lane-unit` | the lane's unit test on three seeds |
 | `make kit-update`, `make lane-eco`, `make prescreen-eco` | the late kit update's views and its ECO at each level |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC after the ECO, into build/handoff/ |
 
