@@ -248,70 +248,89 @@ moved and no net rerouted at either level.
 
 Flat timing of the top with the ECO'd lane in its four places
 (``make eco-flat-timing``), on sign-off's extraction with the updated rules,
-meets setup by FLAT_SETUP ps and leaves FLAT_BOUNDARY ps of hold on the worst
-path into a lane. FLAT_REST
+meets setup by 30.0 ps and hold by 12.2 ps, against 34.2 ps and 12.1 ps for
+the frozen pair with the kit's rules. The worst paths across a lane's edge
+keep 37.7 ps of setup and 28.6 ps of hold.
 
 Seeded test
 -----------
 
 Because the frozen levels hold no banned cell, ``make eco-test`` seeds
-copies of them by hand: 200 x1 gates of the lane become their xp33 sizes,
-and at the top 100 gates become xp33 and 100 scan flops their SLVT twins.
-Each seeded copy fails the banned cell check, and the ECO must clear it.
+copies of them by hand and routes the seeded nets again, so that each copy
+is as clean as a layout routed with the banned cells. 200 x1 gates of the
+lane become their xp33 sizes, and at the top 100 gates become xp33 and 100
+scan flops their SLVT twins. Each seeded copy fails the banned cell check,
+and the ECO must clear it. Sign-off's frozen and routing checks then compare
+the result with the seeded copy.
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - seeded
-     - swapped
-     - new footprint
-     - nets routed again
-     - slack, seeded
-     - slack, after ECO
-     - banned after
-   * - lane
-     - 200
-     - 200
-     - 200
+   * - figure
+     - lane
+     - top
+   * - banned cells, seeded / after
+     - 200 / 0
+     - 200 / 0
+   * - instances swapped (new footprint)
+     - 200 (200)
+     - 200 (100)
+   * - nets stripped and routed again
      - 428
-     - setup -18.9 ps, SS
-     - setup 20.6 ps, SS
-     - 0
-   * - top
-     - 200
-     - 200
-     - 100
-     - 217
-     - hold 7.1 ps, FF
-     - hold 17.8 ps, FF
-     - 0
+     - 214
+   * - worst slack, seeded
+     - setup -13.3 ps, SS
+     - hold 7.2 ps, FF
+   * - same slack after the ECO
+     - setup 20.7 ps, SS
+     - hold 17.5 ps, FF
+   * - sign-off cells added / resized / moved
+     - 0 / 200 / 6
+     - 149 / 246 / 6
+   * - sign-off nets rerouted
+     - 104
+     - 420
+   * - sign-off frozen, routing
+     - pass, pass
+     - pass, pass
 
-The flops went to their LVT twins in place and need no new wire. They are
-faster to the clock than the RVT flops that they were seeded from, so the
-top lost hold at the fast corner, and the repair added hold buffers back to
-the 15 ps margin. The gates went back to x1 and were legalized and rerouted,
-and the router closed with no violation in the lane.
-
-SEEDED_SIGNOFF
+The flops went to their LVT twins in place and needed no new wire. They are
+slower to the clock than the SLVT seeds, but faster than the RVT flops that
+most of them were, so the top lost hold at the fast corner and the repair
+added hold buffers back to the 15 ps margin. The gates went back to x1 and
+were legalized with every other cell locked. The router closed the lane with
+no violation.
 
 Open points
 -----------
 
-* The swap path has been run only on the seeded copies, not on a real
-  layout, since none holds a banned cell.
+* The swap path has run only on the seeded copies, since no real layout
+  holds a banned cell.
 * An xp33 family with no other allowed size (``AOI333``, ``OAI222`` and the
-  like) stops the round. Its cure, the non-inverting cell and an inverter,
-  is not written.
-* The top's detailed route leaves 30 shorts and 30 end-of-line faults on M5
-  at the ``m_verdict_*`` pins on the notch's south edge, where the notch
-  counts as an obstruction. They come from the frozen pins, are in the
-  frozen top too, and no ECO wire mends them.
-* ``signoff/prescreen_eco.toml`` repeats the modes, crossings and scan
-  entries of ``signoff/prescreen.toml``, and the lane's ECO configuration
-  repeats ``signoff/lane.toml``. A change there must be made here too.
-* The lane's ECO configuration lists the top's two memories, because the
-  lane is tested inside the top's testbench.
-* The top's start is timed before the ECO with the views that it was built
-  with. Sign-off's start run uses the ECO'd lane's views instead, which the
-  lane ECO leaves unchanged apart from the updated extraction.
+  like) stops the round with the instance names. Its cure, the
+  non-inverting cell and an inverter, is not written.
+* Sign-off's wells item at the top counts only the top's own tap master and
+  fails on the lanes' n-wells, as for the top's own run. The top's open item
+  is keyed to its own configuration, so the ECO's run needs the same row
+  under ``prescreen_eco`` before its verdict can be open rather than failed.
+  The own well-tap check passes on both ECO'd streams.
+* The top's router leaves 30 shorts and 30 end-of-line faults on M5 at the
+  ``m_verdict_*`` pins on the notch's south edge, where the notch counts as
+  an obstruction. They come with the frozen pins, stand in the frozen top
+  too, and sign-off's routing check passes them.
+* Flat timing's unannotated item fails on 156 carry outputs of the lanes'
+  adders that have loads but no parasitics, as it does on the frozen pair.
+* The ECO configurations repeat the level configurations apart from the
+  layout, the frozen table, the corners and the lane's views. A change in
+  ``signoff/lane.toml`` or ``signoff/prescreen.toml`` must be made here too.
+* Every round writes a new GDS, so the lane must be signed off again after
+  each lane round before the top's level check can pass.
+* When a round changes nothing, its DEF can equal the start byte for byte,
+  and sign-off's frozen check then refuses to run. The start is therefore
+  the flow's own ``6_final.def``, whose header differs.
+* The top's start is timed before the ECO with the lane views that it was
+  built with. Sign-off's start run takes the ECO'd lane's views instead,
+  which differ from those only by the updated extraction.
+* ``make lane-eco`` rebuilds the frozen lane first when its sources are
+  newer. The runs here took the layouts as they stood, with
+  ``-o build/lane/lane_final.gds``.
