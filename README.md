@@ -59,8 +59,8 @@ Closed:
 * Testbench of twelve runs, written from the specification: lines and
   branches 100%, mutants 29 of 30, control mutants 18 of 20.
 * Both levels through routing and GDS, and a whole sign-off run of each.
-* The landing checks (`make ci`): 12 passed, 0 failed on commit `e363acc`,
-  in a clean clone, in 31 minutes.
+* The landing checks (`make ci`): 12 passed, 0 failed on commits `e363acc` and `6feee20`,
+  each in a clean clone, in about 31 minutes.
 
 Open:
 
