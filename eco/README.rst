@@ -88,10 +88,12 @@ To take the present layouts as they stand, add
      - result under ``build/eco/``
    * - ``lane-eco``
      - ``lane/lane.def``, ``lane.gds``, ``lane.lef``, ``lane_{slow,typical,fast}.lib``,
-       ``swaps.tsv``, ``banned.txt``, ``timing.txt``
+       ``swaps.tsv``, ``banned.txt``, ``timing.txt``, ``wells.txt``
    * - ``prescreen-eco``
      - ``prescreen/prescreen.def``, ``prescreen.gds``, ``swaps.tsv``,
-       ``banned.txt``, ``timing.txt``
+       ``banned.txt``, ``timing.txt``, ``wells.txt``
+   * - ``eco-flat-timing``
+     - the top flat with the four lanes, after both sign-off runs
    * - ``eco-test``
      - ``test/LEVEL/``: the ECO on copies seeded with banned cells
    * - ``eco-report``
@@ -206,45 +208,52 @@ the hold slack of the functional mode.
      - 41.0 / 0
      - 41.0 / 0
      - 46.3 / 0
-     - TOP_SS
+     - 38.5 / 0
    * - hold WNS, SS
      - 44.6
      - 44.6
      - 44.6
      -
-     - TOP_HOLD_SS
+     - 44.6
    * - setup WNS / TNS, FF
      - 183.4 / 0
      - 180.0 / 0
      - 180.0 / 0
      -
-     - TOP_FF
+     - 178.1 / 0
    * - hold WNS, FF
      - 17.5
      - 17.7
      - 17.7
      -
-     - TOP_HOLD_FF
+     - 17.5
 
 The sign-off figures before the update are those of the flows' own runs in
 the run records. Sign-off's slack of the frozen starts with the updated
 rules equals its slack after the ECO at both levels, since the ECO changed
 no cell and no wire.
 
-The update costs the lane 15 ps of setup slack at the slow corner and the
-top 5 ps, inside the 30 ps reserve that the design review set against an
-expected 15 to 25 ps. The lane's worst path is the input budget from
-``cfg_h0_bypass[0]`` into the classifier, whose long wire from the west edge
-takes most of the added capacitance. Hold gains up to 4 ps, because the
-slower wires delay the early paths too. With slack left at every corner the
-repair had nothing to do at either level, and the round only placed the fill
-again. Sign-off's frozen check counts no cell added, removed, resized or
-moved and no net rerouted at either level.
+At sign-off the update costs the lane 15 ps of setup slack at the slow
+corner and the top 8 ps (5 ps by the router), inside the 30 ps reserve that
+the design review set against an expected 15 to 25 ps. The lane's worst path
+is the input budget from ``cfg_h0_bypass[0]`` into the classifier, whose
+long wire from the west edge takes most of the added capacitance. Hold
+gains up to 4 ps, because the slower wires delay the early paths too. With
+slack left at every corner the repair had nothing to do at either level, and
+the round only placed the fill again. Sign-off's frozen check counts no
+cell added, removed, resized or moved and no net rerouted at either level.
+
+The lane signs off. At the top only the wells item of ``lvs`` is left,
+which misses the lanes' own taps and stands on the pending list as for the
+top's own run, so the top's verdict is open. Its level check finds the
+lane's run passed on the same GDS.
 
 .. code-block:: text
 
    SIGNOFF PASS lane_eco: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record
-   TOP_VERDICT
+   SIGNOFF OPEN prescreen_eco (not signed off): 29 passed; open: lvs; not applicable: antenna, rebuilt, faults, record
+   OPEN  lvs          6 of 7 items passed, 620 s
+           fail wells: 4024 n-wells reach no tap (fill every row): ... [open: tool: the same fault as prescreen:lvs:wells, ...]
 
 Flat timing of the top with the ECO'd lane in its four places
 (``make eco-flat-timing``), on sign-off's extraction with the updated rules,
@@ -310,16 +319,16 @@ Open points
   like) stops the round with the instance names. Its cure, the
   non-inverting cell and an inverter, is not written.
 * Sign-off's wells item at the top counts only the top's own tap master and
-  fails on the lanes' n-wells, as for the top's own run. The top's open item
-  is keyed to its own configuration, so the ECO's run needs the same row
-  under ``prescreen_eco`` before its verdict can be open rather than failed.
-  The own well-tap check passes on both ECO'd streams.
+  fails on the lanes' n-wells, as in the top's own run. It is on the pending
+  list for the ECO's run as well, and the own well-tap check stands in and
+  passes on both ECO'd streams.
 * The top's router leaves 30 shorts and 30 end-of-line faults on M5 at the
   ``m_verdict_*`` pins on the notch's south edge, where the notch counts as
   an obstruction. They come with the frozen pins, stand in the frozen top
   too, and sign-off's routing check passes them.
 * Flat timing's unannotated item fails on 156 carry outputs of the lanes'
-  adders that have loads but no parasitics, as it does on the frozen pair.
+  adders that have loads but no parasitics, as it does on the frozen pair,
+  where it stands on the pending list.
 * The ECO configurations repeat the level configurations apart from the
   layout, the frozen table, the corners and the lane's views. A change in
   ``signoff/lane.toml`` or ``signoff/prescreen.toml`` must be made here too.

@@ -63,11 +63,11 @@ def cell(value):
 
 def table(level, folder, signoff):
     columns = [
-        ("before, kit rules", read_timing(folder / "timing_start_kit.txt")),
-        ("before, updated rules", read_timing(folder / "timing_start.txt")),
-        ("after ECO", read_timing(folder / "timing.txt")),
-        ("sign-off, before", read_signoff(signoff / f"{level}_eco.start" / "report.json")),
-        ("sign-off, after", read_signoff(signoff / f"{level}_eco" / "report.json")),
+        ("router, kit rules", read_timing(folder / "timing_start_kit.txt")),
+        ("router, updated rules", read_timing(folder / "timing_start.txt")),
+        ("router, after ECO", read_timing(folder / "timing.txt")),
+        ("sign-off, start", read_signoff(signoff / f"{level}_eco.start" / "report.json")),
+        ("sign-off, after ECO", read_signoff(signoff / f"{level}_eco" / "report.json")),
     ]
     rows = [["banned cells", "", banned_count(folder / "banned_start.txt"), banned_count(folder / "banned.txt"), "", ""],
             ["instances swapped", "", "", swap_count(folder / "swaps.tsv"), "", ""]]

@@ -44,16 +44,16 @@ prescreen,timed_endpoints,22222
 prescreen,wire_length_um,331123
 prescreen_eco,bench_cycles_per_block,64
 prescreen_eco,bench_verdict_latency_cycles,225
-prescreen_eco,cell_area_um2,3610.26
+prescreen_eco,cell_area_um2,3710.84
 prescreen_eco,core_area_um2,184288
 prescreen_eco,die_area_um2,186245
 prescreen_eco,excepted_endpoints,1605
 prescreen_eco,exceptions,8
-prescreen_eco,hold_slack_ns,0.017628
-prescreen_eco,max_delays_ns,40.2151
+prescreen_eco,hold_slack_ns,0.017499
+prescreen_eco,max_delays_ns,40.223
 prescreen_eco,period_ns,0.714
-prescreen_eco,power_mw,740.855
-prescreen_eco,setup_slack_ns,0.044366
+prescreen_eco,power_mw,741.215
+prescreen_eco,setup_slack_ns,0.038462
 prescreen_eco,synth_cells,15489
 prescreen_eco,timed_endpoints,22222
-prescreen_eco,wire_length_um,328734
+prescreen_eco,wire_length_um,331123
