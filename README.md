@@ -23,7 +23,9 @@ command, and only SIGNOFF PASS counts.
   wells item of lvs, which cannot see the lanes' own taps. It is listed as a
   tool fault in signoff/pending, and the project's own well check stands in
   (runs/signoff/prescreen.txt, layouts built from the files of commit `01ce931`).
-* The late kit update's ECO and its sign-off at both levels are open.
+* After the late kit update's ECO, the lane gives **SIGNOFF PASS**
+  (runs/signoff/lane_eco.txt) and the top **SIGNOFF OPEN**, open only on the
+  same wells fault (runs/signoff/prescreen_eco.txt).
 
 | target | limit | lane | top |
 |---|---|---|---|
@@ -38,7 +40,7 @@ command, and only SIGNOFF PASS counts.
 | channels between lanes | 12 um at most | | 11.99 um |
 | outline | lanes near 1:1.5 with ports on a short edge; top L at 1.25:1, notch 40% x 45% | 160.0 x 107.2 um, ports west | 482.5 x 386 um, notch 193 x 173.7 um |
 | signal layers | lane M1-M6, top M1-M7, M8-M9 power | M2-M6 | M2-M7 |
-| setup reserve before the kit update | 30 ps at the slow corner | +36.1 ps; +21.6 ps with the update's views | +42.5 ps |
+| setup reserve before the kit update | 30 ps at the slow corner | +36.1 ps; +21.4 ps after the ECO | +42.5 ps; +38.5 ps after the ECO |
 | clock skew and slew at registers | sign-off limits | 18.7 ps, 30.3 ps | 21.1 ps, 26.9 ps |
 | router and deck violations | none | 0 and 0 | 0 and 0 |
 | macros | 69 | 16 a lane | 4 buffers and the queue, with 4 lanes |
@@ -66,13 +68,14 @@ Open:
 
 * prescreen:lvs:wells, a fault of the sign-off command (signoff/pending).
   `make check-wells-prescreen` finds all 6,054 of the top's n-wells tied.
-* The late kit update: the derived views (`make kit-update`) are built and
-  timed on both frozen levels, and neither level holds a banned cell, so the
-  ECO swaps nothing and keeps positive slack (lane +21.4 ps, top +44.4 ps at
-  the slow corner with the updated extraction, from a development pair of
-  layouts). The ECO scripts and their sign-off configurations are in eco/
-  and signoff/*_eco.toml; their whole sign-off on the final layouts has not
-  been run.
+* The late kit update: neither frozen level holds a banned cell, so the ECO
+  swaps nothing (0 cells added, removed, resized or moved, 0 nets rerouted);
+  with the updated extraction the lane keeps +21.4 ps and the top +38.5 ps of
+  setup at the slow corner, and flat timing +30.0 ps. The swap path has run
+  only on seeded copies (200 banned cells a level, all cleared), and an xp33
+  cell with no other allowed size would stop the round. The ECO'd pair was
+  signed off from the development copies in build/eco, not from a clean
+  clone.
 * Hand-off views after the ECO (`make handoff`) have not been built from the
   final layouts.
 * Lane mutant 29 (a digit of the pair term stuck at 0) survives at the lane
