@@ -30,12 +30,20 @@ build/kit_update/banned_cells.txt: eco/kit_update.tcl
 	tclsh eco/kit_update.tcl build/kit_update
 
 # SIGN-OFF
-# The lane runs first, because the top's level check reads its report.
+# One sign-off runs at a time, so that layout steps can go on beside it under
+# make -j 2. A level's run starts before its top's, because the top's level
+# check reads the level's report. SIGNOFF_FLAGS=--release applies the release
+# bars.
+SIGNOFF_FLAGS ?=
+SIGNOFF_RUN = flock build/signoff.lock signoff run $(SIGNOFF_FLAGS)
+
 signoff-lane: lane-final
-	signoff run signoff/lane.toml -j 8
+	@mkdir -p build
+	$(SIGNOFF_RUN) signoff/lane.toml -j 8
 
 signoff-prescreen: prescreen-final
-	signoff run signoff/prescreen.toml -j 8
+	@mkdir -p build
+	$(SIGNOFF_RUN) signoff/prescreen.toml -j 8
 
 # The whole sign-off: both frozen levels, the kit update's ECO at both
 # levels with its own configurations, and the project's own checks.

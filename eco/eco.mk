@@ -316,10 +316,10 @@ $(ECO_TEST)/prescreen/banned.txt: $(ECO_TEST)/prescreen/prescreen.def
 # start runs time the frozen layouts with the updated rules, as sign-off
 # reads them.
 signoff-lane-eco: lane-eco
-	signoff run signoff/lane_eco.toml -j 4
+	$(SIGNOFF_RUN) signoff/lane_eco.toml -j 4
 
 signoff-prescreen-eco: prescreen-eco
-	signoff run signoff/prescreen_eco.toml -j 4
+	$(SIGNOFF_RUN) signoff/prescreen_eco.toml -j 4
 
 signoff-eco: signoff-lane-eco signoff-prescreen-eco
 

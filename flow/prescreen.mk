@@ -14,10 +14,9 @@ export LANE_LEF LANE_LIB_SLOW LANE_LIB_FAST LANE_GDS
 
 include tools/prescreen.mk
 
-# The platform's list less the scan flops, which repair may size, plus flops
-# without a scan twin and the SLVT sequential cells that the kit update bars.
-PRESCREEN_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN* \
-    DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
+# The platform's list less the scan flops, which repair may size, plus the
+# flops that have no scan twin of the same polarity.
+PRESCREEN_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN*
 
 # The netlist is taken in once by the synth step. Later calls name its copies
 # as old, or every call would start the layout anew.

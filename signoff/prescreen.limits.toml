@@ -90,3 +90,8 @@ max = 64.0
 [[goal]]
 figure = "bench_verdict_latency_cycles"    # after a block's last intake beat, without contention
 max = 228
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"            # bounding box of the L, 482.5 x 386 um, 1.25:1
+max = 186250

@@ -16,6 +16,9 @@ export LANE_SDC = $(SDC_FILE)
 BANK_LIBS = $(PLATFORM_FILES)/lib/NLDM/fakeregfile_64x64.lib \
             $(PLATFORM_FILES)/lib/NLDM/fakeregfile_128x64.lib
 export ASAP7_USE_VT = RVT LVT
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_R H
+export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_R L
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIBS)

@@ -7,8 +7,13 @@ export DESIGN_NICKNAME = prescreen
 export PLATFORM = asap7
 
 # LIBRARIES
-# The platform takes taps, ties and hold buffers from the first threshold.
+# LVT first, so that the flops and the clock tree are LVT. The tap and tie
+# cells are named, since the platform would take them from the first threshold
+# and the lanes place RVT taps. One tap master serves the whole hierarchy.
 export ASAP7_USE_VT = LVT RVT SLVT
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_R H
+export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_R L
 export CORNER = WC
 export CORNERS = slow fast
 
