@@ -5,7 +5,8 @@ PRESCREEN_CONFIG := $(abspath flow/prescreen/config.mk)
 PRESCREEN_RTL ?= $(filter-out rtl/lane.sv,$(wildcard rtl/*.sv))
 
 # LANE VIEWS
-LANE_DIR ?= build/lane
+# The lane rules name their views by absolute path.
+LANE_DIR ?= $(LANE_VIEW_DIR)
 LANE_LEF ?= $(LANE_DIR)/lane.lef
 LANE_LIB_SLOW ?= $(LANE_DIR)/lane_slow.lib
 LANE_LIB_FAST ?= $(LANE_DIR)/lane_fast.lib
