@@ -60,6 +60,7 @@ $(LANE_BUILD)/lane_final.gds: $(LANE_BUILD)/lane_routed.def
 # The timing model counts a driving cell into every arc, so the views are
 # written from the constraints without it. The top drives the ports itself.
 $(LANE_VIEW_DIR)/lane_views.sdc: constraints/lane.sdc
+	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
 $(LANE_VIEW_DIR)/lane.lef $(LANE_VIEW_DIR)/lane_slow.lib $(LANE_VIEW_DIR)/lane_typical.lib \
