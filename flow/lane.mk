@@ -9,8 +9,10 @@ LANE_VIEWS = $(addprefix $(LANE_VIEW_DIR)/,lane.lef lane_slow.lib lane_typical.l
 LANE_FLOW_FILES = flow/lane.mk $(LANE_CONFIG) constraints/lane.sdc $(LANE_HOOKS) $(LAYOUT_FLOW_FILES)
 
 # The netlist and the SDC are put in place of synthesis results, and -o keeps
-# the flow from running its own synthesis again on every call.
-LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# the flow from running its own synthesis again on every call. The stock flow
+# runs its stages one at a time (-j 1), since its rules miss some order under
+# a parallel make.
+LANE_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(LANE_CONFIG)) \
   WORK_HOME=$(abspath $(LANE_BUILD))/orfs \
   SYNTH_NETLIST_FILES=$(abspath $(LANE_NETLIST)) \

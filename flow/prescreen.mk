@@ -20,8 +20,9 @@ include tools/prescreen.mk
 PRESCREEN_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN*
 
 # The netlist is taken in once by the synth step. Later calls name its copies
-# as old, or every call would start the layout anew.
-PRESCREEN_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# as old, or every call would start the layout anew. The stock flow runs its
+# stages one at a time, as under a parallel make its rules miss some order.
+PRESCREEN_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(PRESCREEN_CONFIG) WORK_HOME=$(PRESCREEN_WORK) NUM_CORES=4 \
     SYNTH_NETLIST_FILES=$(abspath $(PRESCREEN_BUILD)/synth.v) \
     DONT_USE_CELLS="$(PRESCREEN_DONT_USE)" $(PRESCREEN_FLOW_TOOLS)
