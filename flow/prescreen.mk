@@ -37,7 +37,7 @@ prescreen-synth: $(PRESCREEN_BUILD)/synth.v
 PRESCREEN_FLOW_FILES = flow/prescreen.mk tools/prescreen.mk $(wildcard flow/prescreen/*) \
     $(wildcard flow/scripts/prescreen_*.tcl) flow/scripts/scan_swap.tcl flow/scripts/dont_use.tcl \
     $(wildcard tools/prescreen_*.tcl) \
-    $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST)
+    $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST) $(LANE_GDS)
 
 $(PRESCREEN_RESULTS)/1_synth.odb: $(PRESCREEN_BUILD)/synth.v constraints/prescreen.sdc $(PRESCREEN_FLOW_FILES)
 	rm -rf $(addprefix $(PRESCREEN_WORK)/,results logs reports objects)
