@@ -57,7 +57,10 @@ export POST_GLOBAL_PLACE_TCL = $(PRESCREEN_FLOW)/port_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = $(PRESCREEN_ROOT)/flow/scripts/dont_use.tcl
 export POST_DETAIL_PLACE_TCL = $(PRESCREEN_FLOW)/post_place.tcl
 export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
-export SETUP_SLACK_MARGIN = 20
+# Setup keeps 40 ps in hand through the tree and global routing, so that the
+# 30 ps reserve at the slow corner survives routing. With 20, sign-off read
+# 26 ps on a reset path that also carries hold buffers.
+export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 15
 
 # CLOCK TREE
