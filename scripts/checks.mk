@@ -43,11 +43,11 @@ CHECKS_RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
 .PHONY: checks check-floorplan-lane check-floorplan-prescreen check-floorplan-test \
     check-slvt-lane check-slvt-prescreen check-banned-lane check-banned-prescreen \
-    check-scan-lane check-scan-prescreen check-scan-test check-flat-timing
+    check-scan-lane check-scan-prescreen check-scan-test check-flat-timing check-flat-timing-test
 
 checks: check-floorplan-lane check-floorplan-prescreen check-floorplan-test \
     check-slvt-lane check-slvt-prescreen check-banned-lane check-banned-prescreen \
-    check-scan-lane check-scan-prescreen check-scan-test check-flat-timing \
+    check-scan-lane check-scan-prescreen check-scan-test check-flat-timing check-flat-timing-test \
     check-equivalence-lane check-equivalence-prescreen \
     check-wells-lane check-wells-prescreen check-wells-test check-xprop
 
@@ -181,18 +181,31 @@ FLAT_INPUTS = $(call flat_netlist,prescreen) $(call flat_netlist,lane) \
     $(call flat_spef,prescreen,slow) $(call flat_spef,prescreen,fast) \
     $(call flat_spef,lane,slow) $(call flat_spef,lane,fast)
 
+flat_env = TOP_NETLIST=$(call flat_netlist,prescreen) LANE_NETLIST=$(call flat_netlist,lane) \
+    SLOW_LIBS="$(call kit_libs,SS) $(MACRO_SLOW_LIBS)" FAST_LIBS="$(call kit_libs,FF) $(MACRO_SLOW_LIBS)" \
+    SDC=constraints/prescreen.sdc LANES="u_lane0 u_lane1 u_lane2 u_lane3" \
+    TOP_SPEF_SLOW=$(call flat_spef,prescreen,slow) TOP_SPEF_FAST=$(call flat_spef,prescreen,fast) \
+    LANE_SPEF_SLOW=$(1) LANE_SPEF_FAST=$(2) \
+    PARASITICS="top $(call flat_source,prescreen), lane $(call flat_source,lane)" \
+    CLOCK_TREE=$(if $(filter $(PRESCREEN_PLACED_DEF),$(PRESCREEN_LAYOUT)),0,1)
+
 check-flat-timing: $(FLAT_INPUTS)
 	failed=0; for mode in func shift; do \
-	    TOP_NETLIST=$(call flat_netlist,prescreen) LANE_NETLIST=$(call flat_netlist,lane) \
-	    SLOW_LIBS="$(call kit_libs,SS) $(MACRO_SLOW_LIBS)" FAST_LIBS="$(call kit_libs,FF) $(MACRO_SLOW_LIBS)" \
-	    SDC=constraints/prescreen.sdc LANES="u_lane0 u_lane1 u_lane2 u_lane3" \
-	    TOP_SPEF_SLOW=$(call flat_spef,prescreen,slow) TOP_SPEF_FAST=$(call flat_spef,prescreen,fast) \
-	    LANE_SPEF_SLOW=$(call flat_spef,lane,slow) LANE_SPEF_FAST=$(call flat_spef,lane,fast) \
-	    PARASITICS="top $(call flat_source,prescreen), lane $(call flat_source,lane)" \
-	    CLOCK_TREE=$(if $(filter $(PRESCREEN_PLACED_DEF),$(PRESCREEN_LAYOUT)),0,1) SIGNOFF_MODE=$$mode \
+	    $(call flat_env,$(call flat_spef,lane,slow),$(call flat_spef,lane,fast)) SIGNOFF_MODE=$$mode \
 	    $(LAYOUT_SHELL) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_$$mode.log 2>&1 || failed=1; \
 	    grep -E '^(PASS|FAIL|flat|     )' $(CHECKS)/flat_timing_$$mode.log; \
 	done; exit $$failed
+
+# A lane SPEF with one loaded net taken out must fail the annotation item once
+# for each lane copy. The same file stands for both corners, because the
+# annotation report of the router's timer covers only the first corner.
+check-flat-timing-test: $(FLAT_INPUTS)
+	@mkdir -p $(CHECKS)/flat_drop_net
+	$(PYTHON) tests/cases/spef_drop_net.py $(call flat_spef,lane,slow) $(CHECKS)/flat_drop_net/lane.spef
+	! $(call flat_env,$(CHECKS)/flat_drop_net/lane.spef,$(CHECKS)/flat_drop_net/lane.spef) SIGNOFF_MODE=func \
+	    $(LAYOUT_SHELL) scripts/flat_timing.tcl > $(CHECKS)/flat_drop_net/flat_timing.log 2>&1
+	grep -E '^FAIL unannotated:func +4 drivers with loads, 0 names not found, 0 in part' \
+	    $(CHECKS)/flat_drop_net/flat_timing.log
 
 # WELL TAPS
 # Stands in for sign-off's wells item at the top, which counts only the tap

@@ -51,30 +51,58 @@ puts "flat $mode: parasitics $::env(PARASITICS); clocks [expr {$::env(CLOCK_TREE
 set passed 0
 set failed 0
 
-# Drivers without parasitics are allowed only where nothing reads their net,
-# as on the unused carry outputs of adders.
+# ANNOTATION
+# A driver may go without parasitics only where nothing reads it. The lane
+# leaves some adder outputs (CON, SN) open, with no net at all, so loads are
+# counted on the net in the flat graph rather than taken from a missing net.
+# A listed name that the design does not hold counts against the item.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-set bare {}
-set parts 0
+set listed {}
+set found {}
+set section ""
 foreach line [split $annotation \n] {
-    set name [string trim $line]
-    if {[regexp {Found (\d+) partially} $name -> count]} {
-        set parts $count
+    set text [string trim $line]
+    if {[regexp {^Found (\d+) (unannotated|partially)} $text -> count section]} {
+        dict set found $section $count
+    } elseif {$text ne "" && $section eq "unannotated"} {
+        lappend listed $text
     }
-    if {$name eq "" || [string match Found* $name]} continue
-    set driver [get_pins -quiet $name]
+}
+
+set bare {}
+set unknown {}
+set open 0
+set unloaded 0
+foreach name $listed {
+    set driver [get_pins -quiet [list $name]]
     if {$driver eq ""} {
-        set driver [get_ports -quiet $name]
+        set driver [get_ports -quiet [list $name]]
     }
-    set net [expr {$driver eq "" ? "" : [get_nets -quiet -of_objects $driver]}]
-    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    if {$driver eq ""} {
+        lappend unknown $name
+        continue
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net eq "" || $net eq "NULL"} {
+        incr open
+    } elseif {[llength [get_fanout -from $net -flat -pin_levels 1 -trace_arcs all]] == 0} {
+        incr unloaded
+    } else {
         lappend bare $name
     }
 }
-set ok [expr {[llength $bare] == 0 && $parts == 0}]
+
+set readable [expr {[dict exists $found unannotated] && [dict exists $found partially]
+    && [dict get $found unannotated] == [llength $listed]}]
+if {!$readable} {
+    puts "flat $mode: cannot read the annotation report ([llength $listed] names listed, counts: $found)"
+}
+set parts [expr {[dict exists $found partially] ? [dict get $found partially] : -1}]
+puts "flat $mode: [llength $listed] drivers without parasitics, $open open pins, $unloaded nets without loads"
+set ok [expr {$readable && [llength $bare] == 0 && [llength $unknown] == 0 && $parts == 0}]
 incr [expr {$ok ? "passed" : "failed"}]
-puts [format "%s %-22s %d drivers with loads, %d in part  %s" [expr {$ok ? "PASS" : "FAIL"}] \
-    unannotated:$mode [llength $bare] $parts [lrange $bare 0 4]]
+puts [format "%s %-22s %d drivers with loads, %d names not found, %d in part  %s" [expr {$ok ? "PASS" : "FAIL"}] \
+    unannotated:$mode [llength $bare] [llength $unknown] $parts [lrange [concat $bare $unknown] 0 4]]
 
 # SLACK
 foreach corner {slow fast} {
