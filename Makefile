@@ -54,22 +54,7 @@ early: lane-place prescreen-place
 	signoff run signoff/prescreen.toml --early build/prescreen/placed.def --out build/signoff/prescreen.early
 
 # HAND-OFF
-# Views of both levels after the kit update's ECO, with the pin orders of the
-# floorplan scripts. The top's own abstract and Liberty are not built; the
-# chip sees the top through its GDS, netlist and parasitics.
-HANDOFF := build/handoff
-
-handoff: lane-eco prescreen-eco build/kit_update/banned_cells.txt
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp build/eco/lane/lane.gds build/eco/lane/lane.lef build/eco/lane/lane.v build/eco/lane/lane.spef $(HANDOFF)/
-	cp build/eco/lane/lane_slow.lib build/eco/lane/lane_typical.lib build/eco/lane/lane_fast.lib $(HANDOFF)/
-	cp build/eco/prescreen/prescreen.gds build/eco/prescreen/prescreen.v build/eco/prescreen/prescreen.spef $(HANDOFF)/
-	cp build/eco/prescreen/prescreen.def build/eco/lane/lane.def $(HANDOFF)/
-	cp constraints/lane.sdc constraints/prescreen.sdc $(HANDOFF)/
-	python3 -B scripts/banned_cells.py $(HANDOFF)/lane.v --level lane --banned build/kit_update/banned_cells.txt
-	python3 -B scripts/banned_cells.py $(HANDOFF)/prescreen.v --level prescreen --banned build/kit_update/banned_cells.txt
-	ls -l $(HANDOFF)
+include scripts/handoff.mk
 
 ci:
 	bash scripts/ci.sh

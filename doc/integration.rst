@@ -1,15 +1,21 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``prescreen`` next to the
-compressor dispatcher. Ports and registers are in the Interface note; this
-note covers the views, the outline, the pins, clocks, power and test.
+``prescreen`` is placed next to the compressor dispatcher as one hardened
+block. It holds four copies of the hardened ``lane`` (``u_lane0`` to
+``u_lane3``), five memories and the top logic, and it runs on two
+asynchronous clocks. Ports and registers are in the Interface note. These
+notes cover what the chip team gets from us, and the outline, pins, clocks,
+power and test.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the checkout into ``build/handoff/``.
-Nothing there is committed.
+``make -j4 handoff`` builds every view from the layouts after the late kit
+update's ECO and writes them to ``build/handoff/``. Nothing there is
+committed. The top is delivered as a block through its GDS, netlists,
+parasitics and constraints. We build no abstract or Liberty view of the top
+itself.
 
 .. list-table::
    :header-rows: 1
@@ -18,29 +24,133 @@ Nothing there is committed.
      - top
      - lane
    * - GDS
-     - prescreen.gds (lanes merged)
+     - prescreen.gds, with the lanes' own streams merged
      - lane.gds
    * - LEF abstract
-     - prescreen.lef
+     -
      - lane.lef
    * - Liberty, slow, typical and fast
-     - prescreen_{slow,typical,fast}.lib
-     - lane_{slow,typical,fast}.lib
-   * - netlist
-     - prescreen.v (lanes as instances)
+     -
+     - lane_slow.lib, lane_typical.lib, lane_fast.lib
+   * - netlist for timing and simulation
+     - prescreen.v, the lanes as instances of ``lane``
      - lane.v
-   * - parasitics
-     - prescreen.spef
-     - lane.spef
+   * - netlist with taps, fill and decap, and supply connections
+     - prescreen_physical.v
+     - lane_physical.v
+   * - parasitics, slow, typical and fast
+     - prescreen_slow.spef, prescreen_typical.spef, prescreen_fast.spef
+     - lane_slow.spef, lane_typical.spef, lane_fast.spef
    * - constraints
-     - prescreen.sdc (both modes)
-     - lane.sdc (both modes)
+     - prescreen_func.sdc, prescreen_shift.sdc
+     - lane_func.sdc, lane_shift.sdc
 
-The views come from the layouts after the late kit update's ECO. The
-Liberty views are written one corner a session, from constraints without a
-driving cell, because a session with several corners loaded gives the fast
-view the slow clock-to-output. The memories have typical timing views only,
-so figures that rest on them are estimates.
+``work/`` beside the views holds the logs of the sessions that wrote them, and
+``test/`` the spoilt copies of ``make handoff-test``. Neither is part of the
+hand-off.
+
+Parasitics
+~~~~~~~~~~
+
+The kit update comes with one set of extraction rules, and the ECO's sign-off
+extracts its slow, typical and fast corners with it. Each level is therefore
+extracted once, and its three SPEF files are the same extraction under three
+names. The rules hold 12% more wire capacitance on M1 to M7 than the kit's own.
+
+Liberty and abstract
+~~~~~~~~~~~~~~~~~~~~
+
+Each Liberty view is written in a session that holds only its own corner's
+cell libraries, because with a second corner loaded every view got the slow
+clock-to-output, which hides hold misses at the top. The views are written
+from the lane constraints without set_driving_cell, since the timing model
+would otherwise count the driving cell into every arc. scan_en and test_mode
+are left free there, so the views carry the arcs of both modes. These are the
+same views that the top's ECO was timed with.
+
+The abstract keeps the lane's pins where its floorplan placed them, and
+``make handoff`` checks their order. The lane has 140 signal pins, all on M4 at the west edge between y = 30.06 and
+71.92 um, and two supply pins (see Power).
+
+Constraints
+~~~~~~~~~~~
+
+The committed constraints compute their port delays and reset bounds from the
+clock tree, with procedures of the sign-off command. The hand-off files are
+written by the timer instead, one a level and mode, from the final layout with
+its slow-corner parasitics. They stand alone. Every delay is a number, nothing
+is sourced, and the only names in them are ports, pins, clocks and library
+cells of the delivered netlists. Each port delay counts from the clock
+arrival at a named reference register, the one nearest the mean arrival of
+its clock (``-reference_pin``). The reset bounds include the mean arrival at
+the slow corner as a fixed number. The header names the libraries that were
+read.
+
+Checks
+~~~~~~
+
+``make handoff`` fails unless every check passes. ``make handoff-test`` runs
+each check once on a copy spoilt by a generator in ``tests/cases/`` and
+expects it to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - passes when
+     - bad input
+   * - files
+     - every view above is present and not empty
+     - one view emptied and one left out
+   * - banned cells
+     - no netlist, with or without physical cells, holds a cell that the kit
+       update bans
+     - one inverter of the lane netlist made ``INVxp33``
+   * - pin order
+     - the LEF's signal pins, taken edge by edge, stand in the order of the
+       lane's pin placement (``3_2_place_iop.tcl`` of the lane flow)
+     - two pins' shapes swapped
+   * - stand-alone SDC
+     - every line is an SDC command on object queries, with no Tcl variable,
+       and every port delay is a number
+     - a ``source`` of the sign-off command's file and a delay from its
+       procedures
+   * - read-back
+     - the written SDC reads into the timer with no warning or error, and
+       gives the same worst setup and hold slack, within 0.01 ps, as the
+       committed constraints on the same layout
+     - a set_load on a missing port, and the clock 10% faster
+
+Read-back figures at the slow corner, from the development run of
+``make -j4 handoff`` on the ECO layouts of the kit-update sign-off (worst slack
+in ps, equal with both sets of constraints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - setup
+     - hold
+   * - lane
+     - func
+     - 20.2
+     - 34.7
+   * - lane
+     - shift
+     - 3734.6
+     - 34.7
+   * - prescreen
+     - func
+     - 41.0
+     - 44.6
+   * - prescreen
+     - shift
+     - 6530.2
+     - 44.6
+
+These figures repeat the ECO's own timing of the same layouts. The top will be
+rebuilt from a new frozen netlist, and its figures will change with it.
 
 Outline and pins
 ----------------
@@ -57,40 +167,179 @@ is drawn as that polygon, so the notch holds no cell, wire or pin of ours.
    * - intake (s_axis_*)
      - west
    * - verdict (m_verdict_*)
-     - the notch's inner edges
+     - the notch's south edge
    * - AHB-Lite, irq, scan, test
      - south
    * - clocks and resets
-     - west (clk_core, rst_core_n) and south (clk_fabric, rst_fabric_n)
+     - west (clk_core) and south (clk_fabric, rst_core_n, rst_fabric_n)
 
-Pin orders are written by the floorplan scripts (flow/prescreen/pins.tcl,
-flow/scripts/lane_macros.tcl and the lane's place_pins settings) and are
-kept by the ECO, so the views above carry them.
+The top's pin placement is set by its floorplan scripts and kept by the ECO,
+as is the lane's.
 
-Port timing
------------
+Lane placement
+~~~~~~~~~~~~~~
 
-Budgets outside the block, counted from the mean clock arrival at the port
-registers: intake 321 ps, verdict 250 ps, AHB-Lite and irq 688 ps, scan 30%
-of the shift period. Every output comes from a flop. m_verdict_ready drives
-one gate level into the output buffer's pop and load enable. The AHB inputs
-pass the address-phase decode into their first flops.
+The lane is 160.002 x 107.19 um. Lanes 0 to 2 stand in a column east of the
+sampler strip, centred on the die's height with channels of 12 um between
+them (11.994 um once the corners are put on the track grid).
+Lane 3 stands east of lane 2 under the notch. Every lane is placed unmirrored,
+so its pins face west. Positions are the lower-left corners of the placed
+(FIXED) instances in the top's DEF after the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - x, um
+     - y, um
+     - orientation
+   * - u_lane0
+     - 108.486
+     - 258.576
+     - R0 (N)
+   * - u_lane1
+     - 108.486
+     - 139.392
+     - R0 (N)
+   * - u_lane2
+     - 108.486
+     - 20.208
+     - R0 (N)
+   * - u_lane3
+     - 280.476
+     - 20.208
+     - R0 (N)
+
+The four sample buffers stand west of the lanes, mirrored (MY) so that their
+pins face east toward the lanes' feed pins, and the reorder queue stands under
+the notch's south edge below the verdict pins.
 
 Clocks and resets
 -----------------
 
-clk_core (1.4 GHz) and clk_fabric (800 MHz) are asynchronous and may start in
-any order. rst_core_n and rst_fabric_n are released on an edge of their own
-clock and must be held for at least 8 clk_core and 4 clk_fabric cycles. In
-scan shift both clocks run at 100 MHz and test_mode must be high.
+clk_core and clk_fabric are asynchronous and may start in any order. In scan
+shift both run at 100 MHz and test_mode must be high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, func
+     - period, shift
+     - setup uncertainty
+     - hold uncertainty
+   * - clk_core (top and lane)
+     - 714 ps (1.4 GHz)
+     - 10 ns
+     - 21 ps
+     - 8 ps
+   * - clk_fabric (top)
+     - 1250 ps (800 MHz)
+     - 10 ns
+     - 38 ps
+     - 8 ps
+
+Clocks are propagated. Paths between the two clocks are bounded at the
+shorter period, without clock latency, and their hold is not timed. Every
+delay is derated by 0.95 early and 1.05 late, and the memories' cell delays
+by 0.90 and 1.10.
+
+rst_core_n and rst_fabric_n are released on an edge of their own clock. Each
+must be held low for a minimum time that covers the other domain's two-flop
+synchronizer and one clock of margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - bound into the other clock, func
+     - bound, shift
+   * - rst_core_n
+     - 8 clk_core cycles
+     - 1480.7 ps to clk_fabric
+     - 13445.7 ps
+   * - rst_fabric_n
+     - 4 clk_fabric cycles
+     - 1485.0 ps to clk_core
+     - 13083.0 ps
+
+Each bound is the mean register arrival of the reset's own clock, plus the
+port budget of its interface, plus one crossing (the shorter period). The
+figures are those of the development hand-off run above, where the mean
+arrivals at the slow corner were 445.7 ps for clk_core and 83.0 ps for
+clk_fabric.
+
+Port timing
+-----------
+
+Budgets are the time that the chip may spend outside the block, counted from
+the mean clock arrival at the port registers. Every minimum delay is 0.
+Inputs are driven by BUFx4_ASAP7_75t_R and every output sees 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func
+     - shift
+   * - s_axis_*, s_axis_tready, rst_core_n
+     - clk_core
+     - 321 ps
+     - 3000 ps
+   * - m_verdict_*
+     - clk_core
+     - 250 ps
+     - 3000 ps
+   * - ahb_*, irq, rst_fabric_n
+     - clk_fabric
+     - 688 ps
+     - 3000 ps
+   * - scan_in and scan_out 0 to 38
+     - clk_core
+     - 214.2 ps (30% of the period)
+     - 3000 ps
+   * - scan_in and scan_out 39
+     - clk_fabric
+     - 375 ps (30% of the period)
+     - 3000 ps
+   * - scan_en, test_mode
+     - both
+     - held at 0
+     - 3000 ps
+
+Every output comes from a flop. m_verdict_ready drives one gate level into the
+output buffer's pop and load enable. The AHB inputs pass the address-phase
+decode into their first flops.
+
+The lane's inputs go straight into flops and its outputs come from flops. On
+a channel path from a top flop to a lane flop the top takes 60% of the period
+(428.4 ps in func, 6000 ps in shift) and the lane keeps 40%.
+
+Estimates
+~~~~~~~~~
+
+The register files in the lanes (fakeregfile_64x64, fakeregfile_128x64), the
+sample buffers (fakeram7_64x256) and the reorder queue (fakeram7_64x28) have
+typical timing views only. At the slow and fast corners they are timed with
+those views and the 10% derate, so every slack on a path into or out of a
+memory is an estimate there. The lane's Liberty arcs start or end at the
+lane's port flops and pass through no register file, so the views themselves
+are not estimates. The worst paths behind the read-back figures above, as the
+ECO's own timing reports of the same layouts name them, start and end at
+flops and ports, not at a memory.
 
 Power
 -----
 
-VDD and VSS are M9 straps over the whole block, fed from M8 and down to M1
-rails. The lanes take their supply at their own M6 straps from M7 straps of
-the top. The static drop limit is 2.0% at the top and 1.0% inside a lane, so
-the block keeps 3% per rail with the bumps on the M9 straps.
+VDD and VSS are M9 straps over the whole block, running north to south, 1.6 um
+wide at a 10.8 um pitch for each net. They are the block's supply pins. The
+grid is fed down through M8, M7, M6 and M5 to the M1 and M2 rails. Each lane
+takes its supply at its own M6 straps (0.288 um wide, 5.4 um pitch, twenty a
+net) from M7 straps of the top at a 2.7 um pitch over the lane. The static
+drop limit is 2.0% at the top and 1.0% inside a lane, so the block keeps 3%
+per rail with the bumps on the M9 straps.
 
 Test
 ----

@@ -1,0 +1,189 @@
+include tools/eco.mk
+
+HANDOFF ?= build/handoff
+HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_TEST = $(HANDOFF)/test
+HANDOFF_PYTHON ?= python3 -B
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES = func shift
+
+.PHONY: handoff handoff-test
+
+# VIEWS
+HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lane_$(corner).lib)
+HANDOFF_NETLISTS = $(foreach level,lane prescreen,$(HANDOFF)/$(level).v $(HANDOFF)/$(level)_physical.v)
+HANDOFF_SPEF = $(foreach level,lane prescreen,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).spef))
+HANDOFF_SDC = $(foreach level,lane prescreen,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc))
+HANDOFF_VIEWS = $(HANDOFF)/lane.gds $(HANDOFF)/prescreen.gds $(HANDOFF)/lane.lef $(HANDOFF_LIBERTY) \
+    $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) $(HANDOFF_SDC)
+HANDOFF_READBACK = $(foreach sdc,$(HANDOFF_SDC),$(HANDOFF_WORK)/$(basename $(notdir $(sdc))).readback.log)
+
+# The pin placement that the lane's floorplan wrote, which the ECO keeps.
+HANDOFF_LANE_PINS ?= $(LANE_RESULTS)/3_2_place_iop.tcl
+
+# TIMING LIBRARIES
+# The constraints are written at the slow corner, where the port budgets and
+# reset bounds take their mean clock arrivals. The top times its lanes
+# through the lane views of this hand-off.
+HANDOFF_LANE_LIBS_slow = $(LANE_ECO_LIBS_SS)
+HANDOFF_LANE_LIBS_typical = $(LANE_ECO_LIBS_TT)
+HANDOFF_LANE_LIBS_fast = $(LANE_ECO_LIBS_FF)
+HANDOFF_TIMING_LIBS_lane = $(LANE_ECO_LIBS_SS)
+HANDOFF_TIMING_LIBS_prescreen = $(call eco_kit_libs,SS,$(PRESCREEN_ECO_VTS)) $(PRESCREEN_ECO_RAM_LIBS) \
+    $(HANDOFF)/lane_slow.lib
+HANDOFF_DATABASE_lane = $(LANE_ECO)/lane.odb
+HANDOFF_DATABASE_prescreen = $(PRESCREEN_ECO)/prescreen.odb
+
+# A timing session on a level's final layout and its slow-corner SPEF:
+# $(call handoff_timing,LEVEL,MODE,SDC,SDC_OUT). With SDC_OUT empty the
+# constraints are only read and timed.
+define handoff_timing
+	HANDOFF_LIBS="$(HANDOFF_TIMING_LIBS_$(1))" HANDOFF_DATABASE=$(HANDOFF_DATABASE_$(1)) \
+	    HANDOFF_SPEF=$(HANDOFF)/$(1)_slow.spef HANDOFF_SDC=$(3) HANDOFF_SDC_OUT=$(4) SIGNOFF_MODE=$(2) \
+	    $(ECO_TIMING_SHELL) scripts/handoff_timing.tcl
+endef
+
+# A read-back session whose log the check judges, so a session that fails
+# still leaves its log: $(call handoff_readback,LEVEL,MODE,SDC,LOG).
+define handoff_readback
+	@mkdir -p $(dir $(4))
+	$(call handoff_timing,$(1),$(2),$(3),) > $(4) 2>&1; echo "handoff session exit $$?" >> $(4)
+endef
+
+# CHECKS
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_READBACK) $(ECO_BANNED)
+	failed=0; \
+	$(HANDOFF_PYTHON) scripts/handoff_check.py files $(HANDOFF) $(notdir $(HANDOFF_VIEWS)) || failed=1; \
+	for netlist in $(HANDOFF_NETLISTS); do \
+	    level=$$(basename $$netlist .v); level=$${level%_physical}; \
+	    $(HANDOFF_PYTHON) scripts/banned_cells.py $$netlist --level $$level --banned $(ECO_BANNED) || failed=1; \
+	done; \
+	$(HANDOFF_PYTHON) scripts/handoff_check.py pins --lef $(HANDOFF)/lane.lef --placement $(HANDOFF_LANE_PINS) || failed=1; \
+	$(HANDOFF_PYTHON) scripts/handoff_check.py sdc $(HANDOFF_SDC) || failed=1; \
+	for sdc in $(basename $(notdir $(HANDOFF_SDC))); do \
+	    $(HANDOFF_PYTHON) scripts/handoff_check.py readback --original $(HANDOFF_WORK)/$$sdc.sdc.log \
+	        --readback $(HANDOFF_WORK)/$$sdc.readback.log || failed=1; \
+	done; \
+	exit $$failed
+
+# GDS
+# The top's stream already holds the lanes' own, merged by the ECO.
+$(HANDOFF)/lane.gds: $(LANE_ECO)/lane.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/prescreen.gds: $(PRESCREEN_ECO)/prescreen.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# PARASITICS
+# The kit update has one set of extraction rules, and sign-off extracts every
+# corner with it, so each corner's SPEF is the one extraction of the ECO.
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lane_$(corner).spef): $(LANE_ECO)/lane.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/prescreen_$(corner).spef): $(PRESCREEN_ECO)/prescreen.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# NETLISTS AND ABSTRACT
+$(HANDOFF)/lane.v $(HANDOFF)/lane_physical.v $(HANDOFF)/lane.lef &: $(LANE_ECO)/lane.odb scripts/handoff_physical.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	HANDOFF_DATABASE=$< HANDOFF_NETLIST=$(HANDOFF)/lane.v HANDOFF_PHYSICAL_NETLIST=$(HANDOFF)/lane_physical.v \
+	    HANDOFF_LEF=$(HANDOFF)/lane.lef $(ECO_TIMING_SHELL) scripts/handoff_physical.tcl \
+	    > $(HANDOFF_WORK)/lane_physical.log 2>&1 || { tail -5 $(HANDOFF_WORK)/lane_physical.log; exit 1; }
+	grep '^handoff physical' $(HANDOFF_WORK)/lane_physical.log
+
+$(HANDOFF)/prescreen.v $(HANDOFF)/prescreen_physical.v &: $(PRESCREEN_ECO)/prescreen.odb scripts/handoff_physical.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	HANDOFF_DATABASE=$< HANDOFF_NETLIST=$(HANDOFF)/prescreen.v HANDOFF_PHYSICAL_NETLIST=$(HANDOFF)/prescreen_physical.v \
+	    $(ECO_TIMING_SHELL) scripts/handoff_physical.tcl \
+	    > $(HANDOFF_WORK)/prescreen_physical.log 2>&1 || { tail -5 $(HANDOFF_WORK)/prescreen_physical.log; exit 1; }
+	grep '^handoff physical' $(HANDOFF_WORK)/prescreen_physical.log
+
+# LANE LIBERTY
+# One session a corner, from constraints without their driving cell, which
+# the top supplies. SIGNOFF_MODE stays unset, so scan_en and test_mode are
+# free and the views carry the arcs of both modes, as the ECO's own views.
+$(HANDOFF_WORK)/lane_views.sdc: constraints/lane.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+	! grep -q 'set_driving_cell' $@
+
+$(HANDOFF_LIBERTY): $(HANDOFF)/lane_%.lib: $(LANE_ECO)/lane.odb $(HANDOFF)/lane_%.spef $(HANDOFF_WORK)/lane_views.sdc \
+        scripts/handoff_views.tcl
+	env -u SIGNOFF_MODE HANDOFF_LIBS="$(HANDOFF_LANE_LIBS_$*)" HANDOFF_DATABASE=$< HANDOFF_SPEF=$(HANDOFF)/lane_$*.spef \
+	    HANDOFF_SDC=$(HANDOFF_WORK)/lane_views.sdc HANDOFF_CORNER=$* HANDOFF_LIBERTY=$@ \
+	    $(ECO_TIMING_SHELL) scripts/handoff_views.tcl > $(HANDOFF_WORK)/lane_$*.lib.log 2>&1 \
+	    || { rm -f $@; tail -5 $(HANDOFF_WORK)/lane_$*.lib.log; exit 1; }
+	grep '^handoff views' $(HANDOFF_WORK)/lane_$*.lib.log
+
+# CONSTRAINTS
+# Written by the timer from each mode's committed constraints, so that port
+# delays, reset bounds and clock arrivals stand as numbers and nothing is
+# sourced. The log keeps the slack that the read-back must repeat.
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/lane_$(mode).sdc): $(HANDOFF)/lane_%.sdc: $(LANE_ECO)/lane.odb \
+        $(HANDOFF)/lane_slow.spef constraints/lane.sdc scripts/handoff_timing.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	$(call handoff_timing,lane,$*,constraints/lane.sdc,$@) > $(HANDOFF_WORK)/lane_$*.sdc.log 2>&1 \
+	    || { rm -f $@; tail -5 $(HANDOFF_WORK)/lane_$*.sdc.log; exit 1; }
+	grep '^handoff slack' $(HANDOFF_WORK)/lane_$*.sdc.log
+
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/prescreen_$(mode).sdc): $(HANDOFF)/prescreen_%.sdc: \
+        $(PRESCREEN_ECO)/prescreen.odb $(HANDOFF)/prescreen_slow.spef $(HANDOFF)/lane_slow.lib \
+        constraints/prescreen.sdc scripts/handoff_timing.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	$(call handoff_timing,prescreen,$*,constraints/prescreen.sdc,$@) > $(HANDOFF_WORK)/prescreen_$*.sdc.log 2>&1 \
+	    || { rm -f $@; tail -5 $(HANDOFF_WORK)/prescreen_$*.sdc.log; exit 1; }
+	grep '^handoff slack' $(HANDOFF_WORK)/prescreen_$*.sdc.log
+
+$(HANDOFF_WORK)/lane_%.readback.log: $(HANDOFF)/lane_%.sdc scripts/handoff_timing.tcl
+	$(call handoff_readback,lane,$*,$<,$@)
+
+$(HANDOFF_WORK)/prescreen_%.readback.log: $(HANDOFF)/prescreen_%.sdc scripts/handoff_timing.tcl
+	$(call handoff_readback,prescreen,$*,$<,$@)
+
+# BAD INPUTS
+# Each check runs once on a copy spoilt by a generator in tests/cases/ and
+# must fail there, with its own message.
+handoff-test: $(HANDOFF_VIEWS) $(ECO_BANNED)
+	@mkdir -p $(HANDOFF_TEST)
+	$(HANDOFF_PYTHON) tests/cases/handoff_missing_view.py $(HANDOFF) $(HANDOFF_TEST)/views \
+	    --empty lane_typical.lib --missing prescreen_shift.sdc $(notdir $(HANDOFF_VIEWS))
+	! $(HANDOFF_PYTHON) scripts/handoff_check.py files $(HANDOFF_TEST)/views $(notdir $(HANDOFF_VIEWS)) \
+	    > $(HANDOFF_TEST)/files.log 2>&1
+	grep -q 'lane_typical.lib:empty' $(HANDOFF_TEST)/files.log
+	grep -q 'prescreen_shift.sdc:missing' $(HANDOFF_TEST)/files.log
+	grep '^FAIL handoff_files' $(HANDOFF_TEST)/files.log
+
+	$(HANDOFF_PYTHON) tests/cases/handoff_banned_cell.py $(HANDOFF)/lane.v $(HANDOFF_TEST)/lane_banned.v \
+	    --banned $(ECO_BANNED)
+	! $(HANDOFF_PYTHON) scripts/banned_cells.py $(HANDOFF_TEST)/lane_banned.v --level lane --banned $(ECO_BANNED) \
+	    > $(HANDOFF_TEST)/banned.log 2>&1
+	grep '^FAIL banned_cells:lane 1 ' $(HANDOFF_TEST)/banned.log
+
+	$(HANDOFF_PYTHON) tests/cases/handoff_pin_swap.py $(HANDOFF)/lane.lef $(HANDOFF_TEST)/lane_swapped.lef
+	! $(HANDOFF_PYTHON) scripts/handoff_check.py pins --lef $(HANDOFF_TEST)/lane_swapped.lef \
+	    --placement $(HANDOFF_LANE_PINS) > $(HANDOFF_TEST)/pins.log 2>&1
+	grep '^FAIL handoff_pins 2 of' $(HANDOFF_TEST)/pins.log
+
+	$(HANDOFF_PYTHON) tests/cases/handoff_sdc_outside.py $(HANDOFF)/lane_func.sdc $(HANDOFF_TEST)/lane_outside.sdc
+	! $(HANDOFF_PYTHON) scripts/handoff_check.py sdc $(HANDOFF_TEST)/lane_outside.sdc > $(HANDOFF_TEST)/sdc.log 2>&1
+	grep -q 'source is no SDC command' $(HANDOFF_TEST)/sdc.log
+	grep -q 'not a number' $(HANDOFF_TEST)/sdc.log
+	grep '^FAIL handoff_sdc' $(HANDOFF_TEST)/sdc.log
+
+	$(HANDOFF_PYTHON) tests/cases/handoff_sdc_unknown_port.py $(HANDOFF)/lane_func.sdc $(HANDOFF_TEST)/lane_unknown_port.sdc
+	$(call handoff_readback,lane,func,$(HANDOFF_TEST)/lane_unknown_port.sdc,$(HANDOFF_TEST)/unknown_port.readback.log)
+	! $(HANDOFF_PYTHON) scripts/handoff_check.py readback --original $(HANDOFF_WORK)/lane_func.sdc.log \
+	    --readback $(HANDOFF_TEST)/unknown_port.readback.log > $(HANDOFF_TEST)/unknown_port.log 2>&1
+	grep -q 'while reading' $(HANDOFF_TEST)/unknown_port.log
+	grep '^FAIL handoff_readback' $(HANDOFF_TEST)/unknown_port.log
+
+	$(HANDOFF_PYTHON) tests/cases/handoff_sdc_period.py $(HANDOFF)/lane_func.sdc $(HANDOFF_TEST)/lane_period.sdc
+	$(call handoff_readback,lane,func,$(HANDOFF_TEST)/lane_period.sdc,$(HANDOFF_TEST)/period.readback.log)
+	! $(HANDOFF_PYTHON) scripts/handoff_check.py readback --original $(HANDOFF_WORK)/lane_func.sdc.log \
+	    --readback $(HANDOFF_TEST)/period.readback.log > $(HANDOFF_TEST)/period.log 2>&1
+	grep -q 'worst setup slack' $(HANDOFF_TEST)/period.log
+	grep '^FAIL handoff_readback' $(HANDOFF_TEST)/period.log
