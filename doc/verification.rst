@@ -30,7 +30,7 @@ Runs
      - short blocks (a one-beat block followed by full blocks at full rate), long blocks, framing interrupt
      - R5, S2, S3
    * - hard_cases
-     - the repeated 64-byte record (h0 = 96, h1 not 127), the last block of a burst, a short block on lane 3 followed by its next block, blocks that pause before their unsampled last beats, blocks at entropy steps
+     - the repeated 64-byte record (h0 = 96, h1 not 127), the last block of a burst, a short block on lane 3 followed by its next block, blocks that pause before their unsampled last beats, blocks at entropy steps, fill blocks with one pair bin above 512
      - R1, R4, S3
    * - thresholds
      - threshold sets changed at sample boundaries at full rate; no verdict mixes two sets
@@ -47,13 +47,62 @@ Runs
    * - random (seed 7)
      - a random mix of all of the above
 
-All runs take 3.3 s together in the simulator that sign-off uses.
+All runs take 2.4 s together in the simulator that sign-off uses (run
+``build/signoff/mut29_top``), and the workload run gives cycles_per_block
+64.00 and verdict_latency_cycles 225 there. The lane's bench check gives the
+same figures in 2.2 s (run ``build/signoff/mut29``). hard_cases also passes
+in four states in the simulator (a four-state run in ``build/tb_mut29``).
+
+The fill blocks are mostly one byte value (0x00, 0x20, 0x40 or 0x60) with a
+random byte in about one place in four. The byte is chosen so that the
+largest pair bin falls on counter position 0, 1, 2 or 3 of a bank word, one
+block for each. The bench takes each block's seed from a list, checks with
+the model that the largest bin holds 513 to 1,023 pairs, that its T entry is
+not zero and that S0 - S1 lies within 512 below a step of h1 (1 to 126), and
+searches on from that seed if not. Each block is sent four times in a row so
+that every lane takes it. Only such a count drives the estimator's top digit
+c[10:9] * T. The constant and zero blocks have a pair bin of 1,024, whose T
+entry is 0, and their h1 is limited at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter position
+     - seed
+     - pair bin
+     - count
+     - h0
+     - h1
+   * - 0
+     - 00000520
+     - 000
+     - 574
+     - 43
+     - 28
+   * - 1
+     - 20000E96
+     - 041
+     - 567
+     - 42
+     - 29
+   * - 2
+     - 400008CA
+     - 082
+     - 607
+     - 40
+     - 27
+   * - 3
+     - 6000002A
+     - 0C3
+     - 578
+     - 42
+     - 28
 
 Coverage and mutants
 --------------------
 
-On the RTL of the testbench's last commit (sign-off's coverage and mutants
-checks, run ``build/tbmut/run3``):
+Top level, with the fill blocks in hard_cases (sign-off's coverage and
+mutants checks, run ``build/signoff/mut29_topmut``):
 
 .. list-table::
    :header-rows: 1
@@ -74,9 +123,10 @@ checks, run ``build/tbmut/run3``):
      - 18 of 20
      - 14
 
-Three mutants survive. We found no legal stimulus at the ports that shows
-them, and the reasoning below is argument backed by simulation monitors, not
-a proof.
+The figures and survivors are the same as in the earlier run
+``build/tbmut/run3``, before the fill blocks. Three mutants survive. We found
+no legal stimulus at the ports that shows them, and the reasoning below is
+argument backed by simulation monitors, not a proof.
 
 * ``rtl/cdc_req.sv`` line 23, ``req`` stuck at 1 in ``req && ack_seen``. The
   two forms differ only in a handshake's closing phase or just after a
@@ -90,6 +140,48 @@ a proof.
   for one lane start at least 256 cycles apart and the lane takes a word
   every update cycle, so the credit never fell below 10 at lanes 0 to 2 and 6
   at lane 3 in any run. At the top the check never decides anything.
+
+Lane, run through the top-level bench as ``dut.u_lane0`` (sign-off's bench and
+mutants checks, run ``build/signoff/mut29``). Coverage was not run at this
+level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the fill blocks
+     - with them
+     - bar
+   * - mutants caught
+     - 26 of 30
+     - 28 of 30
+     - 26
+   * - control mutants caught
+     - 18 of 20
+     - 18 of 20
+     - 14
+
+The first column comes from the mutants check alone on the earlier bench, a
+first run into the same folder that the second one replaced. Two mutants are
+now caught in hard_cases:
+
+* 29, ``rtl/estimator_term.sv`` line 107, ``digit_top[3]`` stuck at 0 in
+  ``g_counter[2].u_pair_term``. It loses 4,096 from S1 when a pair bin on
+  counter position 2 holds 513 to 1,023 pairs and its T entry has bit 3 set.
+  The fill block on bin 082 (607 pairs, T = 937) sits 23 below a step of
+  S0 - S1, so the design gives h1 28 against the model's 27.
+* 12, ``rtl/estimator_table.sv`` line 8, ``value[0]`` inverted in
+  ``g_counter[1].u_byte_term``. The same block shows it.
+
+Four lane mutants survive. They have not been analysed yet:
+
+* 5, ``rtl/classifier.sv`` line 31, ``cfg_h0_bypass_q[1]`` stuck at 1.
+* 28, ``rtl/hist_bank.sv`` line 164, ``g_pair_bank[0].u_pipe.fwd1_whole``
+  stuck at 0.
+* 108 (control), ``rtl/hist_bank.sv`` line 124, the reset of
+  ``g_pair_bank[5].u_pipe.s3_write`` lost.
+* 110 (control), ``rtl/lane_sequencer.sv`` line 70, the value after
+  ``hold <= 1'b1`` stuck at 0.
 
 Other checks
 ------------
@@ -107,6 +199,9 @@ Other checks
 Weaknesses
 ----------
 
+* The fill blocks sit within 512 below a step of h1, so a lost bit of the
+  top digit shows only where that block's T entry has the bit set. Each
+  counter position is tried with one count.
 * Threshold checks accept either set for a verdict whose sample starts within
   40 cycles of a change, so a mix is caught only in fields that the probe
   blocks are sensitive to.

@@ -21,6 +21,7 @@ module prescreen_tb;
     32'h5EED_1156, 32'h5EED_127B, 32'h5EED_14BB, 32'h5EED_14C8, 32'h5EED_300A, 32'h5EED_3124,
     32'h5EED_31E3, 32'h5EED_3222
   };
+  localparam int unsigned FILL_SEEDS [4] = '{32'h0000_0520, 32'h2000_0E96, 32'h4000_08CA, 32'h6000_002A};
   localparam int EARLY_LAST = 191;           // last beat by this cycle after beat 0 keeps the full-rate due time
   localparam int LANE3_SHORT_LENGTHS [4] = '{1, 5, 32, 61};
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
@@ -56,6 +57,7 @@ module prescreen_tb;
   localparam int KIND_CONST = 6;
   localparam int KIND_UNIFORM = 7;
   localparam int KIND_PERM = 8;
+  localparam int KIND_FILL = 9;             // directed only, never drawn by random_kind
 
   localparam string TEXT_SOURCE = {
     "the block is read once and its sample is kept in the buffer of its lane while ",
@@ -272,6 +274,7 @@ module prescreen_tb;
           KIND_CONST: value = 8'(seed >> 8);
           KIND_UNIFORM: value = (beat % 4 == 0) ? 8'((beat / 4) * BEAT_BYTES + i) : 8'(next_random(state));
           KIND_PERM: value = table_bytes[i];
+          KIND_FILL: value = (next_random(state) % 4 == 0) ? 8'(next_random(state)) : 8'(seed >> 24);
           default: value = 8'h00;
         endcase
         block_beats[beat][i] = value;
@@ -1267,11 +1270,56 @@ module prescreen_tb;
     return 1'b0;
   endfunction
 
+  function automatic void largest_pair_bin(sample_t sample, output int bin, output int count);
+    int pair_count [512];
+    foreach (pair_count[v]) begin
+      pair_count[v] = 0;
+    end
+    for (int n = 0; n < SAMPLE_BYTES; n++) begin
+      pair_count[hash9(sample[n], sample[succ(n)])]++;
+    end
+    bin = 0;
+    foreach (pair_count[v]) begin
+      if (pair_count[v] > pair_count[bin]) begin
+        bin = v;
+      end
+    end
+    count = pair_count[bin];
+  endfunction
+
+  // Finds a fill block whose largest pair bin holds more than 512 pairs at the given counter position
+  // of a bank word, with a nonzero T entry, and whose S0 - S1 lies within STEP_WINDOW below a step of h1.
+  function automatic bit find_fill_block(int position, inout int unsigned seed);
+    sample_t sample;
+    longint s0;
+    longint s1;
+    longint step_index;
+    int bin;
+    int count;
+    for (int tries = 0; tries < 20000; tries++) begin
+      build_block(KIND_FILL, seed, LAST_SAMPLED_BEAT + 1);
+      sample = built_sample();
+      largest_pair_bin(sample, bin, count);
+      if (bin % 4 == position && count > 512 && count < 1024 && T_TABLE[(count >> 3) % 64] != 0) begin
+        sample_sums(sample, s0, s1);
+        step_index = (s0 - s1) / STEP;
+        if (s0 > s1 && step_index >= 1 && step_index <= 126 && (s0 - s1) % STEP >= STEP - STEP_WINDOW) begin
+          return 1'b1;
+        end
+      end
+      seed++;
+    end
+    return 1'b0;
+  endfunction
+
   task automatic test_hard_cases();
     stats_t stats;
     int unsigned perm_seed = 0;
     int unsigned step_seed;
     int step_kind;
+    int unsigned fill_seed;
+    int fill_bin;
+    int fill_count;
 
     // one record of 64 distinct bytes, chosen so that pair collisions give S1 above S0
     for (int unsigned seed = 1; seed < 400 && perm_seed == 0; seed++) begin
@@ -1302,6 +1350,24 @@ module prescreen_tb;
       stats = kind_stats(step_kind, step_seed);
       $display("step block %0d: kind %0d seed %08h, h0 %0d h1 %0d, S0 %0d S1 %0d", i, step_kind, step_seed, stats.h0, stats.h1, stats.s0, stats.s1);
       send_block(step_kind, step_seed, 64);
+    end
+
+    // one pair bin above 512 on each counter position
+    // Only a count from 513 to 1,023 drives the estimator's top digit c[10:9] * T. The constant and
+    // zero blocks have a count of 1,024, whose T entry is 0, and h1 limited at 0. The searches start at
+    // seeds that qualified, like the step blocks', and each block is sent four times so that every lane
+    // takes it.
+    for (int position = 0; position < 4; position++) begin
+      fill_seed = FILL_SEEDS[position];
+      if (!find_fill_block(position, fill_seed)) begin
+        fail($sformatf("no fill block found with a pair bin above 512 at counter %0d", position));
+      end
+      build_block(KIND_FILL, fill_seed, 64);
+      largest_pair_bin(built_sample(), fill_bin, fill_count);
+      stats = kind_stats(KIND_FILL, fill_seed);
+      $display("fill block %0d: seed %08h, pair bin %03h count %0d, h0 %0d h1 %0d, S0 %0d S1 %0d", position, fill_seed,
+               fill_bin, fill_count, stats.h0, stats.h1, stats.s0, stats.s1);
+      repeat (4) send_block(KIND_FILL, fill_seed, 64);
     end
 
     // the last block of a burst, then silence
