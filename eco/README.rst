@@ -23,7 +23,8 @@ levels:
   updated rules and read the flow's constraints with the tree built;
 * bar the banned cells and the level's own list of barred cells;
 * take the fillers out and open an incremental global route;
-* swap every banned instance for an allowed cell of the same function;
+* swap every banned instance by the replacement table, or split it in two
+  cells where the table says so;
 * legalize the swapped cells that changed footprint, with every other cell
   locked, and strip the wires of their nets;
 * close the global route and route the stripped nets in detail;
@@ -34,27 +35,53 @@ levels:
 The repair may size, buffer and move cells only. It rebuilds no logic, swaps
 no pins and copies no registers, so the frozen logic check holds.
 
+Replacement table
+-----------------
+
+``banned_table.py`` reads the kit's Liberty and LEF and writes
+``banned_cells.csv``, one row for every banned master at each level (162
+masters, 324 rows). ``make eco-table`` writes it again and ``make
+eco-table-check`` builds it in ``build/eco_table/``, compares it with the
+committed file and compares its masters with ``banned_cells.txt``. A cell is
+allowed at a level when the update does not ban it, the level uses its
+threshold (lane RVT and LVT, top LVT, RVT and SLVT) and the level's own list
+in ``eco.mk`` does not bar it. Both lists bar ``*xp*`` and ``*x1p*``.
+
 .. list-table::
    :header-rows: 1
 
    * - banned cell
      - replacement
-     - footprint
-     - routing
+     - rows per level
+   * - xp33 gate with an allowed size
+     - the same function at the same or the nearest allowed threshold, at the
+       nearest allowed drive (``NAND2xp33`` to ``NAND2x1``)
+     - 36
+   * - xp33 gate without one
+     - a split into two allowed cells
+     - 84
    * - SLVT flop, latch or clock gate
-     - LVT twin, else RVT twin
-     - same
-     - unchanged
-   * - xp33 gate
-     - next larger size of the same function and threshold
-     - may grow
-     - nets of the cell routed again
+     - the same cell at LVT, the level's nearest threshold
+     - 42
 
-An xp33 gate first takes a size that the level's own list allows (both
-levels bar ``*xp*`` and ``*x1p*``), so ``NAND2xp33`` becomes ``NAND2x1``
-rather than ``NAND2xp5``. A family that has no such size falls back to the
-nearest size that the update allows. A cell with no allowed size stops the
-round with its name, because it would need a change of logic.
+The thresholds are ordered SLVT, LVT, RVT, SRAM, so an SRAM-threshold cell
+goes to RVT and an SLVT gate at the lane to LVT. The level's own list bars
+``ICG*``, ``DFFHQx4*``, ``DFFLQx4*`` and ``DFFASRHQN*`` for new logic. Their
+LVT twins are still used for placed cells, because no other cell has the same
+function, and the table notes this in 26 rows. The lane's own clock gates are
+``ICGx1`` at RVT already.
+
+A split is found by search over the allowed cells of the nearest threshold.
+The output cell is an inverter, or a NAND2 or NOR2 whose second input is one
+of the banned gate's pins. The first cell takes the other pins and may take
+one pin twice where no cell has the exact count. For example
+``AOI333xp33`` becomes ``AO333x1`` and ``INVx1``, ``A2O1A1Ixp33`` becomes
+``AO21x1`` and ``NAND2x1``, and ``OAI321xp33`` becomes ``OA33x2`` with ``B1``
+on two inputs and ``NAND2x1``. The script evaluates the banned gate's and the
+split's Liberty functions on every input vector and stops on any difference.
+The ``vectors`` column gives the count, up to 512. In the layout, the first
+cell keeps the old name and place, and the output cell (``NAME_eco1``, on the
+new net ``NAME_eco_n1``) is placed beside it and legalized.
 
 The lane's routing step keeps 35 ps of setup slack in hand for this update,
 so the lane's ECO may spend it and aims at 0 ps of setup and the flow's
@@ -95,9 +122,13 @@ To take the present layouts as they stand, add
    * - ``eco-flat-timing``
      - the top flat with the four lanes, after both sign-off runs
    * - ``eco-test``
-     - ``test/LEVEL/``: the ECO on copies seeded with banned cells
+     - ``build/eco_seed/LEVEL/``: the ECO on copies seeded with banned cells
+   * - ``eco-table``, ``eco-table-check``
+     - ``eco/banned_cells.csv`` written again, or compared in ``build/eco_table/``
    * - ``eco-report``
-     - before and after tables of both levels
+     - before and after tables of both levels, from ``eco/report.py``, which
+       fails when a figure is missing (``--build build/eco_seed --seeded``
+       for the seeded test)
    * - ``signoff-lane-eco``, ``signoff-prescreen-eco``
      - full sign-off of each level, the lane first
    * - ``signoff-lane-eco-start``, ``signoff-prescreen-eco-start``
@@ -265,59 +296,107 @@ Seeded test
 -----------
 
 Because the frozen levels hold no banned cell, ``make eco-test`` seeds
-copies of them by hand and routes the seeded nets again, so that each copy
-is as clean as a layout routed with the banned cells. 200 x1 gates of the
-lane become their xp33 sizes, and at the top 100 gates become xp33 and 100
-scan flops their SLVT twins. Each seeded copy fails the banned cell check,
-and the ECO must clear it. Sign-off's frozen and routing checks then compare
-the result with the seeded copy.
+copies of ``build/eco/LEVEL/start`` with ``tests/seed_banned.tcl`` and runs
+the round on them in ``build/eco_seed/LEVEL/``. The seeds are found by query,
+so the test follows whatever the start folders hold. Every banned master
+that the level's rows can take goes in, at every threshold, so the copies
+load the SLVT and SRAM-threshold LEF and Liberty, and the round bars those
+thresholds for its repair.
 
-.. list-table::
+* Two placed cells of the master's own family and pins take the banned
+  master (``NAND2x1`` to ``NAND2xp33``, ``SDFHx1`` RVT to SLVT).
+* A gate whose family is absent replaces an inverter, with every input on
+  the inverter's input. Every banned gate inverts, so the logic holds.
+* A flop, latch or clock gate whose family is absent is added as a spare
+  beside a scan flop, on its clock, with tied inputs and open outputs.
+
+The seeded nets are legalized and routed again. Each seeded copy must fail
+the banned cell check with exit code 1, and after the round the check must
+pass and every seeded master must appear in ``swaps.tsv``. Sign-off's frozen
+check compares each round with its seeded copy (``make eco-test-signoff``,
+folders ``build/signoff/eco_seed_LEVEL``).
+
+.. list-table:: Seeded test, ``build/eco_seed`` (ps)
    :header-rows: 1
 
    * - figure
      - lane
      - top
+   * - banned masters seeded (of 162)
+     - 153
+     - 153
    * - banned cells, seeded / after
-     - 200 / 0
-     - 200 / 0
-   * - instances swapped (new footprint)
-     - 200 (200)
-     - 200 (100)
-   * - nets stripped and routed again
-     - 428
-     - 214
-   * - worst slack, seeded
-     - setup -13.3 ps, SS
-     - hold 7.2 ps, FF
-   * - same slack after the ECO
-     - setup 20.7 ps, SS
-     - hold 17.5 ps, FF
-   * - sign-off cells added / resized / moved
-     - 0 / 200 / 6
-     - 149 / 246 / 6
-   * - sign-off nets rerouted
-     - 104
-     - 420
-   * - sign-off frozen, routing
-     - pass, pass
-     - pass, pass
+     - 198 / 0
+     - 181 / 0
+   * - banned cells after, top with the lane in its four places
+     -
+     - 0
+   * - swapped, same footprint / new / split
+     - 47 / 67 / 84
+     - 37 / 60 / 84
+   * - of which SLVT flop / latch / clock gate
+     - 21 / 6 / 20
+     - 21 / 6 / 10
+   * - router: cells added / removed / resized / moved
+     - 988 / 0 / 376 / 99
+     - 190 / 0 / 226 / 67
+   * - sign-off: cells added / removed / resized / moved
+     - 988 / 0 / 376 / 97
+     - 190 / 0 / 226 / 67
+   * - nets stripped by the swaps / sign-off nets rerouted
+     - 477 / 2626
+     - 433 / 733
+   * - setup WNS / TNS, SS func, seeded
+     - -569.1 / -22196.1
+     - -42.6 / -181.1
+   * - setup WNS / TNS, SS func, after
+     - -2.6 / -2.6
+     - 21.6 / 0
+   * - hold WNS, FF func, seeded / after
+     - 8.0 / 11.3
+     - 3.2 / 18.2
+   * - setup WNS, SS shift, after
+     - 3711.8
+     - 6530.7
+   * - hold WNS, FF shift, after
+     - 11.3
+     - 18.2
+   * - sign-off frozen (logic, pins, pin order, outline)
+     - logic fails, others pass
+     - pass
 
-The flops went to their LVT twins in place and needed no new wire. They are
-slower to the clock than the SLVT seeds, but faster than the RVT flops that
-most of them were, so the top lost hold at the fast corner and the repair
-added hold buffers back to the 15 ps margin. The gates went back to x1 and
-were legalized with every other cell locked. The router closed the lane with
-no violation.
+The slack figures come from ``timing_start.txt`` and ``timing.txt`` of each
+folder. The lane's seeded copy is far off at the slow corner, because a
+thin gate with nine inputs on one net now drives what an ``INVx1`` drove.
+
+The top passes. Its frozen logic item passes with the 84 splits, so a split
+into a first cell and an inverter, NAND2 or NOR2 counts as a change that the
+item allows.
+
+The lane misses on two counts. Its repair closes at +2.4 ps by the router's
+own figure inside the round, but the separate timing session finds -2.6 ps
+on one output port (``u_classifier.res_h0[6]`` to ``res_h0[6]``), so the
+round's figure is about 5 ps optimistic at the lane's ports and its zero
+setup margin leaves nothing for that. Its frozen logic item reports 6287
+changes, the first of them output ports (``res_repeats[2]`` and the like)
+taken as removed, after the repair added 988 buffers. The cause is not yet
+found. The top, with the same splits and 190 repair buffers, passes.
 
 Open points
 -----------
 
 * The swap path has run only on the seeded copies, since no real layout
   holds a banned cell.
-* An xp33 family with no other allowed size (``AOI333``, ``OAI222`` and the
-  like) stops the round with the instance names. Its cure, the
-  non-inverting cell and an inverter, is not written.
+* The run record above is of the earlier round, which chose replacements by
+  name. The table-driven round has run only on the seeded copies. ``make
+  lane-eco prescreen-eco`` and both sign-off runs must be repeated before
+  ``make eco-report`` can pass, because it now needs ``changes.txt`` and the
+  class column of ``swaps.tsv``.
+* The nine SLVT two-bit and four-bit flops (``DFFHQNV2X``, ``DFFHQNH2V2X``
+  and ``DFFHQNV4X``) need a site two rows high, which neither level has, so
+  the seeded test cannot place them and their table rows are untested.
+* The lane's seeded test misses setup by 2.6 ps on one port and fails the
+  frozen logic item, as given under Seeded test.
 * Sign-off's wells item at the top counts only the top's own tap master and
   fails on the lanes' n-wells, as in the top's own run. It is on the pending
   list for the ECO's run as well, and the own well-tap check stands in and

@@ -7,7 +7,7 @@ ECO_PYTHON ?= python3 -B
 ECO_LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3) -B
 KLAYOUT ?= klayout
 
-.PHONY: lane-eco prescreen-eco eco eco-test eco-report eco-flat-timing \
+.PHONY: lane-eco prescreen-eco eco eco-test eco-test-signoff eco-report eco-flat-timing eco-table eco-table-check \
     signoff-lane-eco signoff-prescreen-eco signoff-eco signoff-lane-eco-start signoff-prescreen-eco-start
 
 eco: lane-eco prescreen-eco
@@ -19,6 +19,28 @@ ECO_SET_RC = $(KIT_UPDATE_DIR)/setRC.tcl
 ECO_RCX_RULES = $(KIT_UPDATE_DIR)/rcx_patterns.rules
 ECO_BANNED = $(KIT_UPDATE_DIR)/banned_cells.txt
 KIT_RCX_RULES = $(ECO_PLATFORM)/rcx_patterns.rules
+
+# REPLACEMENT TABLE
+# The table is committed, and the check builds it again from the kit and
+# compares, and compares its banned masters with the kit update's list.
+ECO_TABLE = eco/banned_cells.csv
+ECO_TABLE_BUILD := build/eco_table
+ECO_TABLE_LEVELS = --level lane "$(LANE_ECO_VTS)" "$(LANE_ECO_DONT_USE)" \
+    --level prescreen "$(PRESCREEN_ECO_VTS)" "$(PRESCREEN_ECO_DONT_USE)"
+
+eco-table:
+	$(ECO_PYTHON) eco/banned_table.py --platform $(ECO_PLATFORM) $(ECO_TABLE_LEVELS) --out $(ECO_TABLE)
+
+eco-table-check: $(ECO_BANNED)
+	@mkdir -p $(ECO_TABLE_BUILD)
+	$(ECO_PYTHON) eco/banned_table.py --platform $(ECO_PLATFORM) $(ECO_TABLE_LEVELS) \
+	    --out $(ECO_TABLE_BUILD)/banned_cells.csv
+	diff -u $(ECO_TABLE) $(ECO_TABLE_BUILD)/banned_cells.csv
+	for level in lane prescreen; do \
+	    grep "^$$level," $(ECO_TABLE) | cut -d, -f2 | sort > $(ECO_TABLE_BUILD)/$$level.banned; \
+	    diff -u <(sort $(ECO_BANNED)) $(ECO_TABLE_BUILD)/$$level.banned || exit 1; \
+	done
+	@echo "PASS eco-table: $(ECO_TABLE) equals the table built from the kit and covers $$(grep -c . $(ECO_BANNED)) banned masters"
 
 # KIT
 # $(call eco_kit_libs,CORNER,THRESHOLDS)
@@ -70,11 +92,12 @@ define eco_banned
 endef
 
 # One ECO round on a routed database:
-# $(call eco_round,START,SDC,SS_LIBS,FF_LIBS,DONT_USE,FILL,MARGINS,OUT).
+# $(call eco_round,START,SDC,SS_LIBS,FF_LIBS,DONT_USE,FILL,MARGINS,OUT,LEVEL).
 define eco_round
 	@mkdir -p $(8)
 	ECO_START=$(1) ECO_SDC=$(2) ECO_LIBS_SLOW="$(3)" ECO_LIBS_FAST="$(4)" \
 	    ECO_SET_RC=$(ECO_SET_RC) ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_BANNED=$(ECO_BANNED) \
+	    ECO_TABLE=$(ECO_TABLE) ECO_LEVEL=$(9) \
 	    ECO_DONT_USE="$(5)" ECO_FILL_CELLS="$(6)" ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) $(7) ECO_OUT=$(8) \
 	    $(ECO_SHELL) eco/eco.tcl > $(8)/eco.log 2>&1 || { tail -5 $(8)/eco.log; exit 1; }
 	grep '^eco ' $(8)/eco.log
@@ -136,11 +159,11 @@ $(LANE_ECO)/banned_start.txt: $(LANE_ECO_START)/6_final.odb $(ECO_BANNED)
 	$(call eco_banned,lane,$(LANE_ECO_START)/6_final.def,$@)
 
 # ECO ROUND
-$(LANE_ECO)/lane.odb $(LANE_ECO)/lane.def &: $(LANE_ECO_START)/6_final.odb $(ECO_BANNED) eco/eco.tcl \
+$(LANE_ECO)/lane.odb $(LANE_ECO)/lane.def &: $(LANE_ECO_START)/6_final.odb $(ECO_BANNED) $(ECO_TABLE) eco/eco.tcl \
         $(ECO_REPAIR_TCL) constraints/lane.sdc | $(LANE_ECO)/timing_start.txt $(LANE_ECO)/timing_start_kit.txt \
         $(LANE_ECO)/banned_start.txt
 	$(call eco_round,$<,constraints/lane.sdc,$(LANE_ECO_LIBS_SS),$(LANE_ECO_LIBS_FF),$(LANE_ECO_DONT_USE), \
-	    $(LANE_ECO_FILL),$(LANE_ECO_MARGINS),$(LANE_ECO))
+	    $(LANE_ECO_FILL),$(LANE_ECO_MARGINS),$(LANE_ECO),lane)
 
 $(LANE_ECO)/lane.spef: $(LANE_ECO)/lane.odb eco/extract.tcl
 	$(call eco_extract,$<,$(ECO_RCX_RULES),$@)
@@ -237,11 +260,11 @@ $(PRESCREEN_ECO)/banned_start.txt: $(PRESCREEN_ECO_START)/6_final.odb $(ECO_BANN
 
 # ECO ROUND
 $(PRESCREEN_ECO)/prescreen.odb $(PRESCREEN_ECO)/prescreen.def &: $(PRESCREEN_ECO_START)/6_final.odb \
-        $(ECO_BANNED) eco/eco.tcl $(ECO_REPAIR_TCL) constraints/prescreen.sdc \
+        $(ECO_BANNED) $(ECO_TABLE) eco/eco.tcl $(ECO_REPAIR_TCL) constraints/prescreen.sdc \
         $(LANE_ECO)/lane_slow.lib $(LANE_ECO)/lane_fast.lib | $(PRESCREEN_ECO)/timing_start.txt \
         $(PRESCREEN_ECO)/timing_start_kit.txt $(PRESCREEN_ECO)/banned_start.txt
 	$(call eco_round,$<,constraints/prescreen.sdc,$(PRESCREEN_ECO_LIBS_SS),$(PRESCREEN_ECO_LIBS_FF), \
-	    $(PRESCREEN_ECO_DONT_USE),$(PRESCREEN_ECO_FILL),$(PRESCREEN_ECO_MARGINS),$(PRESCREEN_ECO))
+	    $(PRESCREEN_ECO_DONT_USE),$(PRESCREEN_ECO_FILL),$(PRESCREEN_ECO_MARGINS),$(PRESCREEN_ECO),prescreen)
 
 $(PRESCREEN_ECO)/prescreen.spef: $(PRESCREEN_ECO)/prescreen.odb eco/extract.tcl
 	$(call eco_extract,$<,$(ECO_RCX_RULES),$@)
@@ -263,46 +286,68 @@ $(PRESCREEN_ECO)/wells.txt: $(PRESCREEN_ECO)/prescreen.gds
 	tail -1 $@
 
 # SEEDED TEST
-# The frozen levels hold no banned cell, so copies of them get some by hand:
-# thin gates at both levels and SLVT scan flops at the top, whose database
-# has that threshold. Each copy must fail the banned cell check before the
-# ECO and pass after it.
-ECO_TEST := $(ECO_BUILD)/test
+# The frozen levels hold no banned cell, so copies of them get every banned
+# master that their rows can take, at every threshold. The copies load the
+# thresholds that the level does not use, for the seeds' timing only, and bar
+# them. Each copy must fail the banned cell check before the ECO and pass
+# after it, with every swap and split in the table applied.
+ECO_TEST := build/eco_seed
+ECO_SEED_COUNT = 2
+ECO_SEED_LEFS = $(ECO_PLATFORM)/lef/asap7sc7p5t_DFFHQNH2V2X.lef $(ECO_PLATFORM)/lef/asap7sc7p5t_DFFHQNV2X.lef \
+    $(ECO_PLATFORM)/lef/asap7sc7p5t_DFFHQNV4X.lef
+ECO_SEED_FILL = $(call eco_fill_cells,R L SL SRAM)
 
-eco-test: $(ECO_TEST)/lane/banned.txt $(ECO_TEST)/prescreen/banned.txt
+LANE_TEST_LIBS_SS = $(LANE_ECO_LIBS_SS) $(call eco_kit_libs,SS,SLVT SRAM)
+LANE_TEST_LIBS_FF = $(LANE_ECO_LIBS_FF) $(call eco_kit_libs,FF,SLVT SRAM)
+LANE_TEST_DONT_USE = $(LANE_ECO_DONT_USE) *_ASAP7_75t_SL *_ASAP7_75t_SRAM
+PRESCREEN_TEST_LIBS_SS = $(PRESCREEN_ECO_LIBS_SS) $(call eco_kit_libs,SS,SRAM)
+PRESCREEN_TEST_LIBS_FF = $(PRESCREEN_ECO_LIBS_FF) $(call eco_kit_libs,FF,SRAM)
+PRESCREEN_TEST_DONT_USE = $(PRESCREEN_ECO_DONT_USE) *_ASAP7_75t_SRAM
 
-# $(call eco_seed,LEVEL,START,THIN,SLVT,OUT)
+eco-test: $(ECO_TEST)/lane/banned.txt $(ECO_TEST)/prescreen/banned.txt \
+    $(ECO_TEST)/lane/timing.txt $(ECO_TEST)/prescreen/timing.txt \
+    $(ECO_TEST)/lane/timing_start.txt $(ECO_TEST)/prescreen/timing_start.txt
+
+# The seeded copy must fail the banned cell check with exit code 1.
+# $(call eco_seed,LEVEL,START,LEFS,OUT)
 define eco_seed
-	@mkdir -p $(dir $(5))
-	ECO_START=$(2) ECO_SEEDED=$(5) ECO_THIN=$(3) ECO_SLVT=$(4) \
-	    $(ECO_SHELL) eco/tests/seed_banned.tcl > $(5).log 2>&1 || { tail -5 $(5).log; exit 1; }
-	tail -1 $(5).log
-	$(ECO_PYTHON) scripts/banned_cells.py $(basename $(5)).def --level $(1) --banned $(ECO_BANNED) \
-	    > $(basename $(5)).banned; test $$? -eq 1
-	tail -1 $(basename $(5)).banned
+	@mkdir -p $(dir $(4))
+	ECO_START=$(2) ECO_SEEDED=$(4) ECO_BANNED=$(ECO_BANNED) ECO_SEED_COUNT=$(ECO_SEED_COUNT) \
+	    ECO_SEED_LEFS="$(3)" ECO_FILL_CELLS="$(ECO_SEED_FILL)" \
+	    $(ECO_SHELL) eco/tests/seed_banned.tcl > $(4).log 2>&1 || { tail -5 $(4).log; exit 1; }
+	tail -1 $(4).log
+	$(ECO_PYTHON) scripts/banned_cells.py $(basename $(4)).def --level $(1) --banned $(ECO_BANNED) \
+	    > $(basename $(4)).banned; test $$? -eq 1
+	tail -1 $(basename $(4)).banned
 endef
 
 $(ECO_TEST)/lane/start/6_final.odb: $(LANE_ECO_START)/6_final.odb $(ECO_BANNED) eco/tests/seed_banned.tcl
-	$(call eco_seed,lane,$<,200,0,$@)
+	$(call eco_seed,lane,$<,$(call eco_lefs,SL SRAM) $(ECO_SEED_LEFS),$@)
 
-$(ECO_TEST)/lane/lane.def: $(ECO_TEST)/lane/start/6_final.odb eco/eco.tcl $(ECO_REPAIR_TCL)
-	$(call eco_round,$<,constraints/lane.sdc,$(LANE_ECO_LIBS_SS),$(LANE_ECO_LIBS_FF),$(LANE_ECO_DONT_USE), \
-	    $(LANE_ECO_FILL),$(LANE_ECO_MARGINS),$(@D))
+$(ECO_TEST)/lane/lane.odb $(ECO_TEST)/lane/lane.def &: $(ECO_TEST)/lane/start/6_final.odb $(ECO_TABLE) \
+        eco/eco.tcl $(ECO_REPAIR_TCL)
+	$(call eco_round,$<,constraints/lane.sdc,$(LANE_TEST_LIBS_SS),$(LANE_TEST_LIBS_FF),$(LANE_TEST_DONT_USE), \
+	    $(LANE_ECO_FILL),$(LANE_ECO_MARGINS),$(@D),lane)
 
 $(ECO_TEST)/prescreen/start/6_final.odb: $(PRESCREEN_ECO_START)/6_final.odb $(ECO_BANNED) eco/tests/seed_banned.tcl
-	$(call eco_seed,prescreen,$<,100,100,$@)
+	$(call eco_seed,prescreen,$<,$(call eco_lefs,SRAM) $(ECO_SEED_LEFS),$@)
 
-$(ECO_TEST)/prescreen/prescreen.def: $(ECO_TEST)/prescreen/start/6_final.odb eco/eco.tcl $(ECO_REPAIR_TCL) \
+$(ECO_TEST)/prescreen/prescreen.odb $(ECO_TEST)/prescreen/prescreen.def &: \
+        $(ECO_TEST)/prescreen/start/6_final.odb $(ECO_TABLE) eco/eco.tcl $(ECO_REPAIR_TCL) \
         $(LANE_ECO)/lane_slow.lib $(LANE_ECO)/lane_fast.lib
-	$(call eco_round,$<,constraints/prescreen.sdc,$(PRESCREEN_ECO_LIBS_SS),$(PRESCREEN_ECO_LIBS_FF), \
-	    $(PRESCREEN_ECO_DONT_USE),$(PRESCREEN_ECO_FILL),$(PRESCREEN_ECO_MARGINS),$(@D))
+	$(call eco_round,$<,constraints/prescreen.sdc,$(PRESCREEN_TEST_LIBS_SS),$(PRESCREEN_TEST_LIBS_FF), \
+	    $(PRESCREEN_TEST_DONT_USE),$(PRESCREEN_ECO_FILL),$(PRESCREEN_ECO_MARGINS),$(@D),prescreen)
 
+# Every banned master of the table that the seeded copy held must show in
+# the swaps, and none may be left.
 # $(call eco_test_result,LEVEL,DEF,OUT)
 define eco_test_result
 	$(ECO_PYTHON) scripts/banned_cells.py $(2) --level $(1) --banned $(ECO_BANNED) > $(3).tmp || { cat $(3).tmp; exit 1; }
+	sed -n 's/^     \([^ ]*\) [0-9]*$$/\1/p' $(dir $(3))start/6_final.banned | sort > $(3).seeded
+	tail -n +2 $(dir $(3))swaps.tsv | cut -f2 | sort -u | diff -u $(3).seeded -
+	echo "seeded masters $$(grep -c . $(3).seeded), all swapped" >> $(3).tmp
 	mv $(3).tmp $(3)
-	tail -1 $(3)
-	test $$(grep -c . $(dir $(3))swaps.tsv) -gt 1
+	tail -2 $(3)
 endef
 
 $(ECO_TEST)/lane/banned.txt: $(ECO_TEST)/lane/lane.def
@@ -310,6 +355,39 @@ $(ECO_TEST)/lane/banned.txt: $(ECO_TEST)/lane/lane.def
 
 $(ECO_TEST)/prescreen/banned.txt: $(ECO_TEST)/prescreen/prescreen.def
 	$(call eco_test_result,prescreen,$<,$@)
+
+# Both modes at both corners, on the seeded copy and after its round.
+$(ECO_TEST)/lane/start.spef: $(ECO_TEST)/lane/start/6_final.odb eco/extract.tcl
+	$(call eco_extract,$<,$(ECO_RCX_RULES),$@)
+
+$(ECO_TEST)/lane/lane.spef: $(ECO_TEST)/lane/lane.odb eco/extract.tcl
+	$(call eco_extract,$<,$(ECO_RCX_RULES),$@)
+
+$(ECO_TEST)/lane/timing_start.txt: $(ECO_TEST)/lane/start.spef eco/timing.tcl
+	$(call eco_timing,lane,$(ECO_TEST)/lane/start/6_final.odb,$<,$(LANE_TEST_LIBS_SS),$(LANE_TEST_LIBS_FF),$@)
+
+$(ECO_TEST)/lane/timing.txt: $(ECO_TEST)/lane/lane.spef eco/timing.tcl
+	$(call eco_timing,lane,$(ECO_TEST)/lane/lane.odb,$<,$(LANE_ECO_LIBS_SS),$(LANE_ECO_LIBS_FF),$@)
+
+$(ECO_TEST)/prescreen/start.spef: $(ECO_TEST)/prescreen/start/6_final.odb eco/extract.tcl
+	$(call eco_extract,$<,$(ECO_RCX_RULES),$@)
+
+$(ECO_TEST)/prescreen/prescreen.spef: $(ECO_TEST)/prescreen/prescreen.odb eco/extract.tcl
+	$(call eco_extract,$<,$(ECO_RCX_RULES),$@)
+
+$(ECO_TEST)/prescreen/timing_start.txt: $(ECO_TEST)/prescreen/start.spef eco/timing.tcl
+	$(call eco_timing,prescreen,$(ECO_TEST)/prescreen/start/6_final.odb,$<, \
+	    $(PRESCREEN_TEST_LIBS_SS),$(PRESCREEN_TEST_LIBS_FF),$@)
+
+$(ECO_TEST)/prescreen/timing.txt: $(ECO_TEST)/prescreen/prescreen.spef eco/timing.tcl
+	$(call eco_timing,prescreen,$(ECO_TEST)/prescreen/prescreen.odb,$<,$(PRESCREEN_ECO_LIBS_SS),$(PRESCREEN_ECO_LIBS_FF),$@)
+
+# Sign-off's frozen check of each round against its seeded copy.
+eco-test-signoff: eco-test
+	signoff run signoff/lane_eco.toml --only frozen -D layout=$(ECO_TEST)/lane/lane \
+	    -D start=$(ECO_TEST)/lane/start/6_final --out build/signoff/eco_seed_lane -j 4
+	signoff run signoff/prescreen_eco.toml --only frozen -D layout=$(ECO_TEST)/prescreen/prescreen \
+	    -D start=$(ECO_TEST)/prescreen/start/6_final --out build/signoff/eco_seed_prescreen -j 4
 
 # SIGN-OFF
 # The lane runs first, because the top's level check reads its report. The

@@ -1,6 +1,6 @@
 # INPUTS
 set required {ECO_START ECO_LIBS_SLOW ECO_LIBS_FAST ECO_SDC ECO_SET_RC ECO_RCX_RULES ECO_BANNED
-    ECO_DONT_USE ECO_FILL_CELLS ECO_REPAIR_TCL ECO_OUT}
+    ECO_TABLE ECO_LEVEL ECO_DONT_USE ECO_FILL_CELLS ECO_REPAIR_TCL ECO_OUT}
 foreach name $required {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL eco: $name is not set"
@@ -62,68 +62,86 @@ foreach pattern $::env(ECO_DONT_USE) {
 }
 set_dont_use $barred
 
-proc level_avoids {name} {
-    foreach pattern $::env(ECO_DONT_USE) {
-        if {[string match $pattern $name]} {
-            return 1
+# REPLACEMENTS
+# The committed table gives each banned master its replacement at this level,
+# a cell of the same function or a split into two allowed cells.
+set table [dict create]
+set header {}
+set handle [open $::env(ECO_TABLE)]
+while {[gets $handle line] >= 0} {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    set fields [split $line ,]
+    if {$header eq ""} {
+        set header $fields
+        continue
+    }
+    set row [dict create]
+    foreach key $header value $fields {
+        dict set row $key $value
+    }
+    if {[dict get $row level] eq $::env(ECO_LEVEL)} {
+        dict set table [dict get $row banned] $row
+    }
+}
+close $handle
+set missing [lmap name [dict keys $banned] {expr {[dict exists $table $name] ? [continue] : $name}}]
+if {[llength $missing]} {
+    puts "FAIL eco $design: $::env(ECO_TABLE) has no $::env(ECO_LEVEL) row for [llength $missing] banned masters: [lrange $missing 0 9]"
+    exit 2
+}
+
+proc signal_nets {inst} {
+    set nets {}
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
         }
     }
-    return 0
+    return $nets
 }
 
-proc pin_names {master} {
-    lsort [lmap term [$master getMTerms] {$term getName}]
-}
-
-proc drive {size} {
-    if {[regexp {^xp([0-9]+)$} $size -> digits]} {
-        return "0.$digits"
+# A split keeps the old name on its first cell, which sits where the old one
+# did, and puts the output cell beside it for the legalizer to settle.
+proc split_instance {inst spec} {
+    global block db
+    set name [$inst getName]
+    set nets [dict create]
+    foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL"} {
+            dict set nets [[$term getMTerm] getName] [$term getNet]
+        }
     }
-    regexp {^x([0-9]+)(?:p([0-9]+))?$} $size -> whole part
-    expr {$part eq "" ? $whole : "$whole.$part"}
-}
-
-# An xp33 cell takes the next larger size of its own function and threshold.
-# Sizes that the level's own list bars come last, so they are used only where
-# the family has no other size. A sequential cell takes its LVT twin, or else
-# the RVT one, which has the same footprint and pins.
-proc replacement {master} {
-    global banned db
-    if {![regexp {^(.+)_ASAP7_75t_([A-Z]+)$} [$master getName] -> base vt]} {
-        return NULL
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    set parts [regexp -all -inline {(\S+)\(([^)]*)\)} $spec]
+    foreach {all master_name body} $parts {
+        if {[$db findMaster $master_name] eq "NULL"} {
+            return -code error "no master $master_name for $name"
+        }
     }
-    set pins [pin_names $master]
-    if {[regexp {^(.+)xp33$} $base -> family]} {
-        set best NULL
-        set best_rank 0
-        foreach other [$db getLibs] {
-            foreach candidate [$other getMasters] {
-                set name [$candidate getName]
-                if {![regexp "^${family}(x\[0-9\]+(?:p\[0-9\]+)?|xp\[0-9\]+)_ASAP7_75t_${vt}\$" $name -> size]} {
-                    continue
-                }
-                if {[dict exists $banned $name] || [pin_names $candidate] ne $pins} {
-                    continue
-                }
-                if {[get_lib_cells -quiet */$name] eq ""} {
-                    continue
-                }
-                set rank [expr {1000 * [level_avoids $name] + [drive $size]}]
-                if {$best eq "NULL" || $rank < $best_rank} {
-                    set best $candidate
-                    set best_rank $rank
-                }
+    odb::dbInst_destroy $inst
+    set created {}
+    foreach {all master_name body} $parts {
+        set master [$db findMaster $master_name]
+        set cell_name [expr {[llength $created] ? "${name}_eco[llength $created]" : $name}]
+        set new [odb::dbInst_create $block $master $cell_name]
+        $new setOrient $orient
+        $new setLocation $x $y
+        $new setPlacementStatus PLACED
+        set x [expr {$x + [$master getWidth]}]
+        foreach pair $body {
+            lassign [split $pair =] pin node
+            if {![dict exists $nets $node]} {
+                dict set nets $node [odb::dbNet_create $block "${name}_eco_$node"]
             }
+            [$new findITerm $pin] connect [dict get $nets $node]
         }
-        return $best
+        lappend created $new
     }
-    foreach other_vt {L R} {
-        set twin [$db findMaster ${base}_ASAP7_75t_$other_vt]
-        if {$twin ne "NULL" && ![dict exists $banned [$twin getName]] && [pin_names $twin] eq $pins} {
-            return $twin
-        }
-    }
-    return NULL
+    return $created
 }
 
 # ECO ROUND
@@ -131,35 +149,67 @@ proc replacement {master} {
 remove_fillers
 global_route -start_incremental
 
+# CHANGES
+# Every cell but the fill is noted before the swaps, to count what the round
+# adds, removes, resizes and moves.
+proc cell_snapshot {} {
+    set cells [dict create]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ni $::env(ECO_FILL_CELLS)} {
+            dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        }
+    }
+    return $cells
+}
+set before [cell_snapshot]
+
 # SWAPS
 set swaps [open $out/swaps.tsv w]
-puts $swaps "instance\tfrom\tto\tfootprint"
+puts $swaps "instance\tfrom\tto\tfootprint\tclass"
 set resized [dict create]
 set failed {}
 set count 0
+set splits 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![dict exists $banned [$master getName]]} {
+    set name [$master getName]
+    if {![dict exists $banned $name]} {
         continue
     }
-    set twin [replacement $master]
+    set row [dict get $table $name]
+    set kind [expr {[dict get $row class] eq "xp33" ? "xp33 [dict get $row family]" : [dict get $row class]}]
+    set inst_name [$inst getName]
+    if {[dict get $row form] eq "split"} {
+        if {[catch {split_instance $inst [dict get $row replacement]} created]} {
+            lappend failed "$inst_name ($name: $created)"
+            continue
+        }
+        foreach new $created {
+            dict set resized $new 1
+        }
+        puts $swaps "$inst_name\t$name\t[join [lmap new $created {[$new getMaster] getName}] +]\tsplit\t$kind"
+        incr splits
+        incr count
+        continue
+    }
+    set twin [$db findMaster [dict get $row replacement]]
     if {$twin eq "NULL"} {
-        lappend failed "[$inst getName] ([$master getName])"
+        lappend failed "$inst_name ($name: no master [dict get $row replacement])"
         continue
     }
     set same [expr {[$twin getWidth] == [$master getWidth]
-        && [regsub {_ASAP7_75t_[A-Z]+$} [$twin getName] {}] eq [regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {}]}]
+        && [regsub {_ASAP7_75t_[A-Z]+$} [$twin getName] {}] eq [regsub {_ASAP7_75t_[A-Z]+$} $name {}]}]
     $inst swapMaster $twin
     if {!$same} {
         dict set resized $inst 1
     }
-    puts $swaps "[$inst getName]\t[$master getName]\t[$twin getName]\t[expr {$same ? {same} : {new}}]"
+    puts $swaps "$inst_name\t$name\t[$twin getName]\t[expr {$same ? {same} : {new}}]\t$kind"
     incr count
 }
 close $swaps
-puts "eco $design: $count instances swapped, [dict size $resized] with a new footprint"
+puts "eco $design: $count instances swapped, [dict size $resized] cells with a new footprint, $splits split in two"
 if {[llength $failed]} {
-    puts "FAIL eco $design: no allowed cell for [llength $failed] instances: [lrange $failed 0 9]"
+    puts "FAIL eco $design: [llength $failed] instances could not take the table's replacement: [lrange $failed 0 9]"
     exit 1
 }
 
@@ -180,11 +230,8 @@ if {[dict size $resized]} {
     }
     set nets [dict create]
     foreach inst [dict keys $resized] {
-        foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set nets $net 1
-            }
+        foreach net [signal_nets $inst] {
+            dict set nets $net 1
         }
     }
     foreach net [dict keys $nets] {
@@ -205,6 +252,36 @@ if {[dict size $resized]} {
 source $::env(ECO_REPAIR_TCL)
 extract
 report_slack repair
+
+set after [cell_snapshot]
+set added 0
+set removed 0
+set changed 0
+set moved 0
+dict for {name cell} $before {
+    if {![dict exists $after $name]} {
+        incr removed
+        continue
+    }
+    lassign $cell master x y
+    lassign [dict get $after $name] new_master new_x new_y
+    if {$new_master ne $master} {
+        incr changed
+    }
+    if {$new_x != $x || $new_y != $y} {
+        incr moved
+    }
+}
+dict for {name cell} $after {
+    if {![dict exists $before $name]} {
+        incr added
+    }
+}
+set stripped [expr {[info exists nets] ? [dict size $nets] : 0}]
+set handle [open $out/changes.txt w]
+puts $handle "added $added\nremoved $removed\nresized $changed\nmoved $moved\nstripped $stripped"
+close $handle
+puts "eco $design: cells added $added, removed $removed, resized $changed, moved $moved; $stripped nets stripped by the swaps"
 
 # FILL
 filler_placement $::env(ECO_FILL_CELLS)
