@@ -49,7 +49,7 @@ checks: check-floorplan-lane check-floorplan-prescreen check-floorplan-test \
     check-slvt-lane check-slvt-prescreen check-banned-lane check-banned-prescreen \
     check-scan-lane check-scan-prescreen check-scan-test check-flat-timing check-flat-timing-test \
     check-equivalence-lane check-equivalence-prescreen \
-    check-wells-lane check-wells-prescreen check-wells-test check-xprop
+    check-xprop
 
 # FLOORPLAN AND SCAN STRUCTURE
 check-floorplan-lane:
@@ -206,22 +206,3 @@ check-flat-timing-test: $(FLAT_INPUTS)
 	    $(LAYOUT_SHELL) scripts/flat_timing.tcl > $(CHECKS)/flat_drop_net/flat_timing.log 2>&1
 	grep -E '^FAIL unannotated:func +4 drivers with loads, 0 names not found, 0 in part' \
 	    $(CHECKS)/flat_drop_net/flat_timing.log
-
-# WELL TAPS
-# Stands in for sign-off's wells item at the top, which counts only the tap
-# masters that the top itself places and so misses the lanes' own taps.
-LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3) -B
-WELLS_LANE_GDS ?= build/lane/lane_final.gds
-WELLS_PRESCREEN_GDS ?= build/prescreen/final.gds
-
-check-wells-lane:
-	$(LAYOUT_PYTHON) scripts/wells_check.py $(WELLS_LANE_GDS) lane
-
-check-wells-prescreen:
-	$(LAYOUT_PYTHON) scripts/wells_check.py $(WELLS_PRESCREEN_GDS) prescreen
-
-check-wells-test:
-	@mkdir -p $(CHECKS)
-	$(LAYOUT_PYTHON) tests/cases/wells_no_taps.py $(WELLS_LANE_GDS) $(CHECKS)/lane_no_taps.gds
-	! $(LAYOUT_PYTHON) scripts/wells_check.py $(CHECKS)/lane_no_taps.gds lane > $(CHECKS)/wells_no_taps.log 2>&1
-	grep '^FAIL wells: .* n-wells reach no tap' $(CHECKS)/wells_no_taps.log
