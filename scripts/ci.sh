@@ -33,6 +33,7 @@ step function-lane signoff run signoff/lane.toml --only lock,design,bench,covera
 
 # LANE LAYOUT
 step flow-lane make lane-final lane-views
+step router-drc-lane python3 -B scripts/router_drc.py build/lane/orfs/reports/asap7/lane/base/5_route_drc.rpt
 step early-lane signoff run signoff/lane.toml --early build/lane/lane_placed.def --out build/signoff/lane.early
 step floorplan-lane make check-floorplan-lane
 step layout-lane signoff run signoff/lane.toml --only lock,constrained,sdc,exceptions,macros,placement,grid,routing,slack -j 8 --out build/signoff/lane.layout
@@ -40,6 +41,7 @@ step equivalence-lane make check-equivalence-lane
 
 # TOP LAYOUT
 step flow-prescreen make prescreen-final
+step router-drc-prescreen python3 -B scripts/router_drc.py build/prescreen/reports/asap7/prescreen/base/5_route_drc.rpt
 step early-prescreen signoff run signoff/prescreen.toml --early build/prescreen/placed.def --out build/signoff/prescreen.early
 step floorplan-prescreen make check-floorplan-prescreen
 step layout-prescreen signoff run signoff/prescreen.toml --only lock,constrained,sdc,exceptions,macros,placement,grid,routing,slack -j 8 --out build/signoff/prescreen.layout
