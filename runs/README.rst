@@ -156,7 +156,7 @@ Record: lane-first-layouts.rst.
 Top
 ---
 
-Record: prescreen-first-layouts.rst. Slacks are on clk_core; clk_fabric is
+Records: prescreen-first-layouts.rst, prescreen-rebuild.rst. Slacks are on clk_core; clk_fabric is
 met by over 100 ps in every run listed.
 
 .. list-table::
@@ -209,4 +209,20 @@ met by over 100 ps in every run listed.
      - +17.4
      - 0
      - 0
+     -
+   * - rebuild 1: one tap master, no kit-update bars, setup margins 20 / 20 ps
+     - routed, sign-off slack
+     - +26.1
+     - 0
+     - +17.0
+     - 0
+     - 60 (router)
+     -
+   * - rebuild 2: setup margins 40 / 35 ps
+     - routed, sign-off slack, electrical and lvs
+     - +53.6
+     - 0
+     - +17.3
+     - 0
+     - 60 (router)
      -
