@@ -41,15 +41,16 @@ MACRO_SLOW_LIBS = $(foreach macro,$(LANE_MACROS) $(PRESCREEN_MACROS),$(KIT_LIB_D
 CHECKS_SET_RC ?= $(PLATFORM_DIR)/setRC.tcl
 CHECKS_RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
-.PHONY: checks check-floorplan-lane check-floorplan-prescreen check-floorplan-test \
+.PHONY: checks checks-eco check-floorplan-lane check-floorplan-prescreen check-floorplan-test \
     check-slvt-lane check-slvt-prescreen check-banned-lane check-banned-prescreen \
     check-scan-lane check-scan-prescreen check-scan-test check-flat-timing check-flat-timing-test
 
-checks: check-floorplan-lane check-floorplan-prescreen check-floorplan-test \
-    check-slvt-lane check-slvt-prescreen check-banned-lane check-banned-prescreen \
-    check-scan-lane check-scan-prescreen check-scan-test check-flat-timing check-flat-timing-test \
-    check-equivalence-lane check-equivalence-prescreen \
-    check-xprop
+LEVEL_CHECKS = check-floorplan-lane check-floorplan-prescreen check-slvt-lane check-slvt-prescreen \
+    check-banned-lane check-banned-prescreen check-scan-lane check-scan-prescreen check-flat-timing \
+    check-equivalence-lane check-equivalence-prescreen
+CHECK_TESTS = check-floorplan-test check-scan-test check-flat-timing-test
+
+checks: $(LEVEL_CHECKS) $(CHECK_TESTS) check-xprop
 
 # FLOORPLAN AND SCAN STRUCTURE
 check-floorplan-lane:
@@ -98,13 +99,18 @@ check-banned-prescreen: $(BANNED_CELLS)
 .PHONY: checks-force
 checks-force:
 
+# The marker holds the layout's time as well, because the ECO pass runs make
+# with -o on its layouts, which then no longer date the views.
+layout_stamp = $(1) $(shell stat -c %Y $(1) 2>/dev/null)
+
 $(CHECKS)/views/lane.layout: checks-force
 	@mkdir -p $(@D)
-	@echo "$(LANE_LAYOUT)" | cmp -s - $@ || echo "$(LANE_LAYOUT)" > $@
+	@echo "$(call layout_stamp,$(LANE_LAYOUT))" | cmp -s - $@ || echo "$(call layout_stamp,$(LANE_LAYOUT))" > $@
 
 $(CHECKS)/views/prescreen.layout: checks-force
 	@mkdir -p $(@D)
-	@echo "$(PRESCREEN_LAYOUT)" | cmp -s - $@ || echo "$(PRESCREEN_LAYOUT)" > $@
+	@echo "$(call layout_stamp,$(PRESCREEN_LAYOUT))" | cmp -s - $@ \
+	    || echo "$(call layout_stamp,$(PRESCREEN_LAYOUT))" > $@
 
 $(CHECKS)/views/lane.v $(CHECKS)/views/lane.spef &: $(LANE_LAYOUT) $(CHECKS)/views/lane.layout scripts/level_views.tcl
 	@mkdir -p $(@D)
@@ -168,12 +174,14 @@ check-scan-test: $(SCAN_LANE_NETLIST)
 # used, which before routing are estimates.
 SIGNOFF_CORNER_slow ?= SS
 SIGNOFF_CORNER_fast ?= FF
-signoff_spef = build/signoff/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
+FLAT_SIGNOFF_lane ?= build/signoff/lane
+FLAT_SIGNOFF_prescreen ?= build/signoff/prescreen
+signoff_spef = $(FLAT_SIGNOFF_$(1))/parasitics/$(SIGNOFF_CORNER_$(2)).spef
 level_layout = $(if $(filter lane,$(1)),$(LANE_LAYOUT),$(PRESCREEN_LAYOUT))
 from_signoff = $(shell [ -f $(call signoff_spef,$(1),slow) ] && [ -f $(call signoff_spef,$(1),fast) ] \
-    && [ -f build/signoff/$(1)/layout/final.v ] && [ ! $(call level_layout,$(1)) -nt $(call signoff_spef,$(1),slow) ] \
-    && echo yes)
-flat_netlist = $(if $(call from_signoff,$(1)),build/signoff/$(1)/layout/final.v,$(CHECKS)/views/$(1).v)
+    && [ -f $(FLAT_SIGNOFF_$(1))/layout/final.v ] \
+    && [ ! $(call level_layout,$(1)) -nt $(call signoff_spef,$(1),slow) ] && echo yes)
+flat_netlist = $(if $(call from_signoff,$(1)),$(FLAT_SIGNOFF_$(1))/layout/final.v,$(CHECKS)/views/$(1).v)
 flat_spef = $(if $(call from_signoff,$(1)),$(call signoff_spef,$(1),$(2)),$(CHECKS)/views/$(1).spef)
 flat_source = $(if $(call from_signoff,$(1)),sign-off extraction,$(shell cat $(CHECKS)/views/$(1).spef.source 2>/dev/null))
 
@@ -187,9 +195,11 @@ flat_env = TOP_NETLIST=$(call flat_netlist,prescreen) LANE_NETLIST=$(call flat_n
     TOP_SPEF_SLOW=$(call flat_spef,prescreen,slow) TOP_SPEF_FAST=$(call flat_spef,prescreen,fast) \
     LANE_SPEF_SLOW=$(1) LANE_SPEF_FAST=$(2) \
     PARASITICS="top $(call flat_source,prescreen), lane $(call flat_source,lane)" \
-    CLOCK_TREE=$(if $(filter $(PRESCREEN_PLACED_DEF),$(PRESCREEN_LAYOUT)),0,1)
+    CLOCK_TREE=$(PRESCREEN_CLOCK_TREE)
+PRESCREEN_CLOCK_TREE ?= $(if $(filter $(PRESCREEN_PLACED_DEF),$(PRESCREEN_LAYOUT)),0,1)
 
 check-flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(CHECKS)
 	failed=0; for mode in func shift; do \
 	    $(call flat_env,$(call flat_spef,lane,slow),$(call flat_spef,lane,fast)) SIGNOFF_MODE=$$mode \
 	    $(LAYOUT_SHELL) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_$$mode.log 2>&1 || failed=1; \
@@ -206,3 +216,38 @@ check-flat-timing-test: $(FLAT_INPUTS)
 	    $(LAYOUT_SHELL) scripts/flat_timing.tcl > $(CHECKS)/flat_drop_net/flat_timing.log 2>&1
 	grep -E '^FAIL unannotated:func +4 drivers with loads, 0 names not found, 0 in part' \
 	    $(CHECKS)/flat_drop_net/flat_timing.log
+
+# ECO'D PAIR
+# The level checks run again on the ECO'd lane and top, with the kit update's
+# layer values and the ECO sign-off runs for flat timing. The bad-input tests
+# are left out, since they test the checks and not the layouts, and so is the
+# reset check, which reads only the RTL.
+CHECKS_ECO := build/checks_eco
+CHECKS_ECO_LANE = build/eco/lane
+CHECKS_ECO_TOP = build/eco/prescreen
+CHECKS_ECO_INPUTS = $(CHECKS_ECO_LANE)/lane.def $(CHECKS_ECO_LANE)/lane.v $(CHECKS_ECO_LANE)/lane.lef \
+    $(CHECKS_ECO_LANE)/lane_slow.lib $(CHECKS_ECO_TOP)/prescreen.def $(CHECKS_ECO_TOP)/prescreen.v \
+    build/kit_update/banned_cells.txt
+
+# The ECO has no placed DEF, so the floorplan and scan structure are checked
+# on its final one, and flat timing takes the clock tree as built. Its own
+# netlists keep taps and fill, which no Liberty or cell model describes, so
+# equivalence and scan shift read the netlists that the views step writes
+# again from the ECO'd DEFs. The equivalence folder does not follow CHECKS
+# by itself.
+CHECKS_ECO_VARIABLES = CHECKS=$(CHECKS_ECO) \
+    LANE_LAYOUT=$(CHECKS_ECO_LANE)/lane.def PRESCREEN_LAYOUT=$(CHECKS_ECO_TOP)/prescreen.def \
+    LANE_PLACED_DEF=$(CHECKS_ECO_LANE)/lane.def PRESCREEN_PLACED_DEF=$(CHECKS_ECO_TOP)/prescreen.def \
+    LANE_LEF=$(CHECKS_ECO_LANE)/lane.lef LANE_LIB_SLOW=$(CHECKS_ECO_LANE)/lane_slow.lib \
+    LANE_CELLS_VIEW=$(CHECKS_ECO_LANE)/lane.v PRESCREEN_CELLS_VIEW=$(CHECKS_ECO_TOP)/prescreen.v \
+    CHECKS_SET_RC=build/kit_update/setRC.tcl CHECKS_RCX_RULES=build/kit_update/rcx_patterns.rules \
+    FLAT_SIGNOFF_lane=build/signoff/lane_eco FLAT_SIGNOFF_prescreen=build/signoff/prescreen_eco \
+    PRESCREEN_CLOCK_TREE=1 \
+    LANE_EQ_NETLIST=$(CHECKS_ECO)/views/lane.v PRESCREEN_EQ_NETLIST=$(CHECKS_ECO)/views/prescreen.v \
+    EQ_ROOT=$(realpath $(dir $(CHECKS_ECO)))/$(notdir $(CHECKS_ECO))
+
+# Make hands no -o to a sub-make. The ECO's files are therefore brought up to
+# date here, or kept as they are with make -o, and the sub-make never builds
+# them again.
+checks-eco: $(CHECKS_ECO_INPUTS)
+	$(MAKE) $(addprefix -o ,$^) $(LEVEL_CHECKS) $(CHECKS_ECO_VARIABLES)
