@@ -27,10 +27,18 @@ levels:
   cells where the table says so;
 * legalize the swapped cells that changed footprint, with every other cell
   locked, and strip the wires of their nets;
-* close the global route and route the stripped nets in detail;
+* close the global route and route the stripped nets in detail, extract
+  again and read the constraints again;
 * repair setup and hold on the updated extraction, which reroutes what it
-  changes (``tools/eco_repair.tcl``);
+  changes (``tools/eco_repair.tcl``), then extract and read the constraints
+  once more for the round's own figures;
 * fill, join the supplies and write the database, DEF and netlist.
+
+The constraints are read again because the port budgets count from the
+register nearest the mean clock arrival, which is chosen when they are read.
+A reference chosen on the tree before the swaps differs from the one that a
+later timing run chooses, and each register brings its own clock
+reconvergence credit to the port paths.
 
 The repair may size, buffer and move cells only. It rebuilds no logic, swaps
 no pins and copies no registers, so the frozen logic check holds.
@@ -309,6 +317,22 @@ thresholds for its repair.
   the inverter's input. Every banned gate inverts, so the logic holds.
 * A flop, latch or clock gate whose family is absent is added as a spare
   beside a scan flop, on its clock, with tied inputs and open outputs.
+* One well tap takes the master of each threshold that only the seeds bring
+  (SLVT and SRAM at the lane, SRAM at the top), and it stays through the
+  round.
+
+The tap is needed because sign-off's logic item loads Liberty only for the
+thresholds that the level's synthesis netlist or final layout holds. Without
+it, the lane's round leaves no SLVT cell, so the item read the 85 SLVT cells
+of the seeded copy as unknown cells. Each one then counted as removed, with
+every register behind the 20 seeded SLVT clock gates, which gave 6287
+changes. The SRAM-threshold seeds were read only because 28 SRAM decaps of
+the seed's fill, whose LEF class is not a spacer, stayed in the layout.
+
+The nine SLVT two-bit and four-bit flops (``DFFHQNV2X``, ``DFFHQNH2V2X`` and
+``DFFHQNV4X``, three sizes each) cannot be seeded, because they need a site
+two rows high, which neither level has. Their 18 table rows are untested,
+and the test prints their count and names with its result.
 
 The seeded nets are legalized and routed again. Each seeded copy must fail
 the banned cell check with exit code 1, and after the round the check must
@@ -316,15 +340,19 @@ pass and every seeded master must appear in ``swaps.tsv``. Sign-off's frozen
 check compares each round with its seeded copy (``make eco-test-signoff``,
 folders ``build/signoff/eco_seed_LEVEL``).
 
+The figures below are of ``make eco-test`` and ``make eco-test-signoff``
+with the round that reads its constraints again and the seed with the well
+taps.
+
 .. list-table:: Seeded test, ``build/eco_seed`` (ps)
    :header-rows: 1
 
    * - figure
      - lane
      - top
-   * - banned masters seeded (of 162)
-     - 153
-     - 153
+   * - banned masters seeded / not seedable (of 162)
+     - 153 / 9
+     - 153 / 9
    * - banned cells, seeded / after
      - 198 / 0
      - 181 / 0
@@ -338,49 +366,60 @@ folders ``build/signoff/eco_seed_LEVEL``).
      - 21 / 6 / 20
      - 21 / 6 / 10
    * - router: cells added / removed / resized / moved
-     - 988 / 0 / 376 / 99
-     - 190 / 0 / 226 / 67
+     - 988 / 0 / 376 / 101
+     - 191 / 0 / 228 / 67
    * - sign-off: cells added / removed / resized / moved
-     - 988 / 0 / 376 / 97
-     - 190 / 0 / 226 / 67
+     - 988 / 0 / 376 / 99
+     - 191 / 0 / 228 / 67
    * - nets stripped by the swaps / sign-off nets rerouted
-     - 477 / 2626
-     - 433 / 733
+     - 477 / 2641
+     - 433 / 737
    * - setup WNS / TNS, SS func, seeded
      - -569.1 / -22196.1
      - -42.6 / -181.1
+   * - setup WNS / TNS, SS func, round's own figure
+     - 1.4 / 0
+     - 22.0 / 0
    * - setup WNS / TNS, SS func, after
-     - -2.6 / -2.6
+     - 1.3 / 0
      - 21.6 / 0
    * - hold WNS, FF func, seeded / after
      - 8.0 / 11.3
      - 3.2 / 18.2
    * - setup WNS, SS shift, after
-     - 3711.8
+     - 3717.0
      - 6530.7
    * - hold WNS, FF shift, after
      - 11.3
      - 18.2
    * - sign-off frozen (logic, pins, pin order, outline)
-     - logic fails, others pass
+     - pass
      - pass
 
 The slack figures come from ``timing_start.txt`` and ``timing.txt`` of each
-folder. The lane's seeded copy is far off at the slow corner, because a
+folder, and the round's own figure from its ``eco.log``. The lane's seeded copy is far off at the slow corner, because a
 thin gate with nine inputs on one net now drives what an ``INVx1`` drove.
 
 The top passes. Its frozen logic item passes with the 84 splits, so a split
 into a first cell and an inverter, NAND2 or NOR2 counts as a change that the
 item allows.
 
-The lane misses on two counts. Its repair closes at +2.4 ps by the router's
-own figure inside the round, but the separate timing session finds -2.6 ps
-on one output port (``u_classifier.res_h0[6]`` to ``res_h0[6]``), so the
-round's figure is about 5 ps optimistic at the lane's ports and its zero
-setup margin leaves nothing for that. Its frozen logic item reports 6287
-changes, the first of them output ports (``res_repeats[2]`` and the like)
-taken as removed, after the repair added 988 buffers. The cause is not yet
-found. The top, with the same splits and 190 repair buffers, passes.
+Both levels pass. The lane's round and the separate timing session now
+agree within 0.1 ps. Before the constraints were read again, the round
+closed at +2.4 ps by its own figure and the timing session found -2.6 ps on
+``u_classifier.res_h0[6]`` to ``res_h0[6]``. The round had kept the port
+budgets' reference register chosen on the seeded copy
+(``u_estimator.g_counter[3].u_byte_term.term[20]``). Timed against that
+register, the final layout gives +2.4 ps, against the register that a
+session on the final layout chooses it gives -2.6 ps, and the 5 ps is the
+difference in clock reconvergence credit. The lane's zero setup margin is
+kept.
+
+The reference register can still change with small differences of
+extraction. In the earlier run, a one-corner session in the functional mode
+chose different registers on the round's own extraction and on the separate
+one of the same layout, and the path's slack differed by 2.7 ps. The lane's
++1.3 ps holds for this layout and its extraction only.
 
 Open points
 -----------
@@ -395,8 +434,9 @@ Open points
 * The nine SLVT two-bit and four-bit flops (``DFFHQNV2X``, ``DFFHQNH2V2X``
   and ``DFFHQNV4X``) need a site two rows high, which neither level has, so
   the seeded test cannot place them and their table rows are untested.
-* The lane's seeded test misses setup by 2.6 ps on one port and fails the
-  frozen logic item, as given under Seeded test.
+* The port budgets' reference register is chosen anew by every timing run
+  and can differ between extractions by a few ps of port slack. The seeded
+  lane keeps 1.3 ps, which such a change could take.
 * Sign-off's wells item at the top counts only the top's own tap master and
   fails on the lanes' n-wells, as in the top's own run. It is on the pending
   list for the ECO's run as well, and the own well-tap check stands in and

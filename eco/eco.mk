@@ -345,7 +345,10 @@ define eco_test_result
 	$(ECO_PYTHON) scripts/banned_cells.py $(2) --level $(1) --banned $(ECO_BANNED) > $(3).tmp || { cat $(3).tmp; exit 1; }
 	sed -n 's/^     \([^ ]*\) [0-9]*$$/\1/p' $(dir $(3))start/6_final.banned | sort > $(3).seeded
 	tail -n +2 $(dir $(3))swaps.tsv | cut -f2 | sort -u | diff -u $(3).seeded -
-	echo "seeded masters $$(grep -c . $(3).seeded), all swapped" >> $(3).tmp
+	sort $(ECO_BANNED) | comm -23 - $(3).seeded > $(3).unseeded
+	echo "seeded masters $$(grep -c . $(3).seeded) of $$(grep -c . $(ECO_BANNED)), all swapped;" \
+	    "not seedable (site two rows high, table rows untested): $$(grep -c . $(3).unseeded)" \
+	    $$(cat $(3).unseeded) >> $(3).tmp
 	mv $(3).tmp $(3)
 	tail -2 $(3)
 endef

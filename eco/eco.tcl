@@ -30,12 +30,20 @@ proc extract {} {
     read_spef $::out/round.spef
 }
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which is chosen when the constraints are read. They are read again after
+# the swaps and after the repair, because a reference chosen on the older
+# tree shifts the port slack by its clock reconvergence credit.
+proc read_constraints {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(ECO_SDC)
+    set_propagated_clock [all_clocks]
+}
+
 source $::env(ECO_SET_RC)
 define_process_corner -ext_model_index 0 X
 extract
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
+read_constraints
 
 proc report_slack {stage} {
     foreach corner {slow fast} {
@@ -245,12 +253,14 @@ global_route -end_incremental
 if {[dict size $resized]} {
     detailed_route
     extract
+    read_constraints
     report_slack swapped
 }
 
 # REPAIR
 source $::env(ECO_REPAIR_TCL)
 extract
+read_constraints
 report_slack repair
 
 set after [cell_snapshot]

@@ -30,6 +30,10 @@ proc family {name} {
     regsub {(x[0-9]+(p[0-9]+)?|xp[0-9]+)(f|DC)?_ASAP7_75t_[A-Z]+$} $name {}
 }
 
+proc threshold {name} {
+    regsub {^.*_ASAP7_75t_} $name {}
+}
+
 proc signal_pins {master} {
     lsort [lmap term [$master getMTerms] {
         expr {[$term getSigType] in {POWER GROUND} ? [continue] : [$term getName]}
@@ -55,8 +59,14 @@ set row_site [[lindex [$block getRows] 0] getSite]
 set by_family [dict create]
 set inverters {}
 set flops {}
+set taps {}
+set own [dict create]
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
+    dict set own [threshold $name] 1
+    if {[regexp {^TAPCELL_ASAP7_75t_} $name]} {
+        lappend taps $inst
+    }
     if {$name in $banned || [$inst getPlacementStatus] ni {PLACED LOCKED}} {
         continue
     }
@@ -194,6 +204,28 @@ foreach name $banned {
     incr seeded
 }
 
+# THRESHOLDS FOR SIGN-OFF
+# Sign-off's logic item loads the Liberty of only those thresholds that the
+# synthesis netlist or the final layout holds, and takes any other cell for an
+# unknown one, so the seeds of a threshold that the level does not use would
+# all count as removed. One well tap of each such threshold takes its master
+# here and stays through the round.
+set marked {}
+foreach name $banned {
+    set vt [threshold $name]
+    if {[dict exists $own $vt] || $vt in $marked || $name in $skipped} {
+        continue
+    }
+    set tap [$db findMaster TAPCELL_ASAP7_75t_$vt]
+    if {$tap eq "NULL" || ![llength $taps]} {
+        puts "FAIL seed: no well tap to take TAPCELL_ASAP7_75t_$vt"
+        exit 1
+    }
+    [lindex $taps 0] swapMaster $tap
+    set taps [lrange $taps 1 end]
+    lappend marked $vt
+}
+
 # LEGALIZING
 # Only the seeds that changed footprint move, every other cell is locked.
 set locked {}
@@ -234,5 +266,6 @@ write_db $::env(ECO_SEEDED)
 write_def [file rootname $::env(ECO_SEEDED)].def
 write_verilog [file rootname $::env(ECO_SEEDED)].v
 puts "seed [$block getName]: $seeded of [llength $banned] banned masters placed, $swapped cells swapped,\
-    $replaced inverters replaced, $spares spares added, [dict size $nets] nets routed again;\
+    $replaced inverters replaced, $spares spares added, [dict size $nets] nets routed again,\
+    well taps for [join [lsort $marked] { }];\
     not placed (no rows of their site): [llength $skipped] [join $skipped { }]"
