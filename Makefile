@@ -35,7 +35,8 @@ build/kit_update/banned_cells.txt: eco/kit_update.tcl
 # check reads the level's report. SIGNOFF_FLAGS=--release applies the release
 # bars.
 SIGNOFF_FLAGS ?=
-SIGNOFF_RUN = flock build/signoff.lock signoff run $(SIGNOFF_FLAGS)
+SIGNOFF_LOCK = flock build/signoff.lock
+SIGNOFF_RUN = $(SIGNOFF_LOCK) signoff run $(SIGNOFF_FLAGS)
 
 signoff-lane: lane-final
 	@mkdir -p build
@@ -46,8 +47,10 @@ signoff-prescreen: prescreen-final
 	$(SIGNOFF_RUN) signoff/prescreen.toml -j 8
 
 # The whole sign-off: both frozen levels, the kit update's ECO at both
-# levels with its own configurations, and the project's own checks.
-signoff: signoff-lane signoff-prescreen signoff-lane-eco signoff-prescreen-eco checks
+# levels with its own configurations, then the project's own checks on both
+# pairs, the replacement table and the ECO's seeded test.
+signoff: signoff-lane signoff-prescreen signoff-lane-eco signoff-prescreen-eco .WAIT \
+    checks checks-eco eco-table-check eco-test eco-test-signoff
 
 early: lane-place prescreen-place
 	signoff run signoff/lane.toml --early build/lane/lane_placed.def --out build/signoff/lane.early

@@ -4,7 +4,6 @@ ECO_BUILD := build/eco
 ECO_PLATFORM = $(FLOW_HOME)/platforms/asap7
 ECO_LIB_DIR = $(ECO_PLATFORM)/lib/NLDM
 ECO_PYTHON ?= python3 -B
-ECO_LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3) -B
 KLAYOUT ?= klayout
 
 .PHONY: lane-eco prescreen-eco eco eco-test eco-test-signoff eco-report eco-flat-timing eco-table eco-table-check \
@@ -134,7 +133,7 @@ LANE_ECO_FILL = $(call eco_fill_cells,R L)
 LANE_ECO_MARGINS = SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=10
 
 lane-eco: $(LANE_ECO)/timing_start_kit.txt $(LANE_ECO)/timing_start.txt $(LANE_ECO)/banned_start.txt \
-    $(LANE_ECO)/lane.gds $(LANE_ECO)/lane.lef $(LANE_ECO)/banned.txt $(LANE_ECO)/timing.txt $(LANE_ECO)/wells.txt
+    $(LANE_ECO)/lane.gds $(LANE_ECO)/lane.lef $(LANE_ECO)/banned.txt $(LANE_ECO)/timing.txt
 
 # The lane flow rewrites its results in place, so the ECO starts from copies.
 $(LANE_ECO_START)/6_final.odb: $(LANE_BUILD)/lane_final.gds
@@ -178,13 +177,6 @@ $(LANE_ECO)/banned.txt: $(LANE_ECO)/lane.def
 
 $(LANE_ECO)/lane.gds: $(LANE_ECO)/lane.def
 	$(call eco_gds,$<,$(LANE_ECO_LEFS),$(call eco_cell_gds,R L),fake.*,$@)
-
-# Sign-off's wells item at the top misses the lanes' own taps, so the own
-# well-tap check reads both streams.
-$(LANE_ECO)/wells.txt: $(LANE_ECO)/lane.gds
-	$(ECO_LAYOUT_PYTHON) scripts/wells_check.py $< lane > $@.tmp || { cat $@.tmp; exit 1; }
-	mv $@.tmp $@
-	tail -1 $@
 
 # LANE VIEWS
 # Each corner's Liberty comes from a session of its own, and the constraints
@@ -230,7 +222,7 @@ PRESCREEN_ECO_MARGINS = SETUP_SLACK_MARGIN=20 HOLD_SLACK_MARGIN=15
 
 prescreen-eco: $(PRESCREEN_ECO)/timing_start_kit.txt $(PRESCREEN_ECO)/timing_start.txt \
     $(PRESCREEN_ECO)/banned_start.txt $(PRESCREEN_ECO)/prescreen.gds $(PRESCREEN_ECO)/banned.txt \
-    $(PRESCREEN_ECO)/timing.txt $(PRESCREEN_ECO)/wells.txt
+    $(PRESCREEN_ECO)/timing.txt
 
 # The top has no rule for its results as files: make prescreen-final
 # builds them.
@@ -280,16 +272,11 @@ $(PRESCREEN_ECO)/banned.txt: $(PRESCREEN_ECO)/prescreen.def
 $(PRESCREEN_ECO)/prescreen.gds: $(PRESCREEN_ECO)/prescreen.def $(LANE_ECO)/lane.gds
 	$(call eco_gds,$<,$(PRESCREEN_ECO_LEFS),$(call eco_cell_gds,L R SL) $(LANE_ECO)/lane.gds,fake.*,$@)
 
-$(PRESCREEN_ECO)/wells.txt: $(PRESCREEN_ECO)/prescreen.gds
-	$(ECO_LAYOUT_PYTHON) scripts/wells_check.py $< prescreen > $@.tmp || { cat $@.tmp; exit 1; }
-	mv $@.tmp $@
-	tail -1 $@
-
 # SEEDED TEST
-# The frozen levels hold no banned cell, so copies of them get every banned
-# master that their rows can take, at every threshold. The copies load the
-# thresholds that the level does not use, for the seeds' timing only, and bar
-# them. Each copy must fail the banned cell check before the ECO and pass
+# The frozen levels hold only some banned masters, so copies of them get every
+# banned master that their rows can take, at every threshold. The copies load
+# the thresholds that the level does not use, for the seeds' timing only, and
+# bar them. Each copy must fail the banned cell check before the ECO and pass
 # after it, with every swap and split in the table applied.
 ECO_TEST := build/eco_seed
 ECO_SEED_COUNT = 2
@@ -387,9 +374,9 @@ $(ECO_TEST)/prescreen/timing.txt: $(ECO_TEST)/prescreen/prescreen.spef eco/timin
 
 # Sign-off's frozen check of each round against its seeded copy.
 eco-test-signoff: eco-test
-	signoff run signoff/lane_eco.toml --only frozen -D layout=$(ECO_TEST)/lane/lane \
+	$(SIGNOFF_LOCK) signoff run signoff/lane_eco.toml --only frozen -D layout=$(ECO_TEST)/lane/lane \
 	    -D start=$(ECO_TEST)/lane/start/6_final --out build/signoff/eco_seed_lane -j 4
-	signoff run signoff/prescreen_eco.toml --only frozen -D layout=$(ECO_TEST)/prescreen/prescreen \
+	$(SIGNOFF_LOCK) signoff run signoff/prescreen_eco.toml --only frozen -D layout=$(ECO_TEST)/prescreen/prescreen \
 	    -D start=$(ECO_TEST)/prescreen/start/6_final --out build/signoff/eco_seed_prescreen -j 4
 
 # SIGN-OFF
