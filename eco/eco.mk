@@ -158,7 +158,7 @@ $(LANE_ECO)/banned_start.txt: $(LANE_ECO_START)/6_final.odb $(ECO_BANNED)
 	$(call eco_banned,lane,$(LANE_ECO_START)/6_final.def,$@)
 
 # ECO ROUND
-$(LANE_ECO)/lane.odb $(LANE_ECO)/lane.def &: $(LANE_ECO_START)/6_final.odb $(ECO_BANNED) $(ECO_TABLE) eco/eco.tcl \
+$(LANE_ECO)/lane.odb $(LANE_ECO)/lane.def $(LANE_ECO)/lane.v &: $(LANE_ECO_START)/6_final.odb $(ECO_BANNED) $(ECO_TABLE) eco/eco.tcl \
         $(ECO_REPAIR_TCL) constraints/lane.sdc | $(LANE_ECO)/timing_start.txt $(LANE_ECO)/timing_start_kit.txt \
         $(LANE_ECO)/banned_start.txt
 	$(call eco_round,$<,constraints/lane.sdc,$(LANE_ECO_LIBS_SS),$(LANE_ECO_LIBS_FF),$(LANE_ECO_DONT_USE), \
@@ -251,7 +251,7 @@ $(PRESCREEN_ECO)/banned_start.txt: $(PRESCREEN_ECO_START)/6_final.odb $(ECO_BANN
 	$(call eco_banned,prescreen,$(PRESCREEN_ECO_START)/6_final.def,$@)
 
 # ECO ROUND
-$(PRESCREEN_ECO)/prescreen.odb $(PRESCREEN_ECO)/prescreen.def &: $(PRESCREEN_ECO_START)/6_final.odb \
+$(PRESCREEN_ECO)/prescreen.odb $(PRESCREEN_ECO)/prescreen.def $(PRESCREEN_ECO)/prescreen.v &: $(PRESCREEN_ECO_START)/6_final.odb \
         $(ECO_BANNED) $(ECO_TABLE) eco/eco.tcl $(ECO_REPAIR_TCL) constraints/prescreen.sdc \
         $(LANE_ECO)/lane_slow.lib $(LANE_ECO)/lane_fast.lib | $(PRESCREEN_ECO)/timing_start.txt \
         $(PRESCREEN_ECO)/timing_start_kit.txt $(PRESCREEN_ECO)/banned_start.txt
