@@ -73,6 +73,10 @@ prescreen-final: prescreen-route
 	$(call stage_def,6_final,final.def)
 	cp -p $(PRESCREEN_RESULTS)/6_final.gds $(PRESCREEN_BUILD)/final.gds
 
+# The stock flow keeps its own stage files, so later rules name the results
+# through the phony target, and they are rebuilt only if the GDS changed.
+$(PRESCREEN_BUILD)/final.gds $(PRESCREEN_BUILD)/final.def: prescreen-final ;
+
 REPORT_STAGE ?= 3_place
 REPORT_SCRIPT ?= flow/scripts/prescreen_report.tcl
 prescreen-report:
