@@ -304,6 +304,52 @@ slot is 20.0 um wide, which leaves an 11.6 um pipeline gap west of each bank,
 and the middle band between the bank rows is 45 um high. The plan's 171 x
 114 um came from an estimate of 8,000 um2 of cells; the lane needs less.
 
+Size
+~~~~
+
+The plan sized the design at about 65,000 instances a lane and 285,000 placed
+instances over the hierarchy. The layouts place fewer logic cells and far
+more fill. W = 8 is the top of its range, so the lane cannot grow without
+logic that serves no function, and neither level is padded or cut. The
+planned size is replaced by the measured one below (release layouts, counted
+by ``scripts/cell_counts.py`` from each level's final DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - lane
+     - top
+     - hierarchy (4 lanes and the top)
+   * - synthesized (synthesis report)
+     - 39,889
+     - 15,499
+     - 175,055
+   * - placed logic, with scan, tree and repair buffers
+     - 45,426
+     - 26,803
+     - 208,507
+   * - taps
+     - 4,588
+     - 12,191
+     - 30,543
+   * - fill and decap
+     - 45,265
+     - 237,905
+     - 418,965
+   * - macros
+     - 16
+     - 9 (4 lanes, 5 memories)
+     - 69 memories
+   * - all placed instances
+     - 95,295
+     - 276,908
+     - 658,084
+
+Logic cells and taps come to 50,014 a lane and 239,050 over the
+hierarchy, against the planned 285,000. The top's spare rows take decap,
+which is most of its count.
+
 Lane ports take 60% of the period outside the lane. A transfer between a top
 flop and a lane flop has 714 - 21 = 693 ps. The top spends its share on its
 flop, the sampler strip and the channel wire; the lane keeps 40% (286 ps) for
