@@ -30,10 +30,10 @@ Runs
      - short blocks (a one-beat block followed by full blocks at full rate), long blocks, framing interrupt
      - R5, S2, S3
    * - hard_cases
-     - the repeated 64-byte record (h0 = 96, h1 not 127), the last block of a burst, a short block on lane 3 followed by its next block, blocks that pause before their unsampled last beats, blocks at entropy steps, fill blocks with one pair bin above 512
+     - the repeated 64-byte record (h0 = 96, h1 not 127), the last block of a burst, a short block on lane 3 followed by its next block, blocks that pause before their unsampled last beats, blocks at entropy steps, fill blocks with one pair bin above 512, a lane's next sample starting one cycle after its estimator's last read
      - R1, R4, S3
    * - thresholds
-     - threshold sets changed at sample boundaries at full rate; no verdict mixes two sets
+     - threshold sets changed at sample boundaries at full rate; no verdict mixes two sets; a block whose h0 equals the last set's bypass limit
      - R2
    * - reset_core, reset_fabric, reset_both
      - each reset alone and both together, in mid-traffic, at their minimum lengths; an AHB access in the first cycle after rst_fabric_n; verdicts of accepted blocks lost after a core reset
@@ -46,12 +46,14 @@ Runs
      - R10
    * - random (seed 7)
      - a random mix of all of the above
+     -
 
-All runs take 2.4 s together in the simulator that sign-off uses (run
-``build/signoff/mut29_top``), and the workload run gives cycles_per_block
+All runs take 2.3 s together in the simulator that sign-off uses (run
+``build/signoff/top_mut2``), and the workload run gives cycles_per_block
 64.00 and verdict_latency_cycles 225 there. The lane's bench check gives the
-same figures in 2.2 s (run ``build/signoff/mut29``). hard_cases also passes
-in four states in the simulator (a four-state run in ``build/tb_mut29``).
+same figures in 2.4 s (run ``build/signoff/lane_mut2``). hard_cases and
+thresholds also pass in four states in the simulator (four-state runs in
+``build/tb_mut2``).
 
 The fill blocks are mostly one byte value (0x00, 0x20, 0x40 or 0x60) with a
 random byte in about one place in four. The byte is chosen so that the
@@ -98,11 +100,53 @@ entry is 0, and their h1 is limited at 0.
      - 42
      - 28
 
+At the end of hard_cases, block A is sent four times at full rate, the
+intake is idle for one cycle, and block B is sent four times. Each lane's B
+sample therefore takes its first word one cycle after A's last estimator
+read, and B's first pair reaches pair bank 0 two cycles after that read. The
+read's zero write lands at the edge that takes B's read address, so the
+memory still returns A's word, and the count must come from the second
+forwarding entry, which holds a whole-word write. In A, every sample byte at
+a multiple of 8 is 0xFF and the others are 0x00, except byte 1,017, which is
+0x20. Bank 0 then holds 127 pairs in bin 1FE (word 127, counter 2), and A's
+last bank 0 pair lies in bin 1FF, counter 3 of the same word, which is the
+counter that the last estimator read carries. B starts with the pair
+(0xFF, 0x00) and is random after it. The bench checks with the model that B's
+h1 would change if bin 1FE kept A's 127 pairs, and searches on from its seed
+if not. h0 and h1 below are the model's, as hard_cases prints them (run
+``build/signoff/top_mut2``), and the last column is what the design gave
+with mutant 28 below (``build/tb_mut2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - seed
+     - h0
+     - h1
+     - h1 with A's pairs kept
+   * - A
+     -
+     - 10
+     - 8
+     -
+   * - B
+     - 70D00001
+     - 126
+     - 12
+     - 0
+
+The thresholds run ends with a text block whose h0 equals the bypass limit of
+the last set (set C, 68, one above the probe's h0), found with the model from
+seed 7E570114. The limit has bit 1 clear, so a captured limit bit stuck at one
+raises the limit past the block and takes it out of bypass. The probe's own
+h0 (67) has that bit set and cannot show it.
+
 Coverage and mutants
 --------------------
 
-Top level, with the fill blocks in hard_cases (sign-off's coverage and
-mutants checks, run ``build/signoff/mut29_topmut``):
+Top level, with the forwarding and limit blocks (sign-off's bench, coverage
+and mutants checks, run ``build/signoff/top_mut2``):
 
 .. list-table::
    :header-rows: 1
@@ -123,8 +167,9 @@ mutants checks, run ``build/signoff/mut29_topmut``):
      - 18 of 20
      - 14
 
-The figures and survivors are the same as in the earlier run
-``build/tbmut/run3``, before the fill blocks. Three mutants survive. We found
+The figures and survivors are the same as in the earlier runs
+``build/tbmut/run3``, before the fill blocks, and
+``build/signoff/mut29_topmut``, with them. Three mutants survive. We found
 no legal stimulus at the ports that shows them, and the reasoning below is
 argument backed by simulation monitors, not a proof.
 
@@ -142,8 +187,8 @@ argument backed by simulation monitors, not a proof.
   at lane 3 in any run. At the top the check never decides anything.
 
 Lane, run through the top-level bench as ``dut.u_lane0`` (sign-off's bench and
-mutants checks, run ``build/signoff/mut29``). Coverage was not run at this
-level.
+mutants checks, runs ``build/signoff/mut29`` and ``build/signoff/lane_mut2``).
+Coverage was not run at this level.
 
 .. list-table::
    :header-rows: 1
@@ -151,19 +196,23 @@ level.
    * - figure
      - before the fill blocks
      - with them
+     - with the forwarding and limit blocks
      - bar
    * - mutants caught
      - 26 of 30
      - 28 of 30
+     - 30 of 30
      - 26
    * - control mutants caught
+     - 18 of 20
      - 18 of 20
      - 18 of 20
      - 14
 
 The first column comes from the mutants check alone on the earlier bench, a
-first run into the same folder that the second one replaced. Two mutants are
-now caught in hard_cases:
+first run into ``build/signoff/mut29`` that the second one replaced. The
+third column is ``build/signoff/lane_mut2``. Two mutants were caught in
+hard_cases by the fill blocks:
 
 * 29, ``rtl/estimator_term.sv`` line 107, ``digit_top[3]`` stuck at 0 in
   ``g_counter[2].u_pair_term``. It loses 4,096 from S1 when a pair bin on
@@ -173,15 +222,43 @@ now caught in hard_cases:
 * 12, ``rtl/estimator_table.sv`` line 8, ``value[0]`` inverted in
   ``g_counter[1].u_byte_term``. The same block shows it.
 
-Four lane mutants survive. They have not been analysed yet:
+Two more are caught by the blocks added after them:
 
-* 5, ``rtl/classifier.sv`` line 31, ``cfg_h0_bypass_q[1]`` stuck at 1.
+* 5, ``rtl/classifier.sv`` line 31, ``cfg_h0_bypass_q[1]`` stuck at 1, in
+  thresholds. The captured limit reads 70, so the limit block (h0 68) gets
+  class 1, where the model gives class 0.
 * 28, ``rtl/hist_bank.sv`` line 164, ``g_pair_bank[0].u_pipe.fwd1_whole``
-  stuck at 0.
-* 108 (control), ``rtl/hist_bank.sv`` line 124, the reset of
-  ``g_pair_bank[5].u_pipe.s3_write`` lost.
-* 110 (control), ``rtl/lane_sequencer.sv`` line 70, the value after
-  ``hold <= 1'b1`` stuck at 0.
+  stuck at 0, in hard_cases. B's first pair misses the forwarded zero and
+  adds one to A's 127 pairs, so every lane gives B h1 0 against the model's
+  12.
+
+Two control mutants survive. We found no stimulus at the top's ports that
+shows them. The reasoning below is backed by monitors on a copy of the
+design in ``build/tb_mut2`` with each mutant behind a plusarg, not by a
+proof.
+
+* 108, ``rtl/hist_bank.sv`` line 124, the reset of
+  ``g_pair_bank[5].u_pipe.s3_write`` lost. s3_write then keeps the
+  operation that was in S2 for one more cycle after the lane's reset flop
+  falls, and the bank writes one extra word during reset. Every other stage
+  and fwd1_valid are reset, so nothing is forwarded from it. After every
+  reset the lane writes zero to all 128 words before it takes a word, and
+  estimator reads need a sample, so the stray word is cleared before
+  anything reads it. In the mutated copy, lane 0 made 8 such writes in
+  reset_core, reset_both and random, each word was cleared before it was
+  read, and all twelve runs passed. Sign-off's proof cuts the bank macro out
+  and sees the extra write at its pins.
+* 110, ``rtl/lane_sequencer.sv`` line 70, ``hold`` never set. hold matters
+  only while the next sample's first word waits in the input buffer before
+  the estimator's last read. The top starts a lane's blocks at least 256
+  cycles apart, and a sample runs 256 cycles from its first word taken, so
+  that word arrives at the earliest in the cycle of the last read, where
+  hold lets it through. A gap in a block's beats delays the lane's next block
+  by at least as much as it delays the sample. A monitor on the unmutated
+  design found no cycle with hold set, a word waiting and no last read, on
+  any lane in any of the twelve runs, and lane 0 took a first word together
+  with the last read 124 times. With the mutant all runs passed. A feed that
+  sends early at the lane's own ports would show it.
 
 Other checks
 ------------
@@ -199,6 +276,9 @@ Other checks
 Weaknesses
 ----------
 
+* The forwarded whole-word write is met only in pair bank 0, after the
+  estimator's last read, with one pair of counters. The other pair banks
+  meet it only by chance in random traffic.
 * The fill blocks sit within 512 below a step of h1, so a lost bit of the
   top digit shows only where that block's T entry has the bit set. Each
   counter position is tried with one count.

@@ -24,6 +24,13 @@ module prescreen_tb;
   localparam int unsigned FILL_SEEDS [4] = '{32'h0000_0520, 32'h2000_0E96, 32'h4000_08CA, 32'h6000_002A};
   localparam int EARLY_LAST = 191;           // last beat by this cycle after beat 0 keeps the full-rate due time
   localparam int LANE3_SHORT_LENGTHS [4] = '{1, 5, 32, 61};
+  localparam logic [7:0] TOP_X = 8'hFF;      // hash9(FF, 00) is bin 1FE, counter 2 of pair word 127
+  localparam logic [7:0] TOP_Y = 8'h00;
+  localparam logic [7:0] TOP_LAST_Y = 8'h20; // hash9(FF, 20) is bin 1FF, counter 3 of the same word
+  localparam int TOP_BIN = 9'h1FE;
+  localparam int TOP_STALE = 127;            // bank 0 pairs left in bin 1FE by a KIND_TOP_WORD sample
+  localparam int unsigned TOP_HEAD_SEED = 32'h70D0_0001;
+  localparam int unsigned LIMIT_SEED = 32'h7E57_0114;
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
 
   // REGISTER MAP
@@ -58,6 +65,8 @@ module prescreen_tb;
   localparam int KIND_UNIFORM = 7;
   localparam int KIND_PERM = 8;
   localparam int KIND_FILL = 9;             // directed only, never drawn by random_kind
+  localparam int KIND_TOP_WORD = 10;        // directed only, bank 0's pairs in its last word
+  localparam int KIND_TOP_HEAD = 11;        // directed only, random after a first pair in that word
 
   localparam string TEXT_SOURCE = {
     "the block is read once and its sample is kept in the buffer of its lane while ",
@@ -275,6 +284,8 @@ module prescreen_tb;
           KIND_UNIFORM: value = (beat % 4 == 0) ? 8'((beat / 4) * BEAT_BYTES + i) : 8'(next_random(state));
           KIND_PERM: value = table_bytes[i];
           KIND_FILL: value = (next_random(state) % 4 == 0) ? 8'(next_random(state)) : 8'(seed >> 24);
+          KIND_TOP_WORD: value = (i % W != 0) ? ((beat == LAST_SAMPLED_BEAT && i == BEAT_BYTES - 7) ? TOP_LAST_Y : TOP_Y) : TOP_X;
+          KIND_TOP_HEAD: value = (beat == 0 && i < 2) ? (i == 0 ? TOP_X : TOP_Y) : 8'(next_random(state));
           default: value = 8'h00;
         endcase
         block_beats[beat][i] = value;
@@ -1312,8 +1323,43 @@ module prescreen_tb;
     return 1'b0;
   endfunction
 
+  // h1 of a sample with extra pairs in one bin
+  function automatic int h1_with_extra(sample_t sample, int bin, int extra);
+    int pair_count [512];
+    longint s0;
+    longint s1;
+    longint h1;
+    sample_sums(sample, s0, s1);
+    foreach (pair_count[v]) begin
+      pair_count[v] = 0;
+    end
+    for (int n = 0; n < SAMPLE_BYTES; n++) begin
+      pair_count[hash9(sample[n], sample[succ(n)])]++;
+    end
+    s1 += clogc(pair_count[bin] + extra) - clogc(pair_count[bin]);
+    h1 = (s0 - s1) >>> 18;
+    return h1 < 0 ? 0 : (h1 > 127 ? 127 : int'(h1));
+  endfunction
+
+  // Finds a KIND_TOP_HEAD block whose h1 changes if bin 1FE keeps A's stale pairs.
+  function automatic bit find_top_head_block(inout int unsigned seed);
+    sample_t sample;
+    stats_t stats;
+    for (int tries = 0; tries < 1000; tries++) begin
+      build_block(KIND_TOP_HEAD, seed, LAST_SAMPLED_BEAT + 1);
+      sample = built_sample();
+      stats = sample_stats(sample);
+      if (h1_with_extra(sample, TOP_BIN, TOP_STALE) != stats.h1) begin
+        return 1'b1;
+      end
+      seed++;
+    end
+    return 1'b0;
+  endfunction
+
   task automatic test_hard_cases();
     stats_t stats;
+    int unsigned head_seed;
     int unsigned perm_seed = 0;
     int unsigned step_seed;
     int step_kind;
@@ -1402,6 +1448,23 @@ module prescreen_tb;
     end
     send_good(4);
     wait_drain();
+
+    // a lane's next sample one cycle after the estimator's last read
+    // B's first pair reaches pair bank 0 two cycles after that read, while the zeroed word still
+    // holds A's 127 pairs of bin 1FE in the memory, so its count must come from the forwarding
+    // entry. A's last pair is in another counter of that word. Four of each reach every lane.
+    head_seed = TOP_HEAD_SEED;
+    if (!find_top_head_block(head_seed)) begin
+      fail("no block found whose h1 shows a stale count in bin 1FE");
+    end
+    stats = kind_stats(KIND_TOP_WORD, 0);
+    $display("top word block: h0 %0d h1 %0d, S0 %0d S1 %0d", stats.h0, stats.h1, stats.s0, stats.s1);
+    stats = kind_stats(KIND_TOP_HEAD, head_seed);
+    $display("top head block: seed %08h, h0 %0d h1 %0d, S0 %0d S1 %0d", head_seed, stats.h0, stats.h1, stats.s0, stats.s1);
+    repeat (4) send_block(KIND_TOP_WORD, 0, 64);
+    idle_core(1);
+    repeat (4) send_block(KIND_TOP_HEAD, head_seed, 64);
+    wait_drain();
     $display("hard cases: %0d blocks with a late last beat, verdict at most %0d cycles after beat 0", late_last_count, late_last_worst);
     if (late_last_count < 8) begin
       fail($sformatf("%0d blocks checked with a late last beat, expected 8", late_last_count));
@@ -1409,12 +1472,25 @@ module prescreen_tb;
     snapshot_check("hard cases");
   endtask
 
+  // Finds a text block with the given h0.
+  function automatic bit find_h0_block(logic [6:0] h0, inout int unsigned seed);
+    for (int tries = 0; tries < 2000; tries++) begin
+      if (kind_stats(KIND_TEXT, seed).h0 == h0) begin
+        return 1'b1;
+      end
+      seed++;
+    end
+    return 1'b0;
+  endfunction
+
   // TEST: THRESHOLDS
   // Set A makes the probe block bypass and set B makes it strong; a mix of A's bypass limit with B's
   // other fields or the reverse gives fast, which neither set gives.
   task automatic test_thresholds();
     int unsigned probe_seed = 32'h7E57_0001;
+    int unsigned limit_seed;
     stats_t probe;
+    stats_t limit;
     thresh_t set_a;
     thresh_t set_b;
     thresh_t set_c;
@@ -1465,6 +1541,18 @@ module prescreen_tb;
     join
     wait_drain();
     send_block(KIND_TEXT, probe_seed, 64);
+    wait_drain();
+
+    // a block exactly at set C's bypass limit
+    // The limit (68) has bit 1 clear, which the probe's own h0 has set.
+    limit_seed = LIMIT_SEED;
+    if (!find_h0_block(set_c.h0_bypass, limit_seed)) begin
+      fail($sformatf("no text block found with h0 %0d", set_c.h0_bypass));
+    end
+    limit = kind_stats(KIND_TEXT, limit_seed);
+    $display("thresholds: limit block seed %08h, h0 %0d h1 %0d R %0d, class %0d", limit_seed, limit.h0, limit.h1,
+             limit.repeats, classify(limit, set_c));
+    send_block(KIND_TEXT, limit_seed, 64);
     wait_drain();
     if (class_count[1] == 0 || class_count[0] == 0 || class_count[2] == 0) begin
       fail($sformatf("threshold changes did not show: classes %0d/%0d/%0d", class_count[0], class_count[1], class_count[2]));
