@@ -182,6 +182,7 @@ $(LANE_ECO)/lane.gds: $(LANE_ECO)/lane.def
 # Each corner's Liberty comes from a session of its own, and the constraints
 # lose their driving cell, which the top supplies.
 $(LANE_ECO)/views.sdc: constraints/lane.sdc
+	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
 $(LANE_ECO)/lane.lef $(LANE_ECO)/lane_slow.lib $(LANE_ECO)/lane_typical.lib $(LANE_ECO)/lane_fast.lib &: \
