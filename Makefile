@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all bench lane prescreen signoff signoff-lane signoff-prescreen early ci kit-update handoff clean lane-unit
+.PHONY: all bench lane prescreen signoff signoff-lane signoff-prescreen early ci kit-update handoff clean lane-unit pictures
 
 all: lane prescreen
 
@@ -55,6 +55,14 @@ signoff: signoff-lane signoff-prescreen signoff-lane-eco signoff-prescreen-eco .
 early: lane-place prescreen-place
 	signoff run signoff/lane.toml --early build/lane/lane_placed.def --out build/signoff/lane.early
 	signoff run signoff/prescreen.toml --early build/prescreen/placed.def --out build/signoff/prescreen.early
+
+# PICTURES
+# The README's pictures of the ECO'd layouts, M3 to M7.
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3) -B
+
+pictures: build/eco/prescreen/prescreen.gds build/eco/lane/lane.gds
+	$(PICTURE_PYTHON) scripts/picture.py build/eco/prescreen/prescreen.gds doc/images/prescreen.png 640
+	$(PICTURE_PYTHON) scripts/picture.py build/eco/lane/lane.gds doc/images/lane.png 480
 
 # HAND-OFF
 include scripts/handoff.mk
