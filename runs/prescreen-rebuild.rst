@@ -50,7 +50,7 @@ Results
      - +59.3
      - +53.6
      - +17.3
-     - 30
+     - 70
 
 Rebuild 1 missed the design review's 30 ps setup reserve at the slow corner.
 Its worst paths run from rst_core_n to the intake flops, whose clock arrives
