@@ -29,31 +29,31 @@ lane_eco,timed_endpoints,47950
 lane_eco,wire_length_um,217661
 prescreen,bench_cycles_per_block,64
 prescreen,bench_verdict_latency_cycles,225
-prescreen,cell_area_um2,3710.84
+prescreen,cell_area_um2,3634.05
 prescreen,core_area_um2,184288
 prescreen,die_area_um2,186245
 prescreen,excepted_endpoints,1605
 prescreen,exceptions,8
-prescreen,hold_slack_ns,0.017448
-prescreen,max_delays_ns,40.1859
+prescreen,hold_slack_ns,0.017287
+prescreen,max_delays_ns,40.2758
 prescreen,period_ns,0.714
-prescreen,power_mw,740.145
-prescreen,setup_slack_ns,0.042527
-prescreen,synth_cells,15489
+prescreen,power_mw,740.15
+prescreen,setup_slack_ns,0.053591
+prescreen,synth_cells,15490
 prescreen,timed_endpoints,22222
-prescreen,wire_length_um,331123
+prescreen,wire_length_um,328699
 prescreen_eco,bench_cycles_per_block,64
 prescreen_eco,bench_verdict_latency_cycles,225
-prescreen_eco,cell_area_um2,3710.84
+prescreen_eco,cell_area_um2,3634.05
 prescreen_eco,core_area_um2,184288
 prescreen_eco,die_area_um2,186245
 prescreen_eco,excepted_endpoints,1605
 prescreen_eco,exceptions,8
-prescreen_eco,hold_slack_ns,0.017499
-prescreen_eco,max_delays_ns,40.223
+prescreen_eco,hold_slack_ns,0.017813
+prescreen_eco,max_delays_ns,40.3166
 prescreen_eco,period_ns,0.714
-prescreen_eco,power_mw,741.215
-prescreen_eco,setup_slack_ns,0.038462
-prescreen_eco,synth_cells,15489
+prescreen_eco,power_mw,741.2
+prescreen_eco,setup_slack_ns,0.032896
+prescreen_eco,synth_cells,15490
 prescreen_eco,timed_endpoints,22222
-prescreen_eco,wire_length_um,331123
+prescreen_eco,wire_length_um,328701
