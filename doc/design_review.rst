@@ -128,3 +128,66 @@ estimated power, and the cell counts against the sign-off capacity.
      - Payload flops have no reset and are loaded only when a new request
        starts with both ends idle.
      - ``reset_fabric``, ``reset_both`` (reset in each cycle of a transfer)
+
+Findings after first sign-off
+-----------------------------
+
+A reading of the signed-off state found the cases below. Each changed the
+flow or the testbench, not the RTL, and each is covered by the run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The top took its tap cell from its first threshold (LVT) and the lanes
+       place the RVT tap, so sign-off's wells item at the top saw only the
+       top's own taps and failed on 4,024 lane n-wells.
+     - serious
+     - Both levels name TAPCELL_ASAP7_75t_R and the RVT tie cells.
+     - top sign-off, lvs (runs/prescreen-rebuild.rst)
+   * - F2
+     - The frozen top already barred the SLVT flops and latches that only the
+       late kit update bans, so the ECO had nothing to swap.
+     - serious
+     - The frozen flows bar only the platform's list, flops without a scan
+       twin, and latches. The rebuilt top holds 70 SLVT scan flops, which the
+       ECO swaps.
+     - ECO sign-off of the top
+   * - F3
+     - An xp33 master with no allowed cell of the same function would stop the
+       ECO round.
+     - serious
+     - A generated table gives every banned master a replacement, and splits
+       a master with no allowed size into allowed cells of the same function.
+     - ``make eco-table-check``, ``make eco-test``
+   * - F4
+     - Flat timing failed its annotation item on 156 adder outputs inside the
+       lanes, which are open pins with no net.
+     - minor
+     - An open pin counts as unread; loads are counted through the lane ports.
+     - ``make check-flat-timing-test``
+   * - F5
+     - Lane mutant 29 (a digit of the pair term stuck at 0) survived, since no
+       block had a pair bin between 513 and 1,023.
+     - minor
+     - Four fill blocks chosen with the reference model.
+     - ``hard_cases``
+   * - F6
+     - The rebuilt top kept only 26.1 ps of setup at the slow corner, against
+       the 30 ps reserve, on a reset path with hold buffers.
+     - serious
+     - The top's repair keeps 40 ps of setup before routing and 35 ps after.
+     - top sign-off (runs/prescreen-rebuild.rst)
+   * - F7
+     - The hand-off constraints sourced the sign-off command's helper for the
+       mean clock arrival, which chip integration does not have.
+     - serious
+     - The hand-off SDC of each level and mode is written by the timer from
+       the final layout, with port delays as numbers.
+     - ``make handoff``, ``make handoff-test``
