@@ -385,10 +385,10 @@ eco-test-signoff: eco-test
 # start runs time the frozen layouts with the updated rules, as sign-off
 # reads them.
 signoff-lane-eco: lane-eco
-	$(SIGNOFF_RUN) signoff/lane_eco.toml -j 4
+	$(SIGNOFF_RUN) signoff/lane_eco.toml -j 8
 
 signoff-prescreen-eco: prescreen-eco
-	$(SIGNOFF_RUN) signoff/prescreen_eco.toml -j 4
+	$(SIGNOFF_RUN) signoff/prescreen_eco.toml -j 8
 
 signoff-eco: signoff-lane-eco signoff-prescreen-eco
 
