@@ -421,5 +421,7 @@ eco-flat-timing:
 	done; exit $$failed
 
 # FIGURES
-eco-report:
+# After make signoff: the frozen layouts' sign-off slack with the updated
+# rules comes from the start runs.
+eco-report: signoff-lane-eco-start signoff-prescreen-eco-start
 	$(ECO_PYTHON) eco/report.py

@@ -177,6 +177,7 @@ def main():
                                ("router, updated rules", folder / "timing_start.txt"),
                                ("router, after ECO", folder / "timing.txt")]
                 signoff_runs = [("sign-off, kit rules", args.signoff / level / "report.json"),
+                                ("sign-off, updated rules", args.signoff / f"{level}_eco.start" / "report.json"),
                                 ("sign-off, after ECO", args.signoff / f"{level}_eco" / "report.json")]
             netlist = f"{level}.v"
             report = level_report(level, folder, netlist, signoff_runs, timing_runs, banned,
