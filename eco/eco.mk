@@ -136,11 +136,14 @@ lane-eco: $(LANE_ECO)/timing_start_kit.txt $(LANE_ECO)/timing_start.txt $(LANE_E
     $(LANE_ECO)/lane.gds $(LANE_ECO)/lane.lef $(LANE_ECO)/banned.txt $(LANE_ECO)/timing.txt
 
 # The lane flow rewrites its results in place, so the ECO starts from copies.
+# The copy keeps the flow's dates but the database, which would otherwise
+# look older than the flow's GDS and be copied again on every call.
 $(LANE_ECO_START)/6_final.odb: $(LANE_BUILD)/lane_final.gds
 	@mkdir -p $(@D)
 	cp -p $(LANE_RESULTS)/6_final.def $(LANE_RESULTS)/6_final.gds $(@D)/
 	cp -p $(LANE_NETLIST) $(@D)/synth.v
 	cp -p $(LANE_RESULTS)/6_final.odb $@
+	touch $@
 
 $(LANE_ECO)/start.spef: $(LANE_ECO_START)/6_final.odb $(ECO_BANNED) eco/extract.tcl
 	$(call eco_extract,$<,$(ECO_RCX_RULES),$@)
@@ -233,6 +236,7 @@ $(PRESCREEN_ECO_START)/6_final.odb: $(PRESCREEN_BUILD)/final.gds
 	cp -p $(LANE_LIB_SLOW) $(@D)/lane_slow.lib
 	cp -p $(LANE_LIB_FAST) $(@D)/lane_fast.lib
 	cp -p $(PRESCREEN_RESULTS)/6_final.odb $@
+	touch $@
 
 $(PRESCREEN_ECO)/start.spef: $(PRESCREEN_ECO_START)/6_final.odb $(ECO_BANNED) eco/extract.tcl
 	$(call eco_extract,$<,$(ECO_RCX_RULES),$@)
