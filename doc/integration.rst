@@ -121,9 +121,9 @@ expects it to fail.
        committed constraints on the same layout
      - a set_load on a missing port, and the clock 10% faster
 
-Read-back figures at the slow corner, from the development run of
-``make -j4 handoff`` on the ECO layouts of the kit-update sign-off (worst slack
-in ps, equal with both sets of constraints):
+Read-back figures at the slow corner, from ``make handoff`` in the clean clone
+of the release run, on its ECO'd layouts (worst slack in ps, equal with both
+sets of constraints):
 
 .. list-table::
    :header-rows: 1
@@ -142,15 +142,15 @@ in ps, equal with both sets of constraints):
      - 34.7
    * - prescreen
      - func
-     - 41.0
-     - 44.6
+     - 20.4
+     - 42.2
    * - prescreen
      - shift
-     - 6530.2
-     - 44.6
+     - 6543.2
+     - 42.2
 
-These figures repeat the ECO's own timing of the same layouts. The top will be
-rebuilt from a new frozen netlist, and its figures will change with it.
+These figures repeat the router's own timing of the same layouts. Sign-off's
+extraction gives the top 32.9 ps of setup after the ECO.
 
 Outline and pins
 ----------------
@@ -257,17 +257,17 @@ synchronizer and one clock of margin.
      - bound, shift
    * - rst_core_n
      - 8 clk_core cycles
-     - 1480.7 ps to clk_fabric
-     - 13445.7 ps
+     - 1518.1 ps to clk_fabric
+     - 13483.1 ps
    * - rst_fabric_n
      - 4 clk_fabric cycles
-     - 1485.0 ps to clk_core
-     - 13083.0 ps
+     - 1491.9 ps to clk_core
+     - 13089.9 ps
 
 Each bound is the mean register arrival of the reset's own clock, plus the
 port budget of its interface, plus one crossing (the shorter period). The
-figures are those of the development hand-off run above, where the mean
-arrivals at the slow corner were 445.7 ps for clk_core and 83.0 ps for
+figures are those of the release hand-off run above, where the mean
+arrivals at the slow corner were 483.1 ps for clk_core and 89.9 ps for
 clk_fabric.
 
 Port timing
