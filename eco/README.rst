@@ -93,8 +93,8 @@ new net ``NAME_eco_n1``) is placed beside it and legalized.
 
 The lane's routing step keeps 35 ps of setup slack in hand for this update,
 so the lane's ECO may spend it and aims at 0 ps of setup and the flow's
-10 ps of hold. The top's ECO keeps the margins of the top's routing step,
-20 ps of setup and 15 ps of hold.
+10 ps of hold. The top's routing step keeps 35 ps, and its ECO aims at
+20 ps of setup and the flow's 15 ps of hold.
 
 Lane views
 ----------
@@ -123,10 +123,10 @@ To take the present layouts as they stand, add
      - result under ``build/eco/``
    * - ``lane-eco``
      - ``lane/lane.def``, ``lane.gds``, ``lane.lef``, ``lane_{slow,typical,fast}.lib``,
-       ``swaps.tsv``, ``banned.txt``, ``timing.txt``, ``wells.txt``
+       ``swaps.tsv``, ``banned.txt``, ``timing.txt``
    * - ``prescreen-eco``
      - ``prescreen/prescreen.def``, ``prescreen.gds``, ``swaps.tsv``,
-       ``banned.txt``, ``timing.txt``, ``wells.txt``
+       ``banned.txt``, ``timing.txt``
    * - ``eco-flat-timing``
      - the top flat with the four lanes, after both sign-off runs
    * - ``eco-test``
@@ -159,157 +159,260 @@ Which tool runs each step is given in ``tools/``.
 Run record
 ----------
 
-The frozen pair is the lane of run r15 and the top built on its abstract,
-with the denser M7 and M8 straps over the lanes, as the two flows left them
-in ``build/lane`` and ``build/prescreen``. Two earlier pairs went through the
-same round while the flows were still changing. The first passed every lane
-check but ``rtl``, because the RTL had moved on after its layout. The second
-failed only top checks that its frozen start failed as well (unlisted
-crossings and unread inputs, the drop and a port buffer), which the top's
-own work has since closed or listed.
+The frozen pair is the lane and the rebuilt top (one tap master, no
+kit-update bars, setup margins 40 and 35 ps) that ``make -j2 signoff
+SIGNOFF_FLAGS=--release`` built in a clean clone of the release commit. The
+tables below are the output of ``make eco-report`` on that clone's build.
 
-Neither level holds a banned cell. The lane flow never loads the SLVT
-libraries, and both flows bar ``*xp*`` and the SLVT sequential cells, so the
-ECO swaps nothing and its work is timing alone. The router's columns come
-from ``make eco-report``, the functional mode at the slow and the fast
-corner. The shift mode has 3.7 ns of setup slack or more at both levels and
-the hold slack of the functional mode.
+The lane holds no banned cell, since its flow maps to RVT and LVT only and
+the platform's list bars ``*xp*``. The top held 70 SLVT scan flops (52
+``SDFHx1``, 9 ``SDFHx2``, 3 ``SDFHx3`` and 6 ``SDFHx4``). The round swapped
+each for its LVT twin in place, with the same footprint, so no cell moved
+and no net was stripped, and the repair then had nothing to mend.
 
-.. list-table:: Lane (ps)
+Sign-off reports no TNS; with every endpoint met it is 0. Neither level
+held an xp33 cell, so the report has no xp33 rows.
+
+lane (build/eco/lane)
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Banned cells after the ECO
+   :header-rows: 1
+
+   * - netlist
+     - banned cells
+     - file
+   * - lane netlist
+     - 0
+     - build/eco/lane/lane.v
+
+.. list-table:: Instances swapped (build/eco/lane/swaps.tsv)
+   :header-rows: 1
+
+   * - class
+     - instances
+   * - SLVT flop
+     - 0
+   * - SLVT latch
+     - 0
+   * - SLVT clock gate
+     - 0
+   * - total (same footprint / new footprint / split)
+     - 0 (0 / 0 / 0)
+
+.. list-table:: Changes
    :header-rows: 1
 
    * - figure
-     - router, kit rules
-     - router, updated rules
-     - router, after ECO
-     - sign-off, kit rules
-     - sign-off, after ECO
-   * - banned cells
-     -
+     - router (build/eco/lane/changes.txt)
+     - sign-off (build/signoff/lane_eco/report.json)
+   * - cells added
      - 0
      - 0
-     -
-     -
-   * - instances swapped
-     -
-     -
+   * - cells removed
      - 0
-     -
      - 0
-   * - setup WNS / TNS, SS
-     - 35.3 / 0
-     - 20.2 / 0
-     - 20.2 / 0
-     - 36.1 / 0
-     - 21.4 / 0
-   * - hold WNS, SS
-     - 30.9
-     - 34.7
-     - 34.7
-     -
-     - 30.5
-   * - setup WNS / TNS, FF
-     - 151.3 / 0
-     - 147.8 / 0
-     - 147.8 / 0
-     -
-     - 154.4 / 0
-   * - hold WNS, FF
+   * - cells resized
+     - 0
+     - 0
+   * - cells moved
+     - 0
+     - 0
+   * - nets rerouted (router: stripped by the swaps)
+     - 0
+     - 0
+
+.. list-table:: Slack
+   :header-rows: 1
+
+   * - figure (ps)
+     - router, kit rules (build/eco/lane/timing_start_kit.txt)
+     - router, updated rules (build/eco/lane/timing_start.txt)
+     - router, after ECO (build/eco/lane/timing.txt)
+     - sign-off, kit rules (build/signoff/lane/report.json)
+     - sign-off, updated rules (build/signoff/lane_eco.start/report.json)
+     - sign-off, after ECO (build/signoff/lane_eco/report.json)
+   * - setup WNS, SS, func
+     - 35.3
+     - 20.2
+     - 20.2
+     - 36.1
+     - 21.4
+     - 21.4
+   * - setup TNS, SS, func
+     - 0.0
+     - 0.0
+     - 0.0
+     - n/a
+     - n/a
+     - n/a
+   * - hold WNS, FF, func
      - 11.3
      - 12.4
      - 12.4
      - 12.1
      - 12.2
+     - 12.2
+   * - setup WNS, SS, shift
+     - 3749.7
+     - 3734.6
+     - 3734.6
+     - 3750.5
+     - 3735.8
+     - 3735.8
+   * - setup TNS, SS, shift
+     - 0.0
+     - 0.0
+     - 0.0
+     - n/a
+     - n/a
+     - n/a
+   * - hold WNS, FF, shift
+     - 11.3
+     - 12.4
+     - 12.4
+     - 12.1
+     - 12.2
+     - 12.2
 
-.. list-table:: Top (ps)
+prescreen (build/eco/prescreen)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Banned cells after the ECO
+   :header-rows: 1
+
+   * - netlist
+     - banned cells
+     - file
+   * - prescreen netlist
+     - 0
+     - build/eco/prescreen/prescreen.v
+   * - prescreen with the lane in its 4 places
+     - 0
+     - build/eco/prescreen/prescreen.v and build/eco/lane/lane.v
+
+.. list-table:: Instances swapped (build/eco/prescreen/swaps.tsv)
+   :header-rows: 1
+
+   * - class
+     - instances
+   * - SLVT flop
+     - 70
+   * - SLVT latch
+     - 0
+   * - SLVT clock gate
+     - 0
+   * - total (same footprint / new footprint / split)
+     - 70 (70 / 0 / 0)
+
+.. list-table:: Changes
    :header-rows: 1
 
    * - figure
-     - router, kit rules
-     - router, updated rules
-     - router, after ECO
-     - sign-off, kit rules
-     - sign-off, after ECO
-   * - banned cells
-     -
+     - router (build/eco/prescreen/changes.txt)
+     - sign-off (build/signoff/prescreen_eco/report.json)
+   * - cells added
      - 0
      - 0
-     -
-     -
-   * - instances swapped
-     -
-     -
+   * - cells removed
      - 0
-     -
      - 0
-   * - setup WNS / TNS, SS
-     - 45.9 / 0
-     - 41.0 / 0
-     - 41.0 / 0
-     - 46.3 / 0
-     - 38.5 / 0
-   * - hold WNS, SS
-     - 44.6
-     - 44.6
-     - 44.6
-     -
-     - 44.6
-   * - setup WNS / TNS, FF
-     - 183.4 / 0
-     - 180.0 / 0
-     - 180.0 / 0
-     -
-     - 178.1 / 0
-   * - hold WNS, FF
-     - 17.5
-     - 17.7
-     - 17.7
-     -
-     - 17.5
+   * - cells resized
+     - 70
+     - 70
+   * - cells moved
+     - 0
+     - 0
+   * - nets rerouted (router: stripped by the swaps)
+     - 0
+     - 47
 
-The sign-off figures before the update are those of the flows' own runs in
-the run records. Sign-off's slack of the frozen starts with the updated
-rules equals its slack after the ECO at both levels, since the ECO changed
-no cell and no wire.
+.. list-table:: Slack
+   :header-rows: 1
 
-At sign-off the update costs the lane 15 ps of setup slack at the slow
-corner and the top 8 ps (5 ps by the router), inside the 30 ps reserve that
-the design review set against an expected 15 to 25 ps. The lane's worst path
-is the input budget from ``cfg_h0_bypass[0]`` into the classifier, whose
-long wire from the west edge takes most of the added capacitance. Hold
-gains up to 4 ps, because the slower wires delay the early paths too. With
-slack left at every corner the repair had nothing to do at either level, and
-the round only placed the fill again. Sign-off's frozen check counts no
-cell added, removed, resized or moved and no net rerouted at either level.
+   * - figure (ps)
+     - router, kit rules (build/eco/prescreen/timing_start_kit.txt)
+     - router, updated rules (build/eco/prescreen/timing_start.txt)
+     - router, after ECO (build/eco/prescreen/timing.txt)
+     - sign-off, kit rules (build/signoff/prescreen/report.json)
+     - sign-off, updated rules (build/signoff/prescreen_eco.start/report.json)
+     - sign-off, after ECO (build/signoff/prescreen_eco/report.json)
+   * - setup WNS, SS, func
+     - 58.1
+     - 41.6
+     - 20.4
+     - 53.6
+     - 48.8
+     - 32.9
+   * - setup TNS, SS, func
+     - 0.0
+     - 0.0
+     - 0.0
+     - n/a
+     - n/a
+     - n/a
+   * - hold WNS, FF, func
+     - 17.8
+     - 18.1
+     - 18.1
+     - 17.3
+     - 17.8
+     - 17.8
+   * - setup WNS, SS, shift
+     - 6548.6
+     - 6543.2
+     - 6543.2
+     - 6553.7
+     - 6548.7
+     - 6548.7
+   * - setup TNS, SS, shift
+     - 0.0
+     - 0.0
+     - 0.0
+     - n/a
+     - n/a
+     - n/a
+   * - hold WNS, FF, shift
+     - 17.8
+     - 18.1
+     - 18.1
+     - 17.3
+     - 17.8
+     - 17.8
 
-The lane signs off. At the top only the wells item of ``lvs`` is left,
-which misses the lanes' own taps and stands on the pending list as for the
-top's own run, so the top's verdict is open. Its level check finds the
-lane's run passed on the same GDS.
+The router's and sign-off's figures differ in the reference register of the
+port budgets and in the extraction (sign-off extracts every net exactly).
+Sign-off's setup at the slow corner:
 
-.. code-block:: text
+* The lane loses 14.7 ps to the update (36.1 to 21.4 ps), on the input
+  budget from ``cfg_h0_bypass[0]`` into the classifier, whose long wire from
+  the west edge takes most of the added capacitance. The ECO changes nothing
+  in it.
+* The top loses 4.8 ps to the update (53.6 to 48.8 ps) and 15.9 ps more to
+  the swap of its SLVT flops (32.9 ps after the ECO, on
+  ``u_tags1.entry_valid`` to ``u_reorder.ram_wdata[20]``).
+* Hold changes by less than 1 ps at the fast corner at both levels.
 
-   SIGNOFF PASS lane_eco: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record
-   SIGNOFF OPEN prescreen_eco (not signed off): 29 passed; open: lvs; not applicable: antenna, rebuilt, faults, record
-   OPEN  lvs          6 of 7 items passed, 620 s
-           fail wells: 4024 n-wells reach no tap (fill every row): ... [open: tool: the same fault as prescreen:lvs:wells, ...]
+The update's cost stays inside the 30 ps reserve at the lane. At the top the
+reserve covered the wire update, and the swap of the SLVT flops, which the
+reserve was not set for, leaves 32.9 ps.
 
+Both ECO configurations give SIGNOFF PASS under ``--release`` in the same
+run, with the frozen check's logic, pins, pin order and outline unchanged.
 Flat timing of the top with the ECO'd lane in its four places
-(``make eco-flat-timing``), on sign-off's extraction with the updated rules,
-meets setup by 30.0 ps and hold by 12.2 ps, against 34.2 ps and 12.1 ps for
-the frozen pair with the kit's rules. The worst paths across a lane's edge
-keep 37.7 ps of setup and 28.6 ps of hold.
+(``make checks-eco``) is given in the release record.
 
 Seeded test
 -----------
 
-Because the frozen levels hold no banned cell, ``make eco-test`` seeds
-copies of ``build/eco/LEVEL/start`` with ``tests/seed_banned.tcl`` and runs
-the round on them in ``build/eco_seed/LEVEL/``. The seeds are found by query,
-so the test follows whatever the start folders hold. Every banned master
-that the level's rows can take goes in, at every threshold, so the copies
-load the SLVT and SRAM-threshold LEF and Liberty, and the round bars those
-thresholds for its repair.
+Because the frozen levels hold only SLVT scan flops of the banned masters,
+``make eco-test`` seeds copies of ``build/eco/LEVEL/start`` with
+``tests/seed_banned.tcl`` and runs the round on them in
+``build/eco_seed/LEVEL/``. The seeds are found by query, so the test follows
+whatever the start folders hold. Every banned master that the level's rows
+can take goes in, at every threshold, so the copies load the SLVT and SRAM-
+threshold LEF and Liberty, and the round bars those thresholds for its
+repair.
 
 * Two placed cells of the master's own family and pins take the banned
   master (``NAND2x1`` to ``NAND2xp33``, ``SDFHx1`` RVT to SLVT).
@@ -424,30 +527,18 @@ one of the same layout, and the path's slack differed by 2.7 ps. The lane's
 Open points
 -----------
 
-* The swap path has run only on the seeded copies, since no real layout
-  holds a banned cell.
-* The run record above is of the earlier round, which chose replacements by
-  name. The table-driven round has run only on the seeded copies. ``make
-  lane-eco prescreen-eco`` and both sign-off runs must be repeated before
-  ``make eco-report`` can pass, because it now needs ``changes.txt`` and the
-  class column of ``swaps.tsv``.
+* The swap path with splits and new footprints has run only on the seeded
+  copies; the real top needed only swaps in place.
 * The nine SLVT two-bit and four-bit flops (``DFFHQNV2X``, ``DFFHQNH2V2X``
   and ``DFFHQNV4X``) need a site two rows high, which neither level has, so
   the seeded test cannot place them and their table rows are untested.
 * The port budgets' reference register is chosen anew by every timing run
   and can differ between extractions by a few ps of port slack. The seeded
   lane keeps 1.3 ps, which such a change could take.
-* Sign-off's wells item at the top counts only the top's own tap master and
-  fails on the lanes' n-wells, as in the top's own run. It is on the pending
-  list for the ECO's run as well, and the own well-tap check stands in and
-  passes on both ECO'd streams.
 * The top's router leaves 30 shorts and 30 end-of-line faults on M5 at the
   ``m_verdict_*`` pins on the notch's south edge, where the notch counts as
-  an obstruction. They come with the frozen pins, stand in the frozen top
-  too, and sign-off's routing check passes them.
-* Flat timing's unannotated item fails on 156 carry outputs of the lanes'
-  adders that have loads but no parasitics, as it does on the frozen pair,
-  where it stands on the pending list.
+  an obstruction. They come with the frozen pins and are on the pending list
+  as a fault of the router. Sign-off's routing and drc checks pass.
 * The ECO configurations repeat the level configurations apart from the
   layout, the frozen table, the corners and the lane's views. A change in
   ``signoff/lane.toml`` or ``signoff/prescreen.toml`` must be made here too.
@@ -456,9 +547,6 @@ Open points
 * When a round changes nothing, its DEF can equal the start byte for byte,
   and sign-off's frozen check then refuses to run. The start is therefore
   the flow's own ``6_final.def``, whose header differs.
-* The top's start is timed before the ECO with the lane views that it was
+* The top's start is timed by the router with the lane views that it was
   built with. Sign-off's start run takes the ECO'd lane's views instead,
   which differ from those only by the updated extraction.
-* ``make lane-eco`` rebuilds the frozen lane first when its sources are
-  newer. The runs here took the layouts as they stood, with
-  ``-o build/lane/lane_final.gds``.
