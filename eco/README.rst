@@ -399,8 +399,10 @@ reserve was not set for, leaves 32.9 ps.
 
 Both ECO configurations give SIGNOFF PASS under ``--release`` in the same
 run, with the frozen check's logic, pins, pin order and outline unchanged.
-Flat timing of the top with the ECO'd lane in its four places
-(``make checks-eco``) is given in the release record.
+Flat timing of the top with the ECO'd lane in its four places, on
+sign-off's extraction with the updated rules (``make eco-flat-timing``),
+meets setup by 32.9 ps at the slow corner and hold by 5.9 ps at the fast
+corner, on the intake input ``s_axis_tdata[285]`` (runs/release-1.0.rst).
 
 Seeded test
 -----------
