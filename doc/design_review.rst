@@ -185,7 +185,7 @@ flow or the testbench, not the RTL, and each is covered by the run named.
      - The top's repair keeps 40 ps of setup before routing and 35 ps after.
      - top sign-off (runs/prescreen-rebuild.rst)
    * - F7
-     - The hand-off constraints sourced the sign-off command's helper for the
+     - The hand-off constraints sourced the sign-off command's procedures for the
        mean clock arrival, which chip integration does not have.
      - serious
      - The hand-off SDC of each level and mode is written by the timer from

@@ -1,7 +1,9 @@
 Runs
 ====
 
-Every layout run that decided something, failed ones too. Slacks are in ps
+Every layout run that decided something, failed ones too. The release run,
+which rebuilt and signed off every level, has its own record,
+release-1.0.rst. Slacks are in ps
 at the slow corner (setup) and the fast corner (hold), with scan flops, clock
 gates, 5% derates and the clock uncertainty in. Placed and clock-tree figures
 come from estimated parasitics, routed figures from extraction with the kit's
