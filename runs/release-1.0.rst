@@ -129,7 +129,8 @@ Landing checks
 
 ``.ci/run`` in a clean clone of ``710bea6`` (the second pass's layouts and
 scripts, before the picture target): 13 passed, 0 failed, and the router's
-markers on the top listed, in 26 minutes.
+markers on the top listed, in 26 minutes. The same on ``49441c7``, after the
+release documents, in 25 minutes.
 
 Commits after the run
 ---------------------

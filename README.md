@@ -79,7 +79,8 @@ Closed:
 * Hand-off views and their checks (`make handoff`), with stand-alone SDC
   written by the timer.
 * The landing checks (`make ci`): 13 passed, 0 failed, 1 listed (the router
-  markers) on commit `710bea6` in a clean clone, in 26 minutes.
+  markers) in clean clones of commits `710bea6` and `49441c7`, in 25 to 26
+  minutes.
 * Cell counts as measured: the lane places 45,426 logic cells and the hierarchy 208,507
   (239,050 with taps), against a planned 285,000 instances. W = 8 is the top
   of its range, and the design is neither padded nor cut. The specification gives
