@@ -10,10 +10,16 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # CLOCKS
+# The 1.5 GHz grade sets CLK_CORE_PERIOD (ps) in its flow and sign-off
+# configurations; without it the period is release 1.0's.
+set core_period 714.0
+if {[info exists ::env(CLK_CORE_PERIOD)]} {
+  set core_period $::env(CLK_CORE_PERIOD)
+}
 if {$mode eq "shift"} {
   set period 10000.0
 } else {
-  set period 714.0 ;# ps
+  set period $core_period ;# ps
 }
 create_clock -name clk_core -period $period [get_ports clk_core]
 set_clock_uncertainty -setup 21 [get_clocks clk_core]

@@ -8,8 +8,14 @@ if {$mode ni {func shift}} {
 }
 
 # CLOCKS
+# The 1.5 GHz grade sets CLK_CORE_PERIOD (ps) in its flow and sign-off
+# configurations; without it the period is release 1.0's.
+set func_core_period 714
+if {[info exists ::env(CLK_CORE_PERIOD)]} {
+    set func_core_period $::env(CLK_CORE_PERIOD)
+}
 if {$mode eq "func"} {
-    set core_period 714
+    set core_period $func_core_period
     set fabric_period 1250
 } else {
     set core_period 10000
@@ -83,9 +89,13 @@ set scan_core_out [bus_bits scan_out 0 38]
 set scan_fabric_in [bus_bits scan_in 39 39]
 set scan_fabric_out [bus_bits scan_out 39 39]
 
+# Functional budgets of each grade, in ps: intake, verdict.
+set func_budgets {714 {321 250} 666 {300 233}}
+if {![dict exists $func_budgets $func_core_period]} {
+    error "prescreen.sdc: no port budgets for a clk_core period of $func_core_period ps"
+}
 if {$mode eq "func"} {
-    set intake_budget 321
-    set verdict_budget 250
+    lassign [dict get $func_budgets $func_core_period] intake_budget verdict_budget
     set ahb_budget 688
 } else {
     set intake_budget [expr {0.30 * $core_period}]

@@ -1,0 +1,95 @@
+{
+  "top": "lane",
+  "files": [
+    "rtl/lane.sv",
+    "rtl/lane_buffer.sv",
+    "rtl/lane_sequencer.sv",
+    "rtl/lane_pairs.sv",
+    "rtl/hist_bank.sv",
+    "rtl/bank_byte.sv",
+    "rtl/bank_pair.sv",
+    "rtl/presence_exchange.sv",
+    "rtl/presence_bank.sv",
+    "rtl/presence_count.sv",
+    "rtl/estimator.sv",
+    "rtl/estimator_term.sv",
+    "rtl/estimator_table.sv",
+    "rtl/classifier.sv",
+    "rtl/clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.666,
+      "target_ns": 0.666
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "prescreen_tb",
+    "files": [
+      "rtl/ahb_regs.sv",
+      "rtl/cdc_ack.sv",
+      "rtl/cdc_core.sv",
+      "rtl/cdc_req.sv",
+      "rtl/feed.sv",
+      "rtl/intake.sv",
+      "rtl/prescreen.sv",
+      "rtl/reorder.sv",
+      "rtl/reorder_ram.sv",
+      "rtl/sample_ram.sv",
+      "rtl/sampler.sv",
+      "rtl/stats.sv",
+      "rtl/sync_2ff.sv",
+      "rtl/tag_fifo.sv",
+      "rtl/verdict_buffer.sv",
+      "model/prescreen_model.sv",
+      "tb/prescreen_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=queue_full",
+      "+test=framing",
+      "+test=hard_cases",
+      "+test=thresholds",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=reset_sweep",
+      "+test=registers",
+      "+test=random +seed=7"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_lane0"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/prescreen_model.sv",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lane/config.mk",
+    "sdc": [
+      "constraints/lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_block",
+    "claimed": 64.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
