@@ -66,7 +66,8 @@ lef = "build/eco/lane/lane.lef"
 gds = "build/eco/lane/lane.gds"
 lib = { slow = "build/eco/lane/lane_slow.lib", typical = "build/eco/lane/lane_typical.lib", fast = "build/eco/lane/lane_fast.lib" }
 
-# The lane's register files, which its model instantiates.
+# The lane's register files, which its RTL instantiates, since the bench
+# simulates the lane from its RTL at this level too.
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
@@ -82,15 +83,6 @@ model = ["sim/fakeram7_64x256.v"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["sim/fakeram7_64x28.v"]
-
-# The lane's banks are simulated inside its RTL at this level too.
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["sim/fakeregfile_64x64.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.v"]
 
 # SCAN
 [[inserted]]
