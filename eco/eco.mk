@@ -411,18 +411,20 @@ ECO_MACRO_LIBS = $(foreach macro,$(LANE_ECO_BANKS) $(PRESCREEN_ECO_RAMS),$(ECO_L
 ECO_SIGNOFF_LANE = build/signoff/lane_eco
 ECO_SIGNOFF_TOP = build/signoff/prescreen_eco
 
+eco-flat-timing: FLAT_TOP_NETLIST = $(ECO_SIGNOFF_TOP)/layout/final.v
+eco-flat-timing: FLAT_LANE_NETLIST = $(ECO_SIGNOFF_LANE)/layout/final.v
+eco-flat-timing: FLAT_LIBS_slow = $(call eco_kit_libs,SS,$(PRESCREEN_ECO_VTS)) $(ECO_MACRO_LIBS)
+eco-flat-timing: FLAT_LIBS_fast = $(call eco_kit_libs,FF,$(PRESCREEN_ECO_VTS)) $(ECO_MACRO_LIBS)
+eco-flat-timing: FLAT_LANE_LIB_slow = $(LANE_ECO)/lane_slow.lib
+eco-flat-timing: FLAT_LANE_LIB_fast = $(LANE_ECO)/lane_fast.lib
+eco-flat-timing: FLAT_TOP_SPEF_slow = $(ECO_SIGNOFF_TOP)/parasitics/SS.spef
+eco-flat-timing: FLAT_TOP_SPEF_fast = $(ECO_SIGNOFF_TOP)/parasitics/FF.spef
+eco-flat-timing: FLAT_LANE_SPEF_slow = $(ECO_SIGNOFF_LANE)/parasitics/SS.spef
+eco-flat-timing: FLAT_LANE_SPEF_fast = $(ECO_SIGNOFF_LANE)/parasitics/FF.spef
+eco-flat-timing: FLAT_PARASITICS = sign-off extraction with the updated rules
+eco-flat-timing: FLAT_CLOCK_TREE = 1
 eco-flat-timing:
-	failed=0; for mode in func shift; do \
-	    TOP_NETLIST=$(ECO_SIGNOFF_TOP)/layout/final.v LANE_NETLIST=$(ECO_SIGNOFF_LANE)/layout/final.v \
-	    SLOW_LIBS="$(call eco_kit_libs,SS,$(PRESCREEN_ECO_VTS)) $(ECO_MACRO_LIBS)" \
-	    FAST_LIBS="$(call eco_kit_libs,FF,$(PRESCREEN_ECO_VTS)) $(ECO_MACRO_LIBS)" \
-	    SDC=constraints/prescreen.sdc LANES="u_lane0 u_lane1 u_lane2 u_lane3" \
-	    TOP_SPEF_SLOW=$(ECO_SIGNOFF_TOP)/parasitics/SS.spef TOP_SPEF_FAST=$(ECO_SIGNOFF_TOP)/parasitics/FF.spef \
-	    LANE_SPEF_SLOW=$(ECO_SIGNOFF_LANE)/parasitics/SS.spef LANE_SPEF_FAST=$(ECO_SIGNOFF_LANE)/parasitics/FF.spef \
-	    PARASITICS="sign-off extraction with the updated rules" CLOCK_TREE=1 SIGNOFF_MODE=$$mode \
-	    $(ECO_SHELL) scripts/flat_timing.tcl > $(ECO_BUILD)/flat_timing_$$mode.log 2>&1 || failed=1; \
-	    grep -E '^(PASS|FAIL|flat|     )' $(ECO_BUILD)/flat_timing_$$mode.log; \
-	done; exit $$failed
+	$(call flat_timing,$(ECO_BUILD))
 
 # FIGURES
 # After make signoff: the frozen layouts' sign-off slack with the updated

@@ -4,70 +4,95 @@ Flat timing across the hierarchy
 The flat check times the routed top with the routed lane netlist in each of
 its four places. Each level brings its own sign-off extraction, and every lane
 copy reads the lane's SPEF under its instance path (``read_spef -path``).
-Both modes are timed at the slow and fast corners in one session each.
+Each mode is timed at each corner in sessions of its own, as sign-off does:
+first the top with the lanes' timing views, which writes the constraints as
+they resolve there, then the flat netlist against those constraints. The
+port budgets therefore count from the same register as in the top's own
+timing with the lane as a block.
 
-We ran it on two pairs of builds, with the check's outputs in
-build/flat_fix:
+Intake hold at the fast corner
+------------------------------
 
-* frozen: ``make check-flat-timing CHECKS=build/flat_fix``, which takes the
-  sign-off runs build/signoff/lane and build/signoff/prescreen (files of
-  commits 01ce931 and 1fd19bb), since both are newer than the layouts in
-  build/lane and build/prescreen.
-* ECO: ``make eco-flat-timing ECO_BUILD=build/flat_fix/eco``, on the ECO'd
-  sign-off runs build/signoff/lane_eco and build/signoff/prescreen_eco.
+The release run's flat check (ECO'd pair, runs/release-1.0.rst) read
++5.9 ps of hold at the fast corner on ``s_axis_tdata[285] ->
+u_intake.beat_data[285]``, where the top's own sign-off reads +17.8 ps. The
+frozen pair read +7.0 ps on the same path. The path runs from an intake port
+through the input buffer, one AO32 and three hold buffers into a top flop,
+with no lane on it.
 
-Each session took 17 to 20 s in the router's shell on 4 threads, or 41 s for
-both modes.
+Cause. The input delay counts from the mean clock arrival at the registers
+(``at_mean_arrival`` in the constraints). In the top's own timing the lanes
+are blocks and only the top's 4,477 registers count. In the flat view the
+lanes' 43,236 registers join them, and their mean arrival at the fast corner
+is 10 ps earlier (286.6 ps against 296.7 ps). The register chosen as the
+reference moved from ``u_intake.beat_data[105]`` (early arrival 283.2 ps) to
+``u_lane2/g_pair_bank[4].u_pipe.est_word[50]`` (267.6 ps), so every intake
+input launched 15.6 ps earlier. With the fast corner alone loaded the path
+read +8.0 ps flat against +23.6 ps with the lanes' views. The old check also
+loaded both corners in one session, which picks the register nearest the
+mean at both corners at once, and lost another 2.1 ps (+5.9 ps).
+
+Views. Register-to-register paths through every lane pin, which do not
+depend on the port constraints, were compared between the top with the
+lanes' fast views and the flat netlist (484 pins with a path). The views
+read from 5.7 ps below to 9.8 ps above the netlist, with a median of +1.4 ps
+on inputs and -0.4 ps on outputs. The largest gaps sit on inputs with over
+185 ps of hold (``u_lane0/cfg_h0_bypass[4]``: 203.1 ps flat, 212.8 ps in the
+views), and on the tightest pins, the result outputs at 51 to 55 ps, the two
+agree within 1.6 ps. The hand-off views are not optimistic where hold is
+short, so they stay as they are.
+
+Fix. The check now reads the port constraints as the top with the lanes'
+views resolves them, one corner a session, and prints the gap between the
+views and the netlist at the lane pins for each corner. The gap is reported,
+not judged.
 
 Results
 -------
+
+``make eco-flat-timing`` on the release run's ECO'd sign-off runs, and
+``make check-flat-timing`` on its frozen ones, with the checks' folders in
+/tmp/flatnew and /tmp/flatfrozen (the commit that brought this section; 21 s
+each, two sessions of four threads side by side):
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - frozen, func
-     - frozen, shift
-     - ECO, func
-     - ECO, shift
-   * - setup, slow
-     - +34.2 ps
-     - +6,542.7 ps
-     - +30.0 ps
-     - +6,536.7 ps
-   * - hold, slow
-     - +34.5 ps
-     - +34.5 ps
-     - +34.6 ps
-     - +34.6 ps
-   * - setup, fast
-     - +182.8 ps
-     - +6,735.4 ps
-     - +179.5 ps
-     - +6,724.0 ps
-   * - hold, fast
+     - frozen, before
+     - frozen, now
+     - ECO, before
+     - ECO, now
+   * - setup, slow, func
+     - +56.1 ps
+     - +45.9 ps
+     - +32.9 ps
+     - +32.9 ps
+   * - hold, fast, func
+     - +7.0 ps
      - +12.1 ps
-     - +12.1 ps
+     - +5.9 ps
      - +12.2 ps
-     - +12.2 ps
-   * - unannotated drivers with loads
-     - 0 (pass)
-     - 0 (pass)
-     - 0 (pass)
-     - 0 (pass)
+   * - worst hold path, fast
+     - intake port
+     - inside lane 0
+     - intake port
+     - inside lane 0
+   * - views above the netlist at lane pins, fast
+     -
+     - 8.5 ps
+     -
+     - 9.7 ps
 
-Every item passes, 5 of 5 in each session. The worst func setup path is
-``s_axis_tdata[337] -> u_intake.beat_data[337]`` in both pairs. The worst
-hold sits inside a lane's estimator (``digit_top[2] -> product_high[1]``),
-at +12.1 ps in the frozen pair and +12.2 ps in the ECO pair. The lane's own
-sign-off runs give +12.06 ps (lane) and +12.17 ps (lane_eco) at the fast
-corner. Sign-off's closing notes (asap7, at 20,000
-cells and more) warn that hold inside a block read 4 to 6 ps worse flat than
-alone. Here the two agree within 0.1 ps, so the lane's hold margin is not
-eaten by the flat view. Across the lane boundary the worst setup path is
-``u_lane0/...bits[32] -> scan_out[6]`` (+55.7 ps frozen, +37.7 ps ECO) and
-the worst hold path runs from ``scan_in`` into lane 3 (+28.0 ps frozen,
-+28.6 ps ECO).
+The worst hold is now inside a lane's estimator (``digit_top[2] ->
+product_high[1]``) at +12.1 and +12.2 ps, as in the lane's own sign-off
+(+12.06 and +12.17 ps). Setup on the intake inputs of the frozen pair fell
+from +56.1 to +45.9 ps: the lanes' earlier mean had given those inputs 10 ps
+of setup that the top's own timing does not grant. The router's timer picks
+``u_feed0.ram_wdata[101]`` as the reference there, where sign-off's timer
+picks ``u_stats.repeat_sum[9]``, so flat setup on intake inputs reads about
+8 ps below the top's sign-off (+53.6 ps). Both pass, and neither reference
+was changed to close the gap.
 
 Annotation item
 ---------------
@@ -115,17 +140,14 @@ Bad input
 ``make check-flat-timing-test`` writes a copy of the lane's SPEF without one
 loaded net (tests/cases/spef_drop_net.py takes the first net driven by a
 register, here ``_00001_`` from ``u_classifier.res_repeats[0]$_DFFE_PP_/QN``),
-reads it for both corners and expects the item to fail once for each lane
-copy. It did (frozen pair)::
+reads it at the slow corner and expects the item to fail once for each lane
+copy. It did (frozen pair, and again on the ECO'd pair after the change)::
 
   FAIL unannotated:func       4 drivers with loads, 0 names not found, 0 in part  {u_lane0/u_classifier.res_repeats\[0\]$_DFFE_PP_/QN} ...
 
 Not checked
 -----------
 
-* The timer's annotation report covers only the first corner (slow). A net
-  taken out of the fast lane SPEF alone was not reported, with ``set_scene
-  fast`` or without it. Each sign-off run writes byte-identical SS.spef and
-  FF.spef files, so the slow report covers the fast files of these runs as
-  well, but a future fast-only extraction would go unchecked.
-* The bad input was run on the frozen pair only, in func mode.
+* Each corner now runs in a session of its own, so the annotation report
+  covers the fast SPEF too. The bad input was taken out of the slow SPEF only.
+* The bad input was run in func mode only.

@@ -193,33 +193,70 @@ FLAT_INPUTS = $(call flat_netlist,prescreen) $(call flat_netlist,lane) \
     $(call flat_spef,prescreen,slow) $(call flat_spef,prescreen,fast) \
     $(call flat_spef,lane,slow) $(call flat_spef,lane,fast)
 
-flat_env = TOP_NETLIST=$(call flat_netlist,prescreen) LANE_NETLIST=$(call flat_netlist,lane) \
-    SLOW_LIBS="$(call kit_libs,SS) $(MACRO_SLOW_LIBS)" FAST_LIBS="$(call kit_libs,FF) $(MACRO_SLOW_LIBS)" \
-    SDC=constraints/prescreen.sdc LANES="u_lane0 u_lane1 u_lane2 u_lane3" \
-    TOP_SPEF_SLOW=$(call flat_spef,prescreen,slow) TOP_SPEF_FAST=$(call flat_spef,prescreen,fast) \
-    LANE_SPEF_SLOW=$(1) LANE_SPEF_FAST=$(2) \
-    PARASITICS="top $(call flat_source,prescreen), lane $(call flat_source,lane)" \
-    CLOCK_TREE=$(PRESCREEN_CLOCK_TREE)
+# $(call flat_timing,FOLDER) times each mode at each corner in two sessions:
+# the top with the lanes' views, which writes the constraints as they
+# resolve there, then the flat netlist against them. The FLAT_ variables
+# name the inputs, and the two modes run side by side.
+define flat_timing
+	@mkdir -p $(1)
+	failed=0; for mode in func shift; do ( \
+	    status=0; for corner in slow fast; do \
+	        if [ $$corner = slow ]; then libs="$(FLAT_LIBS_slow)"; view=$(FLAT_LANE_LIB_slow); \
+	            top_spef=$(FLAT_TOP_SPEF_slow); lane_spef=$(FLAT_LANE_SPEF_slow); \
+	        else libs="$(FLAT_LIBS_fast)"; view=$(FLAT_LANE_LIB_fast); \
+	            top_spef=$(FLAT_TOP_SPEF_fast); lane_spef=$(FLAT_LANE_SPEF_fast); fi; \
+	        base=$(1)/flat_timing_$${mode}_$$corner; \
+	        export TOP_NETLIST=$(FLAT_TOP_NETLIST) LIBS="$$libs" LANES="$(FLAT_LANES)" TOP_SPEF=$$top_spef \
+	            CORNER=$$corner PARASITICS="$(FLAT_PARASITICS)" CLOCK_TREE=$(FLAT_CLOCK_TREE) \
+	            SIGNOFF_MODE=$$mode PINS=$$base.pins; \
+	        VIEW=top LANE_LIB=$$view SDC=$(FLAT_SDC) WRITE_SDC=$$base.sdc \
+	            $(LAYOUT_SHELL) scripts/flat_timing.tcl > $$base.top.log 2>&1 \
+	            || { tail -3 $$base.top.log; status=1; continue; }; \
+	        VIEW=flat LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_SPEF=$$lane_spef SDC=$$base.sdc \
+	            $(LAYOUT_SHELL) scripts/flat_timing.tcl > $$base.log 2>&1 || status=1; \
+	    done; exit $$status ) & done; \
+	for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	for mode in func shift; do for corner in slow fast; do \
+	    grep -h -E '^(PASS|FAIL|flat|     )' $(1)/flat_timing_$${mode}_$$corner.log 2>/dev/null \
+	        || echo "FAIL flat $$mode $$corner: no result"; \
+	done; done; exit $$failed
+endef
+
+FLAT_LANES = u_lane0 u_lane1 u_lane2 u_lane3
+FLAT_SDC = constraints/prescreen.sdc
+FLAT_LIBS_slow = $(call kit_libs,SS) $(MACRO_SLOW_LIBS)
+FLAT_LIBS_fast = $(call kit_libs,FF) $(MACRO_SLOW_LIBS)
+FLAT_LANE_LIB_slow = $(LANE_LIB_SLOW)
+FLAT_LANE_LIB_fast = $(LANE_LIB_FAST)
 PRESCREEN_CLOCK_TREE ?= $(if $(filter $(PRESCREEN_PLACED_DEF),$(PRESCREEN_LAYOUT)),0,1)
 
-check-flat-timing: $(FLAT_INPUTS)
-	@mkdir -p $(CHECKS)
-	failed=0; for mode in func shift; do \
-	    $(call flat_env,$(call flat_spef,lane,slow),$(call flat_spef,lane,fast)) SIGNOFF_MODE=$$mode \
-	    $(LAYOUT_SHELL) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_$$mode.log 2>&1 || failed=1; \
-	    grep -E '^(PASS|FAIL|flat|     )' $(CHECKS)/flat_timing_$$mode.log; \
-	done; exit $$failed
+check-flat-timing: FLAT_TOP_NETLIST = $(call flat_netlist,prescreen)
+check-flat-timing: FLAT_LANE_NETLIST = $(call flat_netlist,lane)
+check-flat-timing: FLAT_TOP_SPEF_slow = $(call flat_spef,prescreen,slow)
+check-flat-timing: FLAT_TOP_SPEF_fast = $(call flat_spef,prescreen,fast)
+check-flat-timing: FLAT_LANE_SPEF_slow = $(call flat_spef,lane,slow)
+check-flat-timing: FLAT_LANE_SPEF_fast = $(call flat_spef,lane,fast)
+check-flat-timing: FLAT_PARASITICS = top $(call flat_source,prescreen), lane $(call flat_source,lane)
+check-flat-timing: FLAT_CLOCK_TREE = $(PRESCREEN_CLOCK_TREE)
+check-flat-timing: $(FLAT_INPUTS) $(LANE_LIB_SLOW) $(LANE_LIB_FAST)
+	$(call flat_timing,$(CHECKS))
 
 # A lane SPEF with one loaded net taken out must fail the annotation item once
-# for each lane copy. The same file stands for both corners, because the
-# annotation report of the router's timer covers only the first corner.
-check-flat-timing-test: $(FLAT_INPUTS)
-	@mkdir -p $(CHECKS)/flat_drop_net
-	$(PYTHON) tests/cases/spef_drop_net.py $(call flat_spef,lane,slow) $(CHECKS)/flat_drop_net/lane.spef
-	! $(call flat_env,$(CHECKS)/flat_drop_net/lane.spef,$(CHECKS)/flat_drop_net/lane.spef) SIGNOFF_MODE=func \
-	    $(LAYOUT_SHELL) scripts/flat_timing.tcl > $(CHECKS)/flat_drop_net/flat_timing.log 2>&1
+# for each lane copy, at the slow corner in the functional mode.
+FLAT_TEST = $(CHECKS)/flat_drop_net
+check-flat-timing-test: $(FLAT_INPUTS) $(LANE_LIB_SLOW)
+	@mkdir -p $(FLAT_TEST)
+	$(PYTHON) tests/cases/spef_drop_net.py $(call flat_spef,lane,slow) $(FLAT_TEST)/lane.spef
+	export TOP_NETLIST=$(call flat_netlist,prescreen) LIBS="$(FLAT_LIBS_slow)" LANES="$(FLAT_LANES)" \
+	    TOP_SPEF=$(call flat_spef,prescreen,slow) CORNER=slow PARASITICS=test CLOCK_TREE=$(PRESCREEN_CLOCK_TREE) \
+	    SIGNOFF_MODE=func PINS=$(FLAT_TEST)/flat.pins; \
+	VIEW=top LANE_LIB=$(LANE_LIB_SLOW) SDC=$(FLAT_SDC) WRITE_SDC=$(FLAT_TEST)/flat.sdc \
+	    $(LAYOUT_SHELL) scripts/flat_timing.tcl > $(FLAT_TEST)/flat_timing.top.log 2>&1 \
+	    || { tail -3 $(FLAT_TEST)/flat_timing.top.log; exit 1; }; \
+	! VIEW=flat LANE_NETLIST=$(call flat_netlist,lane) LANE_SPEF=$(FLAT_TEST)/lane.spef SDC=$(FLAT_TEST)/flat.sdc \
+	    $(LAYOUT_SHELL) scripts/flat_timing.tcl > $(FLAT_TEST)/flat_timing.log 2>&1
 	grep -E '^FAIL unannotated:func +4 drivers with loads, 0 names not found, 0 in part' \
-	    $(CHECKS)/flat_drop_net/flat_timing.log
+	    $(FLAT_TEST)/flat_timing.log
 
 # ECO'D PAIR
 # The level checks run again on the ECO'd lane and top, with the kit update's
@@ -230,7 +267,8 @@ CHECKS_ECO := build/checks_eco
 CHECKS_ECO_LANE = build/eco/lane
 CHECKS_ECO_TOP = build/eco/prescreen
 CHECKS_ECO_INPUTS = $(CHECKS_ECO_LANE)/lane.def $(CHECKS_ECO_LANE)/lane.v $(CHECKS_ECO_LANE)/lane.lef \
-    $(CHECKS_ECO_LANE)/lane_slow.lib $(CHECKS_ECO_TOP)/prescreen.def $(CHECKS_ECO_TOP)/prescreen.v \
+    $(CHECKS_ECO_LANE)/lane_slow.lib $(CHECKS_ECO_LANE)/lane_fast.lib $(CHECKS_ECO_TOP)/prescreen.def \
+    $(CHECKS_ECO_TOP)/prescreen.v \
     build/kit_update/banned_cells.txt
 
 # The ECO has no placed DEF, so the floorplan and scan structure are checked
@@ -243,6 +281,7 @@ CHECKS_ECO_VARIABLES = CHECKS=$(CHECKS_ECO) \
     LANE_LAYOUT=$(CHECKS_ECO_LANE)/lane.def PRESCREEN_LAYOUT=$(CHECKS_ECO_TOP)/prescreen.def \
     LANE_PLACED_DEF=$(CHECKS_ECO_LANE)/lane.def PRESCREEN_PLACED_DEF=$(CHECKS_ECO_TOP)/prescreen.def \
     LANE_LEF=$(CHECKS_ECO_LANE)/lane.lef LANE_LIB_SLOW=$(CHECKS_ECO_LANE)/lane_slow.lib \
+    LANE_LIB_FAST=$(CHECKS_ECO_LANE)/lane_fast.lib \
     LANE_CELLS_VIEW=$(CHECKS_ECO_LANE)/lane.v PRESCREEN_CELLS_VIEW=$(CHECKS_ECO_TOP)/prescreen.v \
     CHECKS_SET_RC=build/kit_update/setRC.tcl CHECKS_RCX_RULES=build/kit_update/rcx_patterns.rules \
     FLAT_SIGNOFF_lane=build/signoff/lane_eco FLAT_SIGNOFF_prescreen=build/signoff/prescreen_eco \
