@@ -67,6 +67,9 @@ pictures: build/eco/prescreen/prescreen.gds build/eco/lane/lane.gds
 # HAND-OFF
 include scripts/handoff.mk
 
+# CYCLE BUDGET
+include scripts/budget.mk
+
 ci:
 	bash scripts/ci.sh
 

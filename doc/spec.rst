@@ -210,33 +210,43 @@ Cycle budget
 ------------
 
 Latency is counted from the edge that takes a block's last beat to the edge
-after which m_verdict_valid is high. A good block at full rate:
+after which m_verdict_valid is high. A good block at full rate, with the
+consumer ready:
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - cycles
-   * - beat 0 accepted to first sample word in the lane's input buffer (intake, buffer write, read, feed, lane input)
-     - 7 (9 for lane 3)
-   * - 128 update cycles and 128 estimator cycles, from the first word taken
+   * - beat 0 accepted to the first sample word in the lane's input buffer (buffer write, feed read, macro read, feed output, lane input register, buffer store)
+     - 7 (9 for lane 3, with two channel stages)
+   * - input buffer to first word taken, because the buffer's fill count is a flop
+     - 1
+   * - first word taken to last estimator read (127 more updates, one cycle for the last word's pairs, 128 reads)
      - 256
    * - bank pipeline after the last estimator read (S1 to S3)
      - 3
-   * - estimator stages E1 to E12 and the class
+   * - estimator stages E1 to E12 and the class into the lane's result flops
      - 13
-   * - result flop, tag FIFO, queue write
+   * - tag FIFO result and entry, queue write and valid bit
      - 3
-   * - valid bit to head read, output buffer
+   * - head read, queue macro read, output buffer
      - 3
    * - total from beat 0
-     - 285 (287)
+     - 286 (288)
    * - less 63 cycles from beat 0 to beat 63
-     - 222 (224)
+     - 223 (225)
 
-The limit is 1,024/W + 100 = 228 cycles, so the design keeps 4 cycles in
-hand. The pipeline depth P counted after the estimator's last read is 22,
-against the 35 that the limit leaves.
+The limit is 1,024/W + 100 = 228 cycles, so lanes 0 to 2 keep 5 cycles in
+hand and lane 3 keeps 3. The pipeline depth P counted after the estimator's
+last read is 22. That read is registered 201 cycles after the last beat (203
+for lane 3), so the limit leaves 27 for P (25 for lane 3).
+
+The figures come from a probe bench that stamps each stage boundary for three
+rounds of four blocks at full rate (``make -f scripts/budget.mk
+budget-probe``, Verilator, build/budget). Every block gives 223 cycles on
+lanes 0 to 2 and 225 on lane 3. The testbench's workload reports its worst
+block, which is on lane 3, as 225.
 
 Clocks, resets and modes
 ------------------------

@@ -30,6 +30,7 @@ step() {
 # FUNCTION
 step function-prescreen signoff run signoff/prescreen.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/prescreen.function
 step function-lane signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/lane.function
+step cycle-budget make budget-probe
 
 # LANE LAYOUT
 step flow-lane make lane-final lane-views
