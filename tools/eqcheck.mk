@@ -9,6 +9,8 @@ EQ_LANE = $(EQ_ROOT)/eq_lane
 EQ_PRESCREEN = $(EQ_ROOT)/eq_prescreen
 LANE_EQ_NETLIST ?= build/lane/synth.v
 PRESCREEN_EQ_NETLIST ?= build/prescreen/synth.v
+EQ_SYNTH_lane ?= build/lane/synth.v
+EQ_SYNTH_prescreen ?= build/prescreen/synth.v
 LANE_RTL_FILES = $(wildcard rtl/*.sv)
 PRESCREEN_RTL_FILES = $(filter-out rtl/lane.sv,$(wildcard rtl/*.sv))
 EQ_LANE_LIBS = $(call kit_libs,SS) $(foreach macro,$(LANE_MACROS),$(KIT_LIB_DIR)/$(macro).lib)
@@ -28,10 +30,10 @@ define eq_stages
 	@mkdir -p $(2)/in
 	EQCHECK_STAGES=$(2)/in/st EQCHECK_SYNTH_SCRIPT=$(3) \
 	    $(GATESYN) tools/eqcheck_synth.tcl $(4) > $(2)/synth.log 2>&1 || { tail -5 $(2)/synth.log; exit 1; }
-	tail -n +2 build/$(1)/synth.v > $(2)/flow_synth.tmp
+	tail -n +2 $(EQ_SYNTH_$(1)) > $(2)/flow_synth.tmp
 	tail -n +2 $(2)/in/synth.v | cmp -s - $(2)/flow_synth.tmp \
 	    && echo "stages of $(1): synthesis gives the flow's netlist again" \
-	    || echo "stages of $(1): synthesis now gives another netlist than build/$(1)/synth.v"
+	    || echo "stages of $(1): synthesis now gives another netlist than $(EQ_SYNTH_$(1))"
 	rm -f $(2)/flow_synth.tmp
 endef
 
