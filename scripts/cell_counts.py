@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Count the placed instances of a DEF by kind: logic, taps, fill and decap, macros."""
+"""Count the placed instances of a DEF by kind: logic, spares, taps, fill and decap, macros."""
 import argparse
 import re
 import sys
@@ -13,7 +13,7 @@ KINDS = (
 
 
 def count(path):
-    counts = {"logic": 0, "tap": 0, "fill": 0, "decap": 0, "macro": 0}
+    counts = {"logic": 0, "spare": 0, "tap": 0, "fill": 0, "decap": 0, "macro": 0}
     inside = False
     declared = None
     seen = 0
@@ -26,8 +26,12 @@ def count(path):
             if line.startswith("END COMPONENTS"):
                 break
             if inside and line.lstrip().startswith("-"):
-                master = line.split()[2]
+                name, master = line.split()[1:3]
                 seen += 1
+                # Spare cells and their tie cells go by name.
+                if name.startswith("spare_"):
+                    counts["spare"] += 1
+                    continue
                 for kind, pattern in KINDS:
                     if pattern.match(master):
                         counts[kind] += 1
@@ -43,11 +47,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_files", nargs="+")
     args = parser.parse_args()
-    print("layout logic tap fill decap macro all")
+    print("layout logic spare tap fill decap macro all")
     for path in args.def_files:
         counts = count(path)
         total = sum(counts.values())
-        print(path, counts["logic"], counts["tap"], counts["fill"], counts["decap"], counts["macro"], total)
+        print(path, *counts.values(), total)
 
 
 if __name__ == "__main__":

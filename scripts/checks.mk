@@ -43,18 +43,19 @@ CHECKS_RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
 .PHONY: checks checks-eco check-floorplan-lane check-floorplan-prescreen check-floorplan-test \
     check-slvt-lane check-slvt-prescreen check-banned-lane check-banned-prescreen \
-    check-scan-lane check-scan-prescreen check-scan-test check-flat-timing check-flat-timing-test
+    check-scan-lane check-scan-prescreen check-scan-test check-scan-spares-test check-flat-timing check-flat-timing-test
 
 LEVEL_CHECKS = check-floorplan-lane check-floorplan-prescreen check-slvt-lane check-slvt-prescreen \
     check-banned-lane check-banned-prescreen check-scan-lane check-scan-prescreen check-flat-timing \
     check-equivalence-lane check-equivalence-prescreen
-CHECK_TESTS = check-floorplan-test check-scan-test check-flat-timing-test
+CHECK_TESTS = check-floorplan-test check-scan-test check-scan-spares-test check-flat-timing-test
 
 # The frozen pair is built on the kit as it stood before the update, which
-# banned nothing, so the banned cell check runs on the ECO'd pair alone.
+# banned nothing, so the banned cell check runs on the ECO'd pair and the
+# grade's pair alone. make checks covers the grade's pair as well.
 FROZEN_CHECKS = $(filter-out check-banned-%,$(LEVEL_CHECKS))
 
-checks: $(FROZEN_CHECKS) $(CHECK_TESTS) check-xprop
+checks: $(FROZEN_CHECKS) $(CHECK_TESTS) check-xprop checks-1500
 
 # FLOORPLAN AND SCAN STRUCTURE
 check-floorplan-lane:
@@ -170,6 +171,20 @@ check-scan-test: $(SCAN_LANE_NETLIST)
 	    --macro-models $(foreach macro,$(LANE_MACROS),sim/$(macro).v) --out $(CHECKS)/scan_cut \
 	    > $(CHECKS)/scan_cut/trace.log 2>&1
 	grep -E '^FAIL' $(CHECKS)/scan_cut/trace.log
+
+# A lane netlist with a plain flop outside the spares, and one with a chain
+# flop named as a spare, must each fail.
+check-scan-spares-test: $(SCAN_LANE_NETLIST)
+	@mkdir -p $(CHECKS)/scan_spares
+	for mode in plain chain; do \
+	    $(PYTHON) tests/cases/scan_plain_flop.py $(SCAN_LANE_NETLIST) $(CHECKS)/scan_spares/lane_$$mode.v \
+	        --top lane --mode $$mode || exit 1; \
+	    ! $(PYTHON) scripts/scan_shift.py $(CHECKS)/scan_spares/lane_$$mode.v --top lane --chains 8 $(SCAN_ARGS) \
+	        --macro-models $(foreach macro,$(LANE_MACROS),sim/$(macro).v) --out $(CHECKS)/scan_spares \
+	        > $(CHECKS)/scan_spares/$$mode.log 2>&1 || exit 1; \
+	done
+	grep '^FAIL scan_plain_flops:lane 1 .*extra_flop' $(CHECKS)/scan_spares/plain.log
+	grep '^FAIL scan_spares_on_chains:lane 1 spare_on_chain' $(CHECKS)/scan_spares/chain.log
 
 # FLAT TIMING
 # The top's netlist with the lane's netlist in each of its four places, and
@@ -294,3 +309,39 @@ CHECKS_ECO_VARIABLES = CHECKS=$(CHECKS_ECO) \
 # them again.
 checks-eco: $(CHECKS_ECO_INPUTS)
 	$(MAKE) $(addprefix -o ,$^) $(LEVEL_CHECKS) $(CHECKS_ECO_VARIABLES)
+
+# 1.5 GHZ GRADE
+# The level checks on the grade's own layouts, with the kit update's layer
+# values, the grade's sign-off runs for flat timing and its period in the
+# constraints. Equivalence reads the netlists that the views step writes
+# from the final DEFs, and synthesis runs again with the grade's settings to
+# give its stages. The reset check reads only the RTL, which both grades
+# share, so it runs with make checks.
+CHECKS_1500 := build/checks_1500
+CHECKS_1500_LANE = build/lane_1500
+CHECKS_1500_TOP = build/prescreen_1500
+CHECKS_1500_INPUTS = $(CHECKS_1500_LANE)/lane_final.def $(CHECKS_1500_LANE)/lane_final.v $(CHECKS_1500_LANE)/lane_placed.def \
+    $(CHECKS_1500_LANE)/lane.lef $(CHECKS_1500_LANE)/lane_slow.lib $(CHECKS_1500_LANE)/lane_fast.lib \
+    $(CHECKS_1500_TOP)/final.def $(CHECKS_1500_TOP)/placed.def build/kit_update/banned_cells.txt
+
+CHECKS_1500_VARIABLES = CHECKS=$(CHECKS_1500) \
+    LANE_LAYOUT=$(CHECKS_1500_LANE)/lane_final.def PRESCREEN_LAYOUT=$(CHECKS_1500_TOP)/final.def \
+    LANE_PLACED_DEF=$(CHECKS_1500_LANE)/lane_placed.def PRESCREEN_PLACED_DEF=$(CHECKS_1500_TOP)/placed.def \
+    LANE_LEF=$(CHECKS_1500_LANE)/lane.lef LANE_LIB_SLOW=$(CHECKS_1500_LANE)/lane_slow.lib \
+    LANE_LIB_FAST=$(CHECKS_1500_LANE)/lane_fast.lib \
+    LANE_CELLS_VIEW=$(CHECKS_1500_LANE)/lane_final.v PRESCREEN_CELLS_VIEW=$(CHECKS_1500_TOP)/final.def \
+    CHECKS_SET_RC=build/kit_update/setRC.tcl CHECKS_RCX_RULES=build/kit_update/rcx_patterns.rules \
+    FLAT_SIGNOFF_lane=build/signoff/lane_1500 FLAT_SIGNOFF_prescreen=build/signoff/prescreen_1500 \
+    PRESCREEN_CLOCK_TREE=1 \
+    LANE_EQ_NETLIST=$(CHECKS_1500)/views/lane.v PRESCREEN_EQ_NETLIST=$(CHECKS_1500)/views/prescreen.v \
+    EQ_SYNTH_lane=$(CHECKS_1500_LANE)/synth.v EQ_SYNTH_prescreen=$(CHECKS_1500_TOP)/synth.v \
+    EQ_ROOT=$(realpath $(dir $(CHECKS_1500)))/$(notdir $(CHECKS_1500))
+
+# The grade's period and synthesis settings reach the sub-make's recipes
+# through the environment.
+CHECKS_1500_ENVIRONMENT = CLK_CORE_PERIOD=$(LANE_1500_PERIOD) SYNTH_VTS="RVT LVT SLVT" \
+    SYNTH_BANNED_CELLS=build/kit_update/banned_cells.txt
+
+.PHONY: checks-1500
+checks-1500: $(CHECKS_1500_INPUTS)
+	$(CHECKS_1500_ENVIRONMENT) $(MAKE) $(addprefix -o ,$^) $(LEVEL_CHECKS) $(CHECK_TESTS) $(CHECKS_1500_VARIABLES)

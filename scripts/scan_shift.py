@@ -12,6 +12,8 @@ INVERTER = re.compile(r"^(CK)?INV")
 BUFFER = re.compile(r"^(CK)?BUF|^HB\d")
 SCAN_IN = re.compile(r"^scan_in\[(\d+)\]$")
 SCAN_OUT = re.compile(r"^scan_out\[(\d+)\]$")
+FLOP = re.compile(r"^(S?DFF|SDF)")
+SPARE = re.compile(r"^spare_")
 
 
 class Broken(Exception):
@@ -379,6 +381,20 @@ def main():
     ok = scan_flops == len(on_chains) and scan_flops > 0
     failed += not ok
     print(f"{'PASS' if ok else 'FAIL'} scan_flops_on_chains:{args.top} {len(on_chains)} of {scan_flops}")
+
+    # Every flop is a scan flop but the spares (spare_*), which are plain flops
+    # kept for metal-only changes, and no spare may sit on a chain.
+    plain = [name for cell, name, _ in module.instances
+             if FLOP.match(cell) and "SI" not in cells.get(cell, {})]
+    spares = [name for name in plain if SPARE.match(name)]
+    others = [name for name in plain if not SPARE.match(name)]
+    failed += bool(others)
+    print(f"{'FAIL' if others else 'PASS'} scan_plain_flops:{args.top} {len(others)} "
+          f"({len(spares)} spare flops left out)", *others[:5])
+    chained = [module.instances[index][1] for index in sorted(on_chains)
+               if SPARE.match(module.instances[index][1])]
+    failed += bool(chained)
+    print(f"{'FAIL' if chained else 'PASS'} scan_spares_on_chains:{args.top} {len(chained)}", *chained[:5])
     if failed:
         print(f"scan trace {args.top}: {failed} failed")
         return 1
