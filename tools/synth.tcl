@@ -4,8 +4,13 @@ set_thread_count 8
 
 # LIBRARIES
 # The first library sets the units (ps, fF), so the register files come last.
+# A grade may name other thresholds in SYNTH_VTS. Release 1.0 maps to RVT
+# and LVT.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set vts {RVT LVT}
+if {[info exists ::env(SYNTH_VTS)]} {
+  set vts $::env(SYNTH_VTS)
+}
 foreach vt $vts {
   foreach group {INVBUF SIMPLE AO OA} {
     read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
@@ -27,6 +32,13 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 # flops lack. Scan flops come in after the floorplan, and latches and the thin
 # x1p and xp sizes stay out as in the layout.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+
+# Cells that a kit update bans, one a line in SYNTH_BANNED_CELLS
+if {[info exists ::env(SYNTH_BANNED_CELLS)]} {
+  set banned [open $::env(SYNTH_BANNED_CELLS)]
+  set_dont_use [split [string trim [read $banned]]]
+  close $banned
+}
 
 # REGISTERS
 # Keep every register of the RTL under its own name and polarity, so the
