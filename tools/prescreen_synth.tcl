@@ -28,6 +28,13 @@ foreach vt $vts {
 # out as in the layout.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
 
+# Cells that a kit update bans, one a line in SYNTH_BANNED_CELLS
+if {[info exists ::env(SYNTH_BANNED_CELLS)]} {
+  set banned [open $::env(SYNTH_BANNED_CELLS)]
+  set_dont_use [split [string trim [read $banned]]]
+  close $banned
+}
+
 # REGISTERS
 # The resets spend their budget outside and fan out over the whole die, so
 # each register takes its reset in a gate right before its data pin.
