@@ -79,7 +79,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/lane/config.mk",
+    "config": "flow/lane_1500/config.mk",
     "sdc": [
       "constraints/lane.sdc"
     ]

@@ -93,7 +93,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/prescreen/config.mk",
+    "config": "flow/prescreen_1500/config.mk",
     "sdc": [
       "constraints/prescreen.sdc"
     ]
