@@ -1,12 +1,14 @@
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all bench lane prescreen signoff signoff-lane signoff-prescreen early ci kit-update handoff clean lane-unit pictures
+.PHONY: all bench lane prescreen signoff signoff-lane signoff-prescreen signoff-lane_1500 signoff-prescreen_1500 \
+    early ci kit-update handoff clean lane-unit pictures pictures-1500
 
 all: lane prescreen
 
 include tools/tools.mk
 include flow/lane.mk
+include flow/lane_1500.mk
 include flow/prescreen.mk
 -include scripts/checks.mk
 -include tools/checks.mk
@@ -46,10 +48,20 @@ signoff-prescreen: prescreen-final
 	@mkdir -p build
 	$(SIGNOFF_RUN) signoff/prescreen.toml -j 8
 
+signoff-lane_1500: lane_1500-final
+	@mkdir -p build
+	$(SIGNOFF_RUN) signoff/lane_1500.toml -j 8
+
+signoff-prescreen_1500: prescreen_1500-final
+	@mkdir -p build
+	$(SIGNOFF_RUN) signoff/prescreen_1500.toml -j 8
+
 # The whole sign-off: both frozen levels, the kit update's ECO at both
-# levels with its own configurations, then the project's own checks on both
-# pairs, the replacement table and the ECO's seeded test.
-signoff: signoff-lane signoff-prescreen signoff-lane-eco signoff-prescreen-eco .WAIT \
+# levels with its own configurations and both levels of the 1.5 GHz grade,
+# then the project's own checks on the three pairs, the replacement table
+# and the ECO's seeded test.
+signoff: signoff-lane signoff-prescreen signoff-lane-eco signoff-prescreen-eco \
+    signoff-lane_1500 signoff-prescreen_1500 .WAIT \
     checks checks-eco eco-table-check eco-test eco-test-signoff
 
 early: lane-place prescreen-place
@@ -57,12 +69,20 @@ early: lane-place prescreen-place
 	signoff run signoff/prescreen.toml --early build/prescreen/placed.def --out build/signoff/prescreen.early
 
 # PICTURES
-# The README's pictures of the ECO'd layouts, M3 to M7.
+# The README's pictures of the ECO'd layouts. PICTURE_TOP_GDS and
+# PICTURE_LANE_GDS draw them from other copies of the same layouts.
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3) -B
+PICTURE_TOP_GDS ?= build/eco/prescreen/prescreen.gds
+PICTURE_LANE_GDS ?= build/eco/lane/lane.gds
 
-pictures: build/eco/prescreen/prescreen.gds build/eco/lane/lane.gds
-	$(PICTURE_PYTHON) scripts/picture.py build/eco/prescreen/prescreen.gds doc/images/prescreen.png 640
-	$(PICTURE_PYTHON) scripts/picture.py build/eco/lane/lane.gds doc/images/lane.png 480
+pictures: $(PICTURE_TOP_GDS) $(PICTURE_LANE_GDS)
+	$(PICTURE_PYTHON) scripts/picture.py top $(PICTURE_TOP_GDS) doc/images/prescreen.png --width 900
+	$(PICTURE_PYTHON) scripts/picture.py lane $(PICTURE_LANE_GDS) doc/images/lane.png --width 640
+
+# The 1.5 GHz grade's layouts.
+pictures-1500: build/prescreen_1500/final.gds build/lane_1500/lane_final.gds
+	$(PICTURE_PYTHON) scripts/picture.py top build/prescreen_1500/final.gds doc/images/prescreen_1500.png --width 900
+	$(PICTURE_PYTHON) scripts/picture.py lane build/lane_1500/lane_final.gds doc/images/lane_1500.png --width 640
 
 # HAND-OFF
 include scripts/handoff.mk
@@ -74,7 +94,7 @@ ci:
 	bash scripts/ci.sh
 
 clean:
-	rm -rf build/lane build/prescreen build/signoff build/kit_update
+	rm -rf build/lane build/prescreen build/lane_1500 build/prescreen_1500 build/signoff build/kit_update
 
 # LANE UNIT TEST
 LANE_UNIT_BUILD := build/lane_unit

@@ -348,3 +348,112 @@ Test
 clk_core flops, 39 on its clk_fabric flops. Chains invert, because the kit's
 scan flops have only an inverted output. scan_en and test_mode are held low
 in functional use.
+
+1.5 GHz grade
+-------------
+
+The grade (levels ``lane_1500`` and ``prescreen_1500``) is the same RTL at
+W = 8, laid out again at a clk_core period of 0.666 ns on the kit as its late
+update left it. It drops into the same chip floorplan, so the chip team can
+swap the views and keep its own floorplan.
+
+Same as release 1.0:
+
+* Outlines (lane 160.002 x 107.19 um, top L in 482.5 x 386 um with the same
+  notch), layers (lane M1 to M6, top M1 to M7, M8 and M9 for power), grid
+  and supply pins.
+* Every pin of both levels in the same place, layer and shape. The grade's
+  lane LEF passes the pin order check against release 1.0's lane pin
+  placement, and the top places its 732 pins where release 1.0 has them.
+* Lane placements and orientations, memory places, scan chains (40), reset
+  scheme and clk_fabric at 800 MHz.
+
+Different:
+
+* clk_core at 0.666 ns. The port budgets keep their shares of the period:
+  intake 300 ps, verdict 233 ps, AHB-Lite and irq 688 ps as before. The
+  committed constraints give these when ``CLK_CORE_PERIOD`` is 666, and the
+  grade's hand-off SDC holds them as numbers.
+* Cells: no xp33 cell and no SLVT flop, latch or clock gate anywhere. SLVT
+  logic cells are used where timing needs them (7.1% of the lane's cells,
+  9.1% of the top's). Flops and the clock trees stay RVT and LVT.
+* Wires are estimated and extracted with the kit update's rules from
+  placement on. There is no ECO.
+* Spare cells for later metal-only changes (below).
+
+``make handoff`` builds the grade's views beside release 1.0's, with the same
+names and the same checks, into ``build/handoff_1500/``, from the grade's
+final layouts and one extraction of each level by the updated rules.
+
+Read-back figures at the slow corner, from ``make handoff-1500`` in the
+development build of the grade's final layouts (worst slack in ps, equal with
+both sets of constraints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - setup
+     - hold
+   * - lane_1500
+     - func
+     - 32.8
+     - 32.5
+   * - lane_1500
+     - shift
+     - 3770.1
+     - 32.5
+   * - prescreen_1500
+     - func
+     - 21.5
+     - 41.0
+   * - prescreen_1500
+     - shift
+     - 6547.1
+     - 41.0
+
+Spare cells
+~~~~~~~~~~~
+
+Each group is a fixed set of common cells with every input tied low through
+its own TIELOx1_ASAP7_75t_R cells and every output open: inverters, buffers,
+NAND2, NOR2, AND2, OR2, NAND3, NOR3, AOI21, OAI21, AOI22, OAI22, AO22 (with an
+inverter this serves as a mux, since the kit has none), XOR2 and XNOR2, and
+three DFFHQNx1 flops, all LVT. The flops are clocked by clk_core with D tied
+low, so they are timed and reset to a known value after one clock. They are
+plain flops and stand on no scan chain. The cells are placed and fixed after
+the first global placement, and the gates and ties are dont_touch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells a group
+     - spare cells
+     - tie cells
+     - share of logic cells
+   * - lane_1500, in each lane instance
+     - 5, between the bank rows at x 40, 70, 100, 130 and 150 um
+     - 90
+     - 450
+     - 60
+     - 1.0%
+   * - prescreen_1500
+     - 10, in the top's spare rows along the west edge, the south edge, the
+       channels and beside lane 3
+     - 30
+     - 300
+     - 40
+     - 1.1%
+
+Every spare instance is named ``spare_GROUP_N`` and every tie
+``spare_GROUP_tie_N``. The lists below give each cell's master, lower-left
+corner and orientation in the level's own coordinates, generated from the
+final layouts by ``make spares-lists``, and ``make handoff`` fails if they
+differ from the layouts.
+
+.. include:: spares_lane_1500.rst
+
+.. include:: spares_prescreen_1500.rst

@@ -48,6 +48,13 @@ step floorplan-prescreen make check-floorplan-prescreen
 step layout-prescreen signoff run signoff/prescreen.toml --only lock,constrained,sdc,exceptions,macros,placement,grid,routing,slack -j 8 --out build/signoff/prescreen.layout
 step equivalence-prescreen make check-equivalence-prescreen
 
+# 1.5 GHZ GRADE
+# Both levels through detailed routing and the router's DRC count.
+step flow-lane_1500 make lane_1500-final lane_1500-views
+step router-drc-lane_1500 python3 -B scripts/router_drc.py build/lane_1500/orfs/reports/asap7/lane/base/5_route_drc.rpt
+step flow-prescreen_1500 make prescreen_1500-final
+step router-drc-prescreen_1500 python3 -B scripts/router_drc.py build/prescreen_1500/reports/asap7/prescreen/base/5_route_drc.rpt
+
 echo "ci: $passed passed, $failed failed, $listed listed in signoff/pending"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

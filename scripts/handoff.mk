@@ -187,3 +187,69 @@ handoff-test: $(HANDOFF_VIEWS) $(ECO_BANNED)
 	    --readback $(HANDOFF_TEST)/period.readback.log > $(HANDOFF_TEST)/period.log 2>&1
 	grep -q 'worst setup slack' $(HANDOFF_TEST)/period.log
 	grep '^FAIL handoff_readback' $(HANDOFF_TEST)/period.log
+
+# 1.5 GHZ GRADE
+# The same views and checks for the grade, from its final layouts, in their
+# own folder. Each level's database, GDS and one extraction by the updated
+# rules are staged where the rules above look for the ECO's, and a sub-make
+# runs the rules with the grade's period and thresholds. The lane's LEF is
+# checked against release 1.0's pin placement, so that both grades keep one
+# pin order.
+HANDOFF_1500 = build/handoff_1500
+HANDOFF_1500_LANE = $(HANDOFF_1500)/stage/lane
+HANDOFF_1500_TOP = $(HANDOFF_1500)/stage/prescreen
+HANDOFF_1500_STAGED = $(HANDOFF_1500_LANE)/lane.odb $(HANDOFF_1500_LANE)/lane.gds $(HANDOFF_1500_LANE)/lane.spef \
+    $(HANDOFF_1500_TOP)/prescreen.odb $(HANDOFF_1500_TOP)/prescreen.gds $(HANDOFF_1500_TOP)/prescreen.spef \
+    $(LANE_RESULTS)/3_2_place_iop.tcl $(ECO_BANNED)
+
+.PHONY: handoff-1500
+ifndef HANDOFF_GRADE
+handoff: handoff-1500
+endif
+
+handoff-1500: $(HANDOFF_1500_STAGED) spares-check
+	CLK_CORE_PERIOD=$(LANE_1500_PERIOD) $(MAKE) $(addprefix -o ,$(HANDOFF_1500_STAGED)) handoff handoff-test \
+	    HANDOFF_GRADE=1500 HANDOFF=$(HANDOFF_1500) LANE_ECO=$(HANDOFF_1500_LANE) PRESCREEN_ECO=$(HANDOFF_1500_TOP) \
+	    LANE_ECO_VTS="RVT LVT SLVT" HANDOFF_LANE_PINS=$(LANE_RESULTS)/3_2_place_iop.tcl
+
+$(HANDOFF_1500_LANE)/lane.odb: $(LANE_1500_BUILD)/lane_final.gds
+	@mkdir -p $(@D)
+	cp $(LANE_1500_RESULTS)/6_final.odb $@
+
+$(HANDOFF_1500_LANE)/lane.gds: $(LANE_1500_BUILD)/lane_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_1500_TOP)/prescreen.odb: $(PRESCREEN_1500_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $(PRESCREEN_1500_RESULTS)/6_final.odb $@
+
+# The top's stream holds the lanes', which its flow merges.
+$(HANDOFF_1500_TOP)/prescreen.gds: $(PRESCREEN_1500_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_1500)/stage/%.spef: $(HANDOFF_1500)/stage/%.odb $(ECO_RCX_RULES)
+	$(call eco_extract,$<,$(ECO_RCX_RULES),$@)
+
+# SPARE CELLS
+# The integration notes list the grade's spare cells from its final DEFs.
+# spares-lists writes the lists, and spares-check compares them with the
+# final layouts.
+SPARES_LISTS = doc/spares_lane_1500.rst doc/spares_prescreen_1500.rst
+SPARES_LAYOUT_lane = $(LANE_1500_BUILD)/lane_final.def
+SPARES_LAYOUT_prescreen = $(PRESCREEN_1500_BUILD)/final.def
+
+.PHONY: spares-lists spares-check
+spares-lists: $(SPARES_LAYOUT_lane) $(SPARES_LAYOUT_prescreen)
+	$(HANDOFF_PYTHON) scripts/spares_list.py $(SPARES_LAYOUT_lane) doc/spares_lane_1500.rst --level lane
+	$(HANDOFF_PYTHON) scripts/spares_list.py $(SPARES_LAYOUT_prescreen) doc/spares_prescreen_1500.rst --level prescreen
+
+spares-check: $(SPARES_LAYOUT_lane) $(SPARES_LAYOUT_prescreen)
+	@mkdir -p $(HANDOFF_1500)
+	$(HANDOFF_PYTHON) scripts/spares_list.py $(SPARES_LAYOUT_lane) $(HANDOFF_1500)/spares_lane.rst --level lane
+	$(HANDOFF_PYTHON) scripts/spares_list.py $(SPARES_LAYOUT_prescreen) $(HANDOFF_1500)/spares_prescreen.rst \
+	    --level prescreen
+	diff -u doc/spares_lane_1500.rst $(HANDOFF_1500)/spares_lane.rst
+	diff -u doc/spares_prescreen_1500.rst $(HANDOFF_1500)/spares_prescreen.rst
+	@echo "PASS spares: the integration notes list the spare cells of both final layouts"
