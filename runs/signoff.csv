@@ -13,6 +13,20 @@ lane,setup_slack_ns,0.036108
 lane,synth_cells,39873
 lane,timed_endpoints,47950
 lane,wire_length_um,217661
+lane_1500,bench_cycles_per_block,64
+lane_1500,bench_verdict_latency_cycles,225
+lane_1500,cell_area_um2,7263.52
+lane_1500,core_area_um2,17064.2
+lane_1500,die_area_um2,17150.6
+lane_1500,excepted_endpoints,0
+lane_1500,exceptions,4
+lane_1500,hold_slack_ns,0.012742
+lane_1500,period_ns,0.666
+lane_1500,power_mw,182.936
+lane_1500,setup_slack_ns,0.031203
+lane_1500,synth_cells,39595
+lane_1500,timed_endpoints,47950
+lane_1500,wire_length_um,215525
 lane_eco,bench_cycles_per_block,64
 lane_eco,bench_verdict_latency_cycles,225
 lane_eco,cell_area_um2,7304.84
@@ -42,6 +56,21 @@ prescreen,setup_slack_ns,0.053591
 prescreen,synth_cells,15490
 prescreen,timed_endpoints,22222
 prescreen,wire_length_um,328699
+prescreen_1500,bench_cycles_per_block,64
+prescreen_1500,bench_verdict_latency_cycles,225
+prescreen_1500,cell_area_um2,3561.33
+prescreen_1500,core_area_um2,184288
+prescreen_1500,die_area_um2,186245
+prescreen_1500,excepted_endpoints,1605
+prescreen_1500,exceptions,8
+prescreen_1500,hold_slack_ns,0.017321
+prescreen_1500,max_delays_ns,40.1384
+prescreen_1500,period_ns,0.666
+prescreen_1500,power_mw,792.37
+prescreen_1500,setup_slack_ns,0.029558
+prescreen_1500,synth_cells,15548
+prescreen_1500,timed_endpoints,22222
+prescreen_1500,wire_length_um,327195
 prescreen_eco,bench_cycles_per_block,64
 prescreen_eco,bench_verdict_latency_cycles,225
 prescreen_eco,cell_area_um2,3634.05
