@@ -1,9 +1,9 @@
 Runs
 ====
 
-Every layout run that decided something, failed ones too. The release run,
+Every layout run that decided something, failed ones too. Each release run,
 which rebuilt and signed off every level, has its own record,
-release-1.0.rst. Slacks are in ps
+release-1.0.rst and release-1.1.rst. Slacks are in ps
 at the slow corner (setup) and the fast corner (hold), with scan flops, clock
 gates, 5% derates and the clock uncertainty in. Placed and clock-tree figures
 come from estimated parasitics, routed figures from extraction with the kit's
@@ -228,3 +228,66 @@ met by over 100 ps in every run listed.
      - 0
      - 60 (router)
      -
+
+1.5 GHz grade
+-------------
+
+Records: lane-1500.rst, prescreen-1500.rst. Every run went from synthesis to
+GDS on the updated kit at 666 ps and was judged by sign-off's slack,
+electrical and clocks checks. Setup at SS and hold at FF, in the functional
+mode, with the updated extraction rules at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, run
+     - change
+     - setup WNS
+     - hold WNS
+     - SLVT share
+   * - lane, probe
+     - release 1.0's ECO'd lane timed at 666 ps
+     - +2.2
+     - +12.2
+     - 0.0%
+   * - lane, g1
+     - first layout: period, kit, SLVT logic, five spare groups of 30
+     - +33.5
+     - +8.8
+     - 8.6%
+   * - lane, g2
+     - spare groups of 90 cells
+     - +32.2
+     - +10.4
+     - 8.3%
+   * - lane, g3 (final)
+     - release 1.0's pins placed with the floorplan
+     - +31.2
+     - +12.7
+     - 7.1%
+   * - top, probe
+     - release 1.0's ECO'd top timed at 666 ps
+     - -15.1
+     - +17.8
+     -
+   * - top, r1
+     - the grade's synthesis and flow, release 1.0's lane views
+     - +43.2
+     - +17.4
+     -
+   * - top, r2
+     - clock nets into macros on the default routing rule
+     - +47.2
+     - +17.3
+     -
+   * - top, r3
+     - release 1.0's outer pins kept
+     - +39.7
+     - +17.5
+     -
+   * - top, r4 to r6 (final)
+     - the grade's lane views
+     - +29.6
+     - +17.3
+     - 9.1%
+
