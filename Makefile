@@ -90,6 +90,9 @@ include scripts/handoff.mk
 # CYCLE BUDGET
 include scripts/budget.mk
 
+# SURVIVING MUTANTS
+include scripts/mutants.mk
+
 ci:
 	bash scripts/ci.sh
 

@@ -169,22 +169,43 @@ and mutants checks, run ``build/signoff/top_mut2``):
 
 The figures and survivors are the same as in the earlier runs
 ``build/tbmut/run3``, before the fill blocks, and
-``build/signoff/mut29_topmut``, with them. Three mutants survive. We found
-no legal stimulus at the ports that shows them, and the reasoning below is
-argument backed by simulation monitors, not a proof.
+``build/signoff/mut29_topmut``, with them. These counts are sign-off's, and
+its mutants check still counts the three below as survivors. The bounded
+equivalence proofs are the project's own (``make proofs``, described in the
+note Bounded equivalence proofs). They show two of the three unobservable
+within their bounds, and the third is still argued only.
 
-* ``rtl/cdc_req.sv`` line 23, ``req`` stuck at 1 in ``req && ack_seen``. The
-  two forms differ only in a handshake's closing phase or just after a
-  crossing reset. In the closing phase nothing can be loaded until the
-  crossing is idle, and after a reset of at least the minimum length the
-  echo keeps ``ack_seen`` low until the fabric end leaves reset.
-* ``rtl/feed.sv`` line 116, the reset of ``u_feed2.ram_ce`` lost. It gives one
-  extra RAM read in the first reset cycle, whose data is dropped because
-  ``data_valid`` is reset.
-* ``rtl/feed.sv`` line 48, the credit test of ``u_feed0`` stuck true. Blocks
-  for one lane start at least 256 cycles apart and the lane takes a word
-  every update cycle, so the credit never fell below 10 at lanes 0 to 2 and 6
-  at lane 3 in any run. At the top the check never decides anything.
+* ``rtl/cdc_req.sv`` line 23, ``req`` stuck at 1 in ``req && ack_seen``.
+  acked is read only by set_delivered and user_inflight. The two forms give
+  these registers different values only while the fabric end is out of
+  reset with ack_seen high and req low, and user_inflight set or
+  set_delivered clear. The proof puts the mutated register block beside
+  u_ahb in the top, and the two agree in set_delivered, user_inflight,
+  thresh_req, snap_req, ahb_hreadyout and ahb_hresp for 200 solver steps (50
+  clk_core cycles). The design alone never reaches the state above in 320
+  steps. Both resets are at their minimum lengths or longer, and the clocks
+  take every phase of a ratio between 1.5 and 2.0
+  (``build/proofs/thresh_acked_mutant`` and ``_condition``). Within 111
+  steps the covers reach a reset that finds the acknowledge seen at the
+  fabric end, the end leaving that reset and a set delivered after it. With
+  the echo input left free the proof fails at step 67, so it is the echo
+  that keeps the mutant out of sight.
+* ``rtl/feed.sv`` line 116, the reset of ``u_feed2.ram_ce`` lost. It gives
+  extra RAM reads in reset, whose data is dropped because ``data_valid`` is
+  reset. The proof starts the feed and its mutant from any state with equal
+  registers, with resets of 8 cycles or more. For 64 cycles the two write
+  the same words, send the lane only words that both read at the same
+  address in the cycle before, and agree at the lane port
+  (``build/proofs/feed_ce_mutant``). A copy whose ram_we loses its reset too
+  fails in cycle 1.
+* ``rtl/feed.sv`` line 48, the credit test of ``u_feed0`` stuck true. This
+  one is still open. Blocks for one lane start at least 256 cycles apart and
+  the lane takes a word every update cycle, so the credit never fell below
+  10 at lanes 0 to 2 and 6 at lane 3 in any run. At the top the check never
+  decides anything. A bounded proof has to reach lane 0's second sample,
+  about 460 cycles after reset, and it reached 212 cycles in its 240 s limit
+  (``make proof-credit``, ``build/proofs/feed_credit_mutant``). We know of no
+  stimulus at the ports that shows the mutant, so no test was added for it.
 
 Lane, run through the top-level bench as ``dut.u_lane0`` (sign-off's bench and
 mutants checks, runs ``build/signoff/mut29`` and ``build/signoff/lane_mut2``).
@@ -232,33 +253,43 @@ Two more are caught by the blocks added after them:
   adds one to A's 127 pairs, so every lane gives B h1 0 against the model's
   12.
 
-Two control mutants survive. We found no stimulus at the top's ports that
-shows them. The reasoning below is backed by monitors on a copy of the
-design in ``build/tb_mut2`` with each mutant behind a plusarg, not by a
-proof.
+Two control mutants survive sign-off's bench, which drives the lane only
+through the top. The counts above are sign-off's and stay as they are. The
+project's own checks below now settle both: one is caught by the lane's
+unit test, and the other is proved unobservable.
 
 * 108, ``rtl/hist_bank.sv`` line 124, the reset of
   ``g_pair_bank[5].u_pipe.s3_write`` lost. s3_write then keeps the
   operation that was in S2 for one more cycle after the lane's reset flop
-  falls, and the bank writes one extra word during reset. Every other stage
-  and fwd1_valid are reset, so nothing is forwarded from it. After every
-  reset the lane writes zero to all 128 words before it takes a word, and
-  estimator reads need a sample, so the stray word is cleared before
-  anything reads it. In the mutated copy, lane 0 made 8 such writes in
-  reset_core, reset_both and random, each word was cleared before it was
-  read, and all twelve runs passed. Sign-off's proof cuts the bank macro out
-  and sees the extra write at its pins.
+  falls, and the bank writes one extra word during reset. Sign-off's proof
+  cuts the bank macro out and sees the extra write at its pins. No port of
+  the lane can show it. The Specification (Lane, Clearing) has the lane
+  write zero to every word for 128 cycles after a reset before it takes a
+  word, and the Interface note (Resets) lists SRAM contents among what a
+  core reset leaves. A bank write in reset is therefore not a fault, and a
+  testbench monitor on the macro's write enable would test the RTL rather
+  than the specification, so no unit-test case was added. The proof starts
+  the lane from any state, with the mutant's registers equal to the
+  design's, and with resets of 8 cycles or more. The two agree at the bank's
+  pins apart from the extra write, and in write data and estimator word. A
+  read of a word that only the mutant wrote is never used, because S3 then
+  takes every counter from a forwarding entry, and four cycles after the
+  clear no such word is left. The bound is 200 cycles, which covers the
+  reset, the clear and 60 cycles of updates
+  (``build/proofs/bank_write_mutant``). With s3_write stuck at 1 the proof
+  fails at cycle 141.
 * 110, ``rtl/lane_sequencer.sv`` line 70, ``hold`` never set. hold matters
   only while the next sample's first word waits in the input buffer before
-  the estimator's last read. The top starts a lane's blocks at least 256
-  cycles apart, and a sample runs 256 cycles from its first word taken, so
-  that word arrives at the earliest in the cycle of the last read, where
-  hold lets it through. A gap in a block's beats delays the lane's next block
-  by at least as much as it delays the sample. A monitor on the unmutated
-  design found no cycle with hold set, a word waiting and no last read, on
-  any lane in any of the twelve runs, and lane 0 took a first word together
-  with the last read 124 times. With the mutant all runs passed. A feed that
-  sends early at the lane's own ports would show it.
+  the estimator's last read. The top never sends it earlier, but the
+  Interface note (Lane ports) lets a feed send whenever it holds a credit.
+  Caught by the lane's unit test (``make lane-unit``): its early first word
+  case sends the next sample's first word about 60 cycles before the
+  estimator's last read. The design holds it and runs the two samples back to
+  back, 256 cycles apart. The mutant takes it at once, so the first sample
+  is classed with the second one's thresholds and repeat count (class 0 and
+  R 2 against 2 and 127), on seeds 1 to 3 (``make lane-unit-mutants``,
+  ``build/mutants_lane/lane110``). The back-to-back samples at the start of
+  the unit test fail with it as well.
 
 Other checks
 ------------
@@ -269,7 +300,12 @@ Other checks
 * The reset runs also pass from random two-state start states.
 * ``tests/lane_unit_tb.sv`` tests the lane alone against its own computation
   of the verdict arithmetic, back to back and with input gaps, at W = 8 and
-  W = 4.
+  W = 4, and with a next sample's first word sent early (``+early_only``
+  runs that case alone).
+* ``make lane-unit-mutants`` runs the unit test on a copy of the RTL with
+  lane mutant 110 in ``build/mutants_lane/`` and fails unless every seed
+  catches it, and ``make proofs`` fails unless every proof holds and every
+  bad input fails.
 * The scan shift simulation (scripts/scan_shift.py) shifts a pattern through
   every chain of the final netlists.
 

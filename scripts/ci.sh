@@ -31,6 +31,8 @@ step() {
 step function-prescreen signoff run signoff/prescreen.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/prescreen.function
 step function-lane signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/lane.function
 step cycle-budget make budget-probe
+step lane-unit-mutants make lane-unit-mutants
+step proofs make proofs
 
 # LANE LAYOUT
 step flow-lane make lane-final lane-views

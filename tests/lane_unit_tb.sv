@@ -9,6 +9,8 @@ module lane_unit_tb #(
   localparam int SAMPLES  = 16;
   localparam int BACK     = 5;      // samples 0 to 4 go back to back
   localparam int LATE     = 3;      // samples sent after the second reset
+  localparam int EARLY    = SAMPLES + LATE + 1;   // first of the pair whose second starts early
+  localparam int TOTAL    = EARLY + 2;
 
   // DUT
 
@@ -53,12 +55,12 @@ module lane_unit_tb #(
 
   // SAMPLES AND THRESHOLDS
 
-  byte unsigned sample [SAMPLES + LATE + 1][1024];
-  int           gap_percent [SAMPLES + LATE + 1];
-  int           thr_h0 [SAMPLES + LATE + 1];
-  int           thr_h1 [SAMPLES + LATE + 1];
-  int           thr_rep [SAMPLES + LATE + 1];
-  int           kind_of [SAMPLES + LATE + 1];
+  byte unsigned sample [TOTAL][1024];
+  int           gap_percent [TOTAL];
+  int           thr_h0 [TOTAL];
+  int           thr_h1 [TOTAL];
+  int           thr_rep [TOTAL];
+  int           kind_of [TOTAL];
 
   int unsigned  seed = 1;
 
@@ -138,10 +140,10 @@ module lane_unit_tb #(
     return ((n + 1) % 64 == 0) ? n - 63 : n + 1;
   endfunction
 
-  int exp_class [SAMPLES + LATE + 1];
-  int exp_h0 [SAMPLES + LATE + 1];
-  int exp_h1 [SAMPLES + LATE + 1];
-  int exp_rep [SAMPLES + LATE + 1];
+  int exp_class [TOTAL];
+  int exp_h0 [TOTAL];
+  int exp_h1 [TOTAL];
+  int exp_rep [TOTAL];
   int negative_seen;
 
   task automatic reference(int s);
@@ -220,10 +222,14 @@ module lane_unit_tb #(
 
   int      credits;
   int      sent_words;
-  realtime first_sent [SAMPLES + LATE + 1];
+  realtime first_sent [TOTAL];
 
   function automatic int cycles_since(realtime t);
     return int'(($realtime - t) / 0.714);
+  endfunction
+
+  function automatic int cycles_between(realtime from, realtime to);
+    return int'((to - from) / 0.714);
   endfunction
 
   task automatic idle_cycle();
@@ -233,9 +239,9 @@ module lane_unit_tb #(
     smp_valid <= 1'b0;
   endtask
 
-  task automatic send_sample(int s, int stop_after);
+  task automatic send_words(int s, int from, int stop_after);
     int j;
-    j = 0;
+    j = from;
     while (j < stop_after) begin
       @(negedge clk_core);
       if (smp_ready)
@@ -260,12 +266,17 @@ module lane_unit_tb #(
     end
   endtask
 
+  task automatic send_sample(int s, int stop_after);
+    send_words(s, 0, stop_after);
+  endtask
+
   // CHECK
 
   int expected_next;
   int checked;
   int errors;
   realtime last_result;
+  realtime result_at [TOTAL];
   int max_credits_out;
 
   always @(negedge clk_core) begin
@@ -290,6 +301,7 @@ module lane_unit_tb #(
         errors++;
       end
       last_result = $realtime;
+      result_at[expected_next] = $realtime;
       expected_next++;
       checked++;
     end
@@ -304,7 +316,7 @@ module lane_unit_tb #(
   initial begin
     static int kinds [SAMPLES] = '{2, 2, 0, 1, 3, 8, 6, 4, 5, 7, 9, 3, 0, 9, 5, 6};
 
-    for (int s = 0; s < SAMPLES + LATE + 1; s++) begin
+    for (int s = 0; s < EARLY; s++) begin
       fill(s, (s < SAMPLES) ? kinds[s] : (s == SAMPLES + 1) ? 2 : int'(next_random() % 10));
       gap_percent[s] = (s < BACK) ? 0 : int'(next_random() % 60);
       thr_h0[s]  = (s % 3 == 0) ? 120 : int'(next_random() % 128);
@@ -313,38 +325,77 @@ module lane_unit_tb #(
       reference(s);
     end
 
+    // The second of these bypasses with any entropy, the first cannot.
+    fill(EARLY, 0);
+    fill(EARLY + 1, 3);
+    for (int s = EARLY; s < TOTAL; s++) begin
+      gap_percent[s] = 0;
+      thr_h0[s]  = (s == EARLY) ? 120 : 0;
+      thr_h1[s]  = 80;
+      thr_rep[s] = 256;
+      reference(s);
+    end
+
     credits = 16;
     repeat (10) @(negedge clk_core);
     rst_core_n <= 1'b1;
 
-    // Back to back, then with gaps and pauses.
-    for (int s = 0; s < SAMPLES; s++) begin
-      send_sample(s, WORDS);
-      if (s >= BACK && s % 4 == 1)
-        repeat (300 + next_random() % 200) idle_cycle();
-    end
-    while (checked < SAMPLES)
-      idle_cycle();
+    // +early_only runs the last case alone.
+    if ($test$plusargs("early_only")) begin
+      expected_next = EARLY;
+      checked = SAMPLES + LATE;
+      repeat (300) idle_cycle();
+    end else begin
+      // Back to back, then with gaps and pauses.
+      for (int s = 0; s < SAMPLES; s++) begin
+        send_sample(s, WORDS);
+        if (s >= BACK && s % 4 == 1)
+          repeat (300 + next_random() % 200) idle_cycle();
+      end
+      while (checked < SAMPLES)
+        idle_cycle();
 
-    // A reset in the middle of a sample loses it.
-    expected_next = SAMPLES + 1;
-    send_sample(SAMPLES, 70);
-    idle_cycle();
-    rst_core_n <= 1'b0;
-    repeat (8) @(negedge clk_core);
-    rst_core_n <= 1'b1;
-    credits = 16;
-    for (int s = SAMPLES + 1; s <= SAMPLES + LATE; s++)
-      send_sample(s, WORDS);
-    while (checked < SAMPLES + LATE)
+      // A reset in the middle of a sample loses it.
+      expected_next = SAMPLES + 1;
+      send_sample(SAMPLES, 70);
       idle_cycle();
+      rst_core_n <= 1'b0;
+      repeat (8) @(negedge clk_core);
+      rst_core_n <= 1'b1;
+      credits = 16;
+      for (int s = SAMPLES + 1; s <= SAMPLES + LATE; s++)
+        send_sample(s, WORDS);
+      while (checked < SAMPLES + LATE)
+        idle_cycle();
+      repeat (300) idle_cycle();
+    end
+
+    // The next sample's first word arrives about 60 cycles before the
+    // estimator's last read and must wait for it. Taken at once, it would
+    // bring its thresholds and a new repeat count into the first sample's
+    // class. The rest follows early enough to run back to back.
+    send_sample(EARLY, WORDS);
+    while (cycles_since(first_sent[EARLY]) < WORDS + 70)
+      idle_cycle();
+    send_words(EARLY + 1, 0, 1);
+    repeat (30) idle_cycle();
+    send_words(EARLY + 1, 1, WORDS);
+    while (checked < SAMPLES + LATE + 2)
+      idle_cycle();
+    if (cycles_between(first_sent[EARLY + 1], result_at[EARLY]) < 60
+        || cycles_between(result_at[EARLY], result_at[EARLY + 1]) != WORDS + 128) begin
+      $display("BENCH FAIL early first word sent %0d cycles before the result ahead of it, results %0d cycles apart",
+               cycles_between(first_sent[EARLY + 1], result_at[EARLY]),
+               cycles_between(result_at[EARLY], result_at[EARLY + 1]));
+      errors++;
+    end
     repeat (300) idle_cycle();
 
     if (negative_seen == 0) begin
       $display("BENCH FAIL no sample had S1 above S0");
       errors++;
     end
-    if (checked != SAMPLES + LATE || max_credits_out > 16) begin
+    if (checked != SAMPLES + LATE + 2 || max_credits_out > 16) begin
       $display("BENCH FAIL %0d results, %0d words outstanding at most", checked, max_credits_out);
       errors++;
     end
