@@ -191,3 +191,52 @@ flow or the testbench, not the RTL, and each is covered by the run named.
      - The hand-off SDC of each level and mode is written by the timer from
        the final layout, with port delays as numbers.
      - ``make handoff``, ``make handoff-test``
+
+Findings of the release 1.0 review
+----------------------------------
+
+A reading of release 1.0 as handed off found the cases below. None changed
+the RTL or the layouts of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Flat hold at the fast corner read +5.9 ps on the intake inputs, where
+       the top's own sign-off reads +17.8 ps.
+     - minor
+     - The lanes' registers had moved the mean clock arrival that port budgets
+       count from. Flat timing now takes the port constraints as the top with
+       the lanes' views resolves them, one corner a session, and reports how
+       far the views read above the netlist at the lane pins.
+     - ``make check-flat-timing`` (runs/flat-timing.rst)
+   * - R2
+     - Five surviving mutants rested on arguments backed by simulation
+       monitors.
+     - minor
+     - A lane unit case catches 110; bounded equivalence proofs show 108, 16
+       and 101 unobservable. 104 stays open.
+     - ``make lane-unit-mutants``, ``make proofs``
+   * - R3
+     - The top's picture showed every lane's own wiring.
+     - minor
+     - Lanes, memories and pin groups are drawn as outlines and names over
+       the top's own wiring.
+     - ``make pictures``
+   * - R4
+     - The cycle budget summed to 222 against 225 measured.
+     - minor
+     - The lane input buffer's fill flop adds one cycle; lanes 0 to 2 take
+       223 and lane 3 225.
+     - ``make budget-probe``
+   * - R5
+     - The top's configurations listed the register-file macros twice.
+     - minor
+     - One entry each.
+     - sign-off of prescreen and prescreen_eco
