@@ -270,6 +270,10 @@ Clocks, resets and modes
      - 10 ns
      - 8 ps, 38 ps
 
+The 1.5 GHz grade runs clk_core at 0.666 ns with the same uncertainty, and
+its port budgets keep their shares of the period (intake 300 ps, verdict
+233 ps). Everything else in this section holds for both grades.
+
 The clocks are asynchronous. Flops use synchronous reset, since the kit's scan
 flops have none. Each reset is used directly in its own domain and is
 synchronized into the other. test_mode opens every clock gate and bypasses the
