@@ -94,6 +94,39 @@ picks ``u_stats.repeat_sum[9]``, so flat setup on intake inputs reads about
 8 ps below the top's sign-off (+53.6 ps). Both pass, and neither reference
 was changed to close the gap.
 
+1.5 GHz grade
+-------------
+
+``make checks-1500`` ran the check on the grade's sign-off runs
+build/signoff/lane_1500 and build/signoff/prescreen_1500 (development
+build, commit ``ab70804``), with the grade's period in the constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - func
+     - shift
+   * - setup, slow
+     - +17.6 ps
+     - +6,551.4 ps
+   * - hold, fast
+     - +12.7 ps
+     - +12.7 ps
+   * - views above the netlist at lane pins, slow and fast
+     - 5.0 and 1.8 ps
+     - 5.0 and 1.8 ps
+
+The worst hold is inside lane 1's estimator, at the lane's own sign-off
+figure (+12.7 ps). The worst setup runs from a lane 0 estimator flop through
+the lane's scan_out[6] to the top's scan_out[6] port, which has 30% of the
+period outside. With the lanes' slow views the same path reads +20.4 ps in
+the same timer, so the views read it 2.8 ps above the netlist. The top's
+sign-off reads +29.6 ps on its worst path; the router's timer and sign-off's
+pick different reference registers for the port budgets (see above), so the
+two readings of port paths differ by several ps. The 2,100 open pins are
+the spare cells' outputs.
+
 Annotation item
 ---------------
 
