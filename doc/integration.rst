@@ -385,9 +385,9 @@ Different:
 names and the same checks, into ``build/handoff_1500/``, from the grade's
 final layouts and one extraction of each level by the updated rules.
 
-Read-back figures at the slow corner, from ``make handoff-1500`` in the
-development build of the grade's final layouts (worst slack in ps, equal with
-both sets of constraints):
+Read-back figures at the slow corner, from ``make handoff`` in the clean
+clone of release 1.1's run, on the grade's final layouts (worst slack in ps,
+equal with both sets of constraints):
 
 .. list-table::
    :header-rows: 1
