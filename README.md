@@ -29,7 +29,8 @@ runs/signoff/).
   1.5 GHz grade, at 0.666 ns on the updated kit, with spare cells.
 * **lane**, **prescreen**, **lane_eco**, **prescreen_eco**: SIGNOFF PASS.
   Release 1.0 at 1.4 GHz, before and after the kit update's ECO, rebuilt
-  byte for byte from the same files.
+  from the same files with release 1.0's figures to the tenth of a
+  picosecond.
 * The own checks on all three pairs (`make checks`, which takes the grade's
   pair too, and `make checks-eco`), the replacement table check and the
   seeded ECO test pass in the same run.
@@ -99,7 +100,9 @@ Closed:
   stand-alone SDC written by the timer.
 * Readable pictures of both grades' layouts (`make pictures`,
   `make pictures-1500`).
-* The landing checks (`make ci`): 19 passed, 0 failed, 2 listed (the router markers of both tops) in a clean clone of commit `862ff68`, with an empty HOME, in 36 minutes beside the release run (25 minutes for release 1.0 alone before).
+* The landing checks (`make ci`): 19 passed, 0 failed, 2 listed (the
+  router markers of both tops) in a clean clone of commit `862ff68` with an
+  empty HOME, in 36 minutes while the release run shared the machine.
 * Cell counts as measured for release 1.0: the lane places 45,426 logic
   cells and the hierarchy 208,507 (239,050 with taps), against a planned
   285,000 instances (specification, Levels and floorplan, Size).
