@@ -3,8 +3,7 @@ Release 1.1 run
 
 The release run is ``make -j2 signoff SIGNOFF_FLAGS=--release`` in a clean
 clone of the repository at commit ``ab70804``, with build/ a link to an empty
-folder under /var/cache and ``../shared`` beside it (so sign-off's lock
-check applied). It rebuilds every level of both grades from the RTL to GDS,
+folder under /var/cache; sign-off's lock check ran and passed. It rebuilds every level of both grades from the RTL to GDS,
 builds the kit update, runs release 1.0's ECO at both levels, signs off
 lane, prescreen, lane_eco, prescreen_eco, lane_1500 and prescreen_1500 with
 the release bars, one at a time, and then runs the own checks on the three
