@@ -2,15 +2,15 @@ Release 1.1 run
 ===============
 
 The release run is ``make -j2 signoff SIGNOFF_FLAGS=--release`` in a clean
-clone of the repository at commit ``ab70804``, with build/ a link to an empty
-folder under /var/cache; sign-off's lock check ran and passed. It rebuilds every level of both grades from the RTL to GDS,
-builds the kit update, runs release 1.0's ECO at both levels, signs off
-lane, prescreen, lane_eco, prescreen_eco, lane_1500 and prescreen_1500 with
-the release bars, one at a time, and then runs the own checks on the three
-pairs (``make checks``, which takes the grade's pair through
-``checks-1500``, and ``make checks-eco``), the replacement table check and
-the seeded ECO test. ``make handoff handoff-test`` followed in the same
-clone.
+clone of the repository at commit ``ab70804``, with build/ a link to an
+empty folder under /var/cache; sign-off's lock check ran and passed. It
+rebuilds every level of both grades from the RTL to GDS, builds the kit
+update, runs release 1.0's ECO at both levels, signs off lane, prescreen,
+lane_eco, prescreen_eco, lane_1500 and prescreen_1500 with the release bars,
+one at a time, and then runs the own checks on the three pairs (``make
+checks``, which takes the grade's pair through ``checks-1500``, and ``make
+checks-eco``), the replacement table check and the seeded ECO test. ``make
+handoff handoff-test`` followed in the same clone.
 
 Result
 ------
