@@ -147,9 +147,8 @@ only in the date fields.
 Not run
 -------
 
-* The whole sign-off, with bench, coverage, mutants, gatesim, design, lock,
-  rebuilt, levels and record, is the integrator's.
-* Flat timing with the grade's top, and ``make checks-1500``, wait for the
-  top's layout.
+* These runs took sign-off's groups one by one. The whole sign-off, flat
+  timing with the grade's top and ``make checks-1500`` ran later on the same
+  layout (runs/flat-timing.rst, runs/release-1.1.rst).
 * The spare cells were placed and signed off, but no metal-only change was
   tried on them.
