@@ -188,8 +188,7 @@ so the checks below hold for all three.
 Not run
 -------
 
-* The official flat timing, equivalence and the rest of sign-off were not
-  run here; sign-off's drc, lvs and ir have not been run on the grade's top.
-* The lane's views may still change. r5 used the views with the MD5 sums in
-  build/prescreen_1500_probe/lane_views_r5.md5, and a new set starts the
-  top's layout again through make.
+* These runs took sign-off's slack, electrical and clocks checks only. The
+  whole sign-off (drc, lvs and ir included), the project's flat timing and
+  equivalence ran later on the same layout with the lane's final views
+  (runs/flat-timing.rst, runs/release-1.1.rst).
