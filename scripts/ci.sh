@@ -6,6 +6,7 @@ passed=0
 failed=0
 listed=0
 mkdir -p build/ci
+rm -f build/ci/*.result
 
 # A step that fails passes only where signoff/pending lists its key, and the
 # run keeps going after a miss.
@@ -27,12 +28,32 @@ step() {
   fi
 }
 
+# A step in the background writes its lines to build/ci/KEY.result, which
+# are counted once every background step has ended.
+background() {
+  local key=$1
+  ( step "$@" ) > "build/ci/$key.result" &
+}
+
 # FUNCTION
+# The mutant copy and the proofs run on one or two threads beside the
+# testbench runs.
+background lane-unit-mutants make lane-unit-mutants
+background proofs make proofs
 step function-prescreen signoff run signoff/prescreen.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/prescreen.function
 step function-lane signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/lane.function
 step cycle-budget make budget-probe
-step lane-unit-mutants make lane-unit-mutants
-step proofs make proofs
+
+# 1.5 GHZ GRADE
+# Both levels through detailed routing and the router's DRC count, beside
+# release 1.0's layouts.
+grade() {
+  step flow-lane_1500 make lane_1500-final lane_1500-views
+  step router-drc-lane_1500 python3 -B scripts/router_drc.py build/lane_1500/orfs/reports/asap7/lane/base/5_route_drc.rpt
+  step flow-prescreen_1500 make prescreen_1500-final
+  step router-drc-prescreen_1500 python3 -B scripts/router_drc.py build/prescreen_1500/reports/asap7/prescreen/base/5_route_drc.rpt
+}
+grade > build/ci/grade.result &
 
 # LANE LAYOUT
 step flow-lane make lane-final lane-views
@@ -50,12 +71,15 @@ step floorplan-prescreen make check-floorplan-prescreen
 step layout-prescreen signoff run signoff/prescreen.toml --only lock,constrained,sdc,exceptions,macros,placement,grid,routing,slack -j 8 --out build/signoff/prescreen.layout
 step equivalence-prescreen make check-equivalence-prescreen
 
-# 1.5 GHZ GRADE
-# Both levels through detailed routing and the router's DRC count.
-step flow-lane_1500 make lane_1500-final lane_1500-views
-step router-drc-lane_1500 python3 -B scripts/router_drc.py build/lane_1500/orfs/reports/asap7/lane/base/5_route_drc.rpt
-step flow-prescreen_1500 make prescreen_1500-final
-step router-drc-prescreen_1500 python3 -B scripts/router_drc.py build/prescreen_1500/reports/asap7/prescreen/base/5_route_drc.rpt
+
+# BACKGROUND STEPS
+wait
+for result in build/ci/*.result; do
+  cat "$result"
+  passed=$((passed + $(grep -c '^PASS ' "$result")))
+  listed=$((listed + $(grep -c '^LISTED ' "$result")))
+  failed=$((failed + $(grep -c '^FAIL ' "$result")))
+done
 
 echo "ci: $passed passed, $failed failed, $listed listed in signoff/pending"
 echo "$passed passed, $failed failed"
