@@ -127,11 +127,15 @@ before (lane +20.2, top +20.4 ps setup).
 Landing checks
 --------------
 
-``.ci/run`` (``make ci``) in a clean clone of commit ``862ff68``, build/ linked
-to an empty folder and HOME empty, ran beside the release run: 19 passed,
-0 failed, 2 listed (router-drc-prescreen and router-drc-prescreen_1500) in
-36 minutes. Alone it would take somewhat less; release 1.0's steps took 25
-minutes in the last session.
+``.ci/run`` (``make ci``) in clean clones, build/ linked to an empty folder
+and HOME empty:
+
+* ``862ff68``, beside the release run: 19 passed, 0 failed, 2 listed
+  (router-drc-prescreen and router-drc-prescreen_1500), 36 minutes.
+* ``1af24c7``, alone, steps in series: the same result in 35 minutes.
+* ``443945c``, alone, with the grade's flows, the mutant copy and the
+  proofs in the background beside release 1.0's steps: the same result in
+  28 minutes.
 
 Later commits
 -------------
@@ -148,5 +152,4 @@ Not run
 * The hand-off views of either grade were not read into a chip-level
   floorplan; the pin and outline checks stand in for that.
 * No metal-only change has been tried on the spare cells.
-* make ci was not timed alone.
 

@@ -101,8 +101,9 @@ Closed:
 * Readable pictures of both grades' layouts (`make pictures`,
   `make pictures-1500`).
 * The landing checks (`make ci`): 19 passed, 0 failed, 2 listed (the
-  router markers of both tops) in a clean clone of commit `862ff68` with an
-  empty HOME, in 36 minutes while the release run shared the machine.
+  router markers of both tops) in a clean clone of commit `443945c` with an
+  empty HOME, in 28 minutes, with the grade's flows, the mutant copy and the
+  proofs beside release 1.0's steps (35 minutes in series on `1af24c7`).
 * Cell counts as measured for release 1.0: the lane places 45,426 logic
   cells and the hierarchy 208,507 (239,050 with taps), against a planned
   285,000 instances (specification, Levels and floorplan, Size).
