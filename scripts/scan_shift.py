@@ -14,6 +14,9 @@ SCAN_IN = re.compile(r"^scan_in\[(\d+)\]$")
 SCAN_OUT = re.compile(r"^scan_out\[(\d+)\]$")
 FLOP = re.compile(r"^(S?DFF|SDF)")
 SPARE = re.compile(r"^spare_")
+SPARE_TIE = re.compile(r"^spare_\d+_tie_\d+$")
+TIE = re.compile(r"^TIE(HI|LO)")
+CONSTANTS = ("1'b0", "1'b1")
 
 
 class Broken(Exception):
@@ -138,6 +141,23 @@ class Level:
             else:
                 raise Broken(f"clock net {net} driven by {cell} {name}")
         raise Broken(f"clock net {net} deeper than 64 cells")
+
+
+# A spare gate is in use once an input other than its clock leaves the tie
+# cells or its output has a load. The spare flops are clocked from the start.
+def spare_in_use(level, index, cell):
+    for pin, info in level.cells.get(cell, {}).items():
+        net = level.pins.get((index, pin))
+        if net is None:
+            continue
+        if info["direction"] == "OUTPUT":
+            if level.loads.get(net) or net in level.outputs:
+                return True
+        elif pin != "CLK" and net not in CONSTANTS:
+            driver = level.driver.get(net)
+            if driver is None or not TIE.match(level.module.instances[driver[0]][0]):
+                return True
+    return False
 
 
 # Length, inversions and clocks of one chain
@@ -391,10 +411,33 @@ def main():
     failed += bool(others)
     print(f"{'FAIL' if others else 'PASS'} scan_plain_flops:{args.top} {len(others)} "
           f"({len(spares)} spare flops left out)", *others[:5])
-    chained = [module.instances[index][1] for index in sorted(on_chains)
-               if SPARE.match(module.instances[index][1])]
+
+    # A used spare flop must keep off the chains as well, so the tracer may
+    # not reach it and its output may feed no scan input.
+    chained = {module.instances[index][1] for index in on_chains if SPARE.match(module.instances[index][1])}
+    used = []
+    used_flops = 0
+    try:
+        for index, (cell, name, _) in enumerate(module.instances):
+            if not SPARE.match(name) or SPARE_TIE.match(name) or cell in modules:
+                continue
+            if not spare_in_use(level, index, cell):
+                continue
+            used.append(name)
+            if FLOP.match(cell):
+                used_flops += 1
+                output = level.pins.get((index, level.output_pin(cell)))
+                if output is not None and level.scan_ends(output):
+                    chained.add(name)
+    except Broken as error:
+        chained.add(f"(cannot follow a used spare: {error})")
+    chained = sorted(chained)
     failed += bool(chained)
-    print(f"{'FAIL' if chained else 'PASS'} scan_spares_on_chains:{args.top} {len(chained)}", *chained[:5])
+    in_use = f"{len(used)} spare cells in use (flops: {used_flops})"
+    if chained:
+        print(f"FAIL scan_spares_on_chains:{args.top} {len(chained)}", *chained[:5], f"with {in_use}")
+    else:
+        print(f"PASS scan_spares_on_chains:{args.top} 0, {in_use}, none on a chain", *used[:5])
     if failed:
         print(f"scan trace {args.top}: {failed} failed")
         return 1
