@@ -14,6 +14,9 @@ include flow/prescreen.mk
 -include tools/checks.mk
 include tools/xprop.mk
 -include eco/eco.mk
+-include eco/rev2/checks.mk
+-include eco/rev2/rev2.mk
+-include tools/rev2.mk
 
 # FUNCTION
 # Testbench runs as sign-off runs them, for both levels.

@@ -1,0 +1,166 @@
+# REVISION 2 OF THE 1.5 GHZ GRADE
+# A metal-only change of the lane's class rule and the top's ID, made on
+# release 1.1's routed lane_1500 and prescreen_1500.
+
+REV2 := build/rev2
+REV2_SRC := $(REV2)/src
+REV2_PATCHES = eco/rev2/rtl.patch $(wildcard eco/rev2/model.patch eco/rev2/tb.patch)
+
+.PHONY: rev2-src
+
+# SOURCES
+# rtl/, model/ and tb/ stay as released: the revision's RTL, model and
+# testbench are copies with the patches applied.
+rev2-src: $(REV2_SRC)/applied
+
+$(REV2_SRC)/applied: $(REV2_PATCHES) $(wildcard rtl/*.sv) model/prescreen_model.sv tb/prescreen_tb.sv
+	rm -rf $(REV2_SRC)
+	mkdir -p $(REV2_SRC)
+	cp -r rtl model tb $(REV2_SRC)/
+	for patch in $(REV2_PATCHES); do \
+	    patch -d $(REV2_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	ls $(REV2_PATCHES) > $@
+
+REV2_PYTHON ?= python3 -B
+
+# KIT
+# The grade's thresholds and the updated kit's wires.
+REV2_SET_RC = build/kit_update/setRC.tcl
+REV2_RCX_RULES = build/kit_update/rcx_patterns.rules
+REV2_LANE_VTS = RVT LVT SLVT
+REV2_LANE_LIBS_SS = $(call eco_kit_libs,SS,$(REV2_LANE_VTS)) $(foreach bank,$(LANE_ECO_BANKS),$(ECO_LIB_DIR)/$(bank).lib)
+REV2_LANE_LIBS_TT = $(call eco_kit_libs,TT,$(REV2_LANE_VTS)) $(foreach bank,$(LANE_ECO_BANKS),$(ECO_LIB_DIR)/$(bank).lib)
+REV2_LANE_LIBS_FF = $(call eco_kit_libs,FF,$(REV2_LANE_VTS)) $(foreach bank,$(LANE_ECO_BANKS),$(ECO_LIB_DIR)/$(bank).lib)
+REV2_LANE_LEFS = $(call eco_lefs,R L SL) $(foreach bank,$(LANE_ECO_BANKS),$(ECO_PLATFORM)/lef/$(bank).lef)
+
+# $(call rev2_round,START,CHANGES,SS_LIBS,FF_LIBS,SDC,SIGNAL_LAYERS,CLOCK_LAYERS,OUT)
+define rev2_round
+	@mkdir -p $(8)
+	CLK_CORE_PERIOD=$(LANE_1500_PERIOD) REV2_START=$(1) REV2_CHANGES=$(2) REV2_LIBS_SLOW="$(3)" REV2_LIBS_FAST="$(4)" \
+	    REV2_SDC=$(5) REV2_SET_RC=$(REV2_SET_RC) REV2_RCX_RULES=$(REV2_RCX_RULES) \
+	    REV2_SIGNAL_LAYERS=$(6) REV2_CLOCK_LAYERS=$(7) REV2_OUT=$(8) \
+	    $(REV2_SHELL) eco/rev2/eco.tcl > $(8)/eco.log 2>&1 || { grep -h 'FAIL\|ERROR' $(8)/eco.log | head -5; tail -5 $(8)/eco.log; exit 1; }
+	grep '^rev2 ' $(8)/eco.log
+endef
+
+# LANE
+REV2_LANE := $(REV2)/lane
+REV2_LANE_START := $(REV2_LANE)/start
+
+# Release 1.1's routed lane, as make rebuilds it, copied before the change.
+$(REV2_LANE_START)/6_final.odb: $(LANE_1500_BUILD)/lane_final.gds
+	@mkdir -p $(@D)
+	cp -p $(LANE_1500_RESULTS)/6_final.def $(@D)/6_final.def
+	cp -p $(LANE_1500_NETLIST) $(@D)/synth.v
+	cp -p $(LANE_1500_BUILD)/lane_final.v $(@D)/6_final.v
+	cp -p $(LANE_1500_RESULTS)/6_final.odb $@
+	touch $@
+
+# The change list is written from release 1.1's netlist and DEF, and the
+# committed one must equal it.
+$(REV2_LANE)/changes.txt: $(REV2_LANE_START)/6_final.odb eco/rev2/plan.py eco/rev2/logic.py
+	$(REV2_PYTHON) eco/rev2/plan.py lane $(LANE_1500_BUILD)/lane_final.v $(LANE_1500_BUILD)/lane_final.def $@
+	diff -u eco/rev2/lane_changes.txt $@
+
+# The start must hold release 1.1's base layers: every instance's master,
+# place and orientation, fill included, as the committed digest has them.
+$(REV2_LANE_START)/base.txt: $(REV2_LANE_START)/6_final.odb $(REV2_BASE_lane) scripts/base_layers.py
+	$(call rev2_base_check,$(REV2_LANE_START)/6_final.def,$(REV2_BASE_lane),$@)
+
+$(REV2_LANE)/lane.odb $(REV2_LANE)/lane.def $(REV2_LANE)/lane.v &: $(REV2_LANE_START)/6_final.odb \
+        eco/rev2/lane_changes.txt eco/rev2/eco.tcl constraints/lane.sdc | $(REV2_LANE)/changes.txt \
+        $(REV2_LANE_START)/base.txt
+	$(call rev2_round,$<,eco/rev2/lane_changes.txt,$(REV2_LANE_LIBS_SS),$(REV2_LANE_LIBS_FF),constraints/lane.sdc,M2-M6,M4-M6,$(REV2_LANE))
+
+# The ECO's own record: connections made, cells unchanged, router markers.
+$(REV2_LANE)/route_drc.rpt $(REV2_LANE)/cells.txt $(REV2_LANE)/connections.tsv: $(REV2_LANE)/lane.def ;
+
+$(REV2_LANE)/lane.spef: $(REV2_LANE)/lane.odb eco/extract.tcl
+	$(call eco_extract,$<,$(REV2_RCX_RULES),$@)
+
+$(REV2_LANE)/lane.gds: $(REV2_LANE)/lane.def
+	$(call eco_gds,$<,$(REV2_LANE_LEFS),$(call eco_cell_gds,R L SL),fake.*,$@)
+
+# LANE VIEWS
+# As release 1.1's: one corner a session, constraints without the driving
+# cell. The abstract must equal release 1.1's, pins, order and obstructions.
+$(REV2_LANE)/views.sdc: constraints/lane.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(REV2_LANE)/lane.lef $(REV2_LANE)/lane_slow.lib $(REV2_LANE)/lane_typical.lib $(REV2_LANE)/lane_fast.lib &: \
+        $(REV2_LANE)/lane.spef $(REV2_LANE)/views.sdc eco/views.tcl
+	for role in slow typical fast; do \
+	    case $$role in slow) libs="$(REV2_LANE_LIBS_SS)";; typical) libs="$(REV2_LANE_LIBS_TT)";; \
+	        *) libs="$(REV2_LANE_LIBS_FF)";; esac; \
+	    CLK_CORE_PERIOD=$(LANE_1500_PERIOD) ECO_LIBS="$$libs" ECO_DATABASE=$(REV2_LANE)/lane.odb ECO_SPEF=$< \
+	        ECO_SDC=$(REV2_LANE)/views.sdc ECO_ROLE=$$role ECO_VIEWS=$(REV2_LANE) \
+	        ECO_LEF=$$([ $$role = slow ] && echo $(REV2_LANE)/lane.lef) \
+	        $(ECO_TIMING_SHELL) eco/views.tcl > $(REV2_LANE)/views_$$role.log 2>&1 & \
+	done; wait
+	tail -qn 1 $(REV2_LANE)/views_slow.log $(REV2_LANE)/views_typical.log $(REV2_LANE)/views_fast.log
+	test -s $(REV2_LANE)/lane.lef -a -s $(REV2_LANE)/lane_slow.lib -a -s $(REV2_LANE)/lane_typical.lib \
+	    -a -s $(REV2_LANE)/lane_fast.lib
+	cmp $(REV2_LANE)/lane.lef $(LANE_1500_BUILD)/lane.lef
+	@echo "PASS rev2 lane abstract: equal to release 1.1's"
+
+# TOP
+REV2_TOP := $(REV2)/prescreen
+REV2_TOP_START := $(REV2_TOP)/start
+REV2_TOP_VTS = LVT RVT SLVT
+REV2_TOP_LIBS_SS = $(call eco_kit_libs,SS,$(REV2_TOP_VTS)) $(PRESCREEN_ECO_RAM_LIBS) $(REV2_LANE)/lane_slow.lib
+REV2_TOP_LIBS_FF = $(call eco_kit_libs,FF,$(REV2_TOP_VTS)) $(PRESCREEN_ECO_RAM_LIBS) $(REV2_LANE)/lane_fast.lib
+REV2_TOP_LEFS = $(call eco_lefs,L R SL) $(foreach ram,$(PRESCREEN_ECO_RAMS),$(ECO_PLATFORM)/lef/$(ram).lef) \
+    $(REV2_LANE)/lane.lef
+
+# Release 1.1's routed top, as make rebuilds it, copied before the change.
+$(REV2_TOP_START)/6_final.odb: $(PRESCREEN_1500_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp -p $(PRESCREEN_1500_RESULTS)/6_final.def $(@D)/6_final.def
+	cp -p $(PRESCREEN_1500_BUILD)/final.v $(@D)/6_final.v
+	cp -p $(PRESCREEN_1500_RESULTS)/6_final.odb $@
+	touch $@
+
+$(REV2_TOP)/changes.txt: $(REV2_TOP_START)/6_final.odb eco/rev2/plan.py eco/rev2/logic.py
+	$(REV2_PYTHON) eco/rev2/plan.py prescreen $(PRESCREEN_1500_BUILD)/final.v $(PRESCREEN_1500_BUILD)/final.def $@
+	diff -u eco/rev2/prescreen_changes.txt $@
+
+# The top's change is timed with the revised lane's views.
+$(REV2_TOP_START)/base.txt: $(REV2_TOP_START)/6_final.odb $(REV2_BASE_prescreen) scripts/base_layers.py
+	$(call rev2_base_check,$(REV2_TOP_START)/6_final.def,$(REV2_BASE_prescreen),$@)
+
+$(REV2_TOP)/prescreen.odb $(REV2_TOP)/prescreen.def $(REV2_TOP)/prescreen.v &: $(REV2_TOP_START)/6_final.odb \
+        eco/rev2/prescreen_changes.txt eco/rev2/eco.tcl constraints/prescreen.sdc \
+        $(REV2_LANE)/lane_slow.lib $(REV2_LANE)/lane_fast.lib | $(REV2_TOP)/changes.txt $(REV2_TOP_START)/base.txt
+	$(call rev2_round,$<,eco/rev2/prescreen_changes.txt,$(REV2_TOP_LIBS_SS),$(REV2_TOP_LIBS_FF),constraints/prescreen.sdc,M2-M7,M5-M7,$(REV2_TOP))
+
+$(REV2_TOP)/route_drc.rpt $(REV2_TOP)/cells.txt $(REV2_TOP)/connections.tsv: $(REV2_TOP)/prescreen.def ;
+
+$(REV2_TOP)/prescreen.spef: $(REV2_TOP)/prescreen.odb eco/extract.tcl
+	$(call eco_extract,$<,$(REV2_RCX_RULES),$@)
+
+$(REV2_TOP)/prescreen.gds: $(REV2_TOP)/prescreen.def $(REV2_LANE)/lane.gds
+	$(call eco_gds,$<,$(REV2_TOP_LEFS),$(call eco_cell_gds,L R SL) $(REV2_LANE)/lane.gds,fake.*,$@)
+
+# AFTER THE CHANGE
+# The base layers are still release 1.1's, and every clock net keeps its
+# wires and connections.
+$(REV2_LANE)/base.txt: $(REV2_LANE)/lane.def $(REV2_BASE_lane) scripts/base_layers.py
+	$(call rev2_base_check,$<,$(REV2_BASE_lane),$@)
+
+$(REV2_LANE)/clock_wires.txt: $(REV2_LANE)/lane.def scripts/clock_wires.py
+	$(call rev2_clock_wires,$(REV2_LANE_START)/6_final.def,$<,$@)
+
+$(REV2_TOP)/base.txt: $(REV2_TOP)/prescreen.def $(REV2_BASE_prescreen) scripts/base_layers.py
+	$(call rev2_base_check,$<,$(REV2_BASE_prescreen),$@)
+
+$(REV2_TOP)/clock_wires.txt: $(REV2_TOP)/prescreen.def scripts/clock_wires.py
+	$(call rev2_clock_wires,$(REV2_TOP_START)/6_final.def,$<,$@)
+
+.PHONY: rev2 rev2-lane rev2-prescreen
+rev2-lane: $(REV2_LANE)/lane.gds $(REV2_LANE)/lane.lef $(REV2_LANE)/synth.v $(REV2_LANE)/base.txt \
+    $(REV2_LANE)/clock_wires.txt $(REV2_LANE)/changes.txt
+rev2-prescreen: $(REV2_TOP)/prescreen.gds $(REV2_TOP)/synth.v $(REV2_TOP)/base.txt $(REV2_TOP)/clock_wires.txt \
+    $(REV2_TOP)/changes.txt
+rev2: rev2-lane rev2-prescreen
