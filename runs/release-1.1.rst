@@ -56,7 +56,7 @@ Sign-off's figures, setup at SS and hold at FF in ps, static drop per rail:
      - 0.714 ns
      - +32.9
      - +17.8
-     -
+     - 1.29%
    * - lane_1500
      - 0.666 ns
      - +31.2
@@ -67,6 +67,9 @@ Sign-off's figures, setup at SS and hold at FF in ps, static drop per rail:
      - +29.6
      - +17.3
      - 1.38%
+
+The drop of prescreen_eco (1.288%, 9.02 mV) is read from that run's report,
+whose ir check passed; the table had left it out.
 
 Release 1.0's four configurations repeat release 1.0's figures to the tenth
 of a picosecond, and the grade's repeat the development build's. The lane's
