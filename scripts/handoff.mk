@@ -253,3 +253,60 @@ spares-check: $(SPARES_LAYOUT_lane) $(SPARES_LAYOUT_prescreen)
 	diff -u doc/spares_lane_1500.rst $(HANDOFF_1500)/spares_lane.rst
 	diff -u doc/spares_prescreen_1500.rst $(HANDOFF_1500)/spares_prescreen.rst
 	@echo "PASS spares: the integration notes list the spare cells of both final layouts"
+
+# REVISION 2 OF THE GRADE
+# The same views and checks from revision 2's layouts, in their own folder.
+# The lane's abstract must equal release 1.1's, which the top's chip
+# integration already holds, and the spare lists show which spares the
+# change uses.
+HANDOFF_REV2 = build/handoff_rev2
+HANDOFF_REV2_LANE = $(HANDOFF_REV2)/stage/lane
+HANDOFF_REV2_TOP = $(HANDOFF_REV2)/stage/prescreen
+HANDOFF_REV2_STAGED = $(HANDOFF_REV2_LANE)/lane.odb $(HANDOFF_REV2_LANE)/lane.gds $(HANDOFF_REV2_LANE)/lane.spef \
+    $(HANDOFF_REV2_TOP)/prescreen.odb $(HANDOFF_REV2_TOP)/prescreen.gds $(HANDOFF_REV2_TOP)/prescreen.spef \
+    $(LANE_RESULTS)/3_2_place_iop.tcl $(ECO_BANNED)
+
+.PHONY: handoff-rev2 spares-lists-rev2 spares-check-rev2
+ifndef HANDOFF_GRADE
+handoff: handoff-rev2
+endif
+
+handoff-rev2: $(HANDOFF_REV2_STAGED) $(LANE_1500_BUILD)/lane.lef spares-check-rev2
+	CLK_CORE_PERIOD=$(LANE_1500_PERIOD) $(MAKE) $(addprefix -o ,$(HANDOFF_REV2_STAGED)) handoff handoff-test \
+	    HANDOFF_GRADE=rev2 HANDOFF=$(HANDOFF_REV2) LANE_ECO=$(HANDOFF_REV2_LANE) PRESCREEN_ECO=$(HANDOFF_REV2_TOP) \
+	    LANE_ECO_VTS="RVT LVT SLVT" HANDOFF_LANE_PINS=$(LANE_RESULTS)/3_2_place_iop.tcl
+	cmp $(HANDOFF_REV2)/lane.lef $(LANE_1500_BUILD)/lane.lef
+	@echo "PASS handoff-rev2: the lane's abstract equals release 1.1's"
+
+$(HANDOFF_REV2_LANE)/lane.odb: $(REV2_LANE)/lane.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_REV2_LANE)/lane.gds: $(REV2_LANE)/lane.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_REV2_TOP)/prescreen.odb: $(REV2_TOP)/prescreen.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_REV2_TOP)/prescreen.gds: $(REV2_TOP)/prescreen.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_REV2)/stage/%.spef: $(HANDOFF_REV2)/stage/%.odb $(ECO_RCX_RULES)
+	$(call eco_extract,$<,$(ECO_RCX_RULES),$@)
+
+SPARES_REV2_LISTS = doc/spares_lane_1500_rev2.rst doc/spares_prescreen_1500_rev2.rst
+
+spares-lists-rev2: $(REV2_LANE)/lane.def $(REV2_TOP)/prescreen.def
+	$(HANDOFF_PYTHON) scripts/spares_list.py $(REV2_LANE)/lane.def doc/spares_lane_1500_rev2.rst --level lane
+	$(HANDOFF_PYTHON) scripts/spares_list.py $(REV2_TOP)/prescreen.def doc/spares_prescreen_1500_rev2.rst --level prescreen
+
+spares-check-rev2: $(REV2_LANE)/lane.def $(REV2_TOP)/prescreen.def
+	@mkdir -p $(HANDOFF_REV2)
+	$(HANDOFF_PYTHON) scripts/spares_list.py $(REV2_LANE)/lane.def $(HANDOFF_REV2)/spares_lane.rst --level lane
+	$(HANDOFF_PYTHON) scripts/spares_list.py $(REV2_TOP)/prescreen.def $(HANDOFF_REV2)/spares_prescreen.rst --level prescreen
+	diff -u doc/spares_lane_1500_rev2.rst $(HANDOFF_REV2)/spares_lane.rst
+	diff -u doc/spares_prescreen_1500_rev2.rst $(HANDOFF_REV2)/spares_prescreen.rst
+	@echo "PASS spares: the integration notes list revision 2's spare cells, those in use among them"

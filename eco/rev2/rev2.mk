@@ -22,6 +22,11 @@ $(REV2_SRC)/applied: $(REV2_PATCHES) $(wildcard rtl/*.sv) model/prescreen_model.
 	done
 	ls $(REV2_PATCHES) > $@
 
+# Synthesis follows the patched RTL's content alone, not the bench's patches.
+$(REV2)/rtl.sum: $(REV2_SRC)/applied
+	cd $(REV2_SRC) && md5sum rtl/*.sv > ../rtl.sum.tmp
+	cmp -s $@.tmp $@ 2>/dev/null && rm $@.tmp || mv $@.tmp $@
+
 REV2_PYTHON ?= python3 -B
 
 # KIT
@@ -115,7 +120,10 @@ REV2_TOP_LEFS = $(call eco_lefs,L R SL) $(foreach ram,$(PRESCREEN_ECO_RAMS),$(EC
     $(REV2_LANE)/lane.lef
 
 # Release 1.1's routed top, as make rebuilds it, copied before the change.
-$(REV2_TOP_START)/6_final.odb: $(PRESCREEN_1500_BUILD)/final.gds
+# The top's results have no file rule of their own: the flow's phony target
+# brings them up to date, and the copy is made again only when the database
+# changed.
+$(REV2_TOP_START)/6_final.odb: $(wildcard $(PRESCREEN_1500_RESULTS)/6_final.odb) | prescreen_1500-final
 	@mkdir -p $(@D)
 	cp -p $(PRESCREEN_1500_RESULTS)/6_final.def $(@D)/6_final.def
 	cp -p $(PRESCREEN_1500_BUILD)/final.v $(@D)/6_final.v
@@ -164,3 +172,55 @@ rev2-lane: $(REV2_LANE)/lane.gds $(REV2_LANE)/lane.lef $(REV2_LANE)/synth.v $(RE
 rev2-prescreen: $(REV2_TOP)/prescreen.gds $(REV2_TOP)/synth.v $(REV2_TOP)/base.txt $(REV2_TOP)/clock_wires.txt \
     $(REV2_TOP)/changes.txt
 rev2: rev2-lane rev2-prescreen
+
+# CHANGE LIST IN THE FINAL NETLISTS
+# Every connection of the list is in the final netlist, and the spares in use
+# are those of the list. The start's netlist must fail the same check.
+$(REV2_LANE)/applied.txt: $(REV2_LANE)/lane.v eco/rev2/lane_changes.txt eco/rev2/applied.py
+	$(REV2_PYTHON) eco/rev2/applied.py eco/rev2/lane_changes.txt $< --top lane > $@.tmp || { cat $@.tmp; exit 1; }
+	! $(REV2_PYTHON) eco/rev2/applied.py eco/rev2/lane_changes.txt $(REV2_LANE_START)/6_final.v --top lane > $@.start
+	mv $@.tmp $@
+	cat $@
+
+$(REV2_TOP)/applied.txt: $(REV2_TOP)/prescreen.v eco/rev2/prescreen_changes.txt eco/rev2/applied.py
+	$(REV2_PYTHON) eco/rev2/applied.py eco/rev2/prescreen_changes.txt $< --top prescreen > $@.tmp || { cat $@.tmp; exit 1; }
+	! $(REV2_PYTHON) eco/rev2/applied.py eco/rev2/prescreen_changes.txt $(REV2_TOP_START)/6_final.v --top prescreen > $@.start
+	mv $@.tmp $@
+	cat $@
+
+# SIGN-OFF
+# The lane runs first, because the top's level check reads its report.
+.PHONY: signoff-lane_1500_rev2 signoff-prescreen_1500_rev2 checks-rev2
+signoff-lane_1500_rev2: rev2-lane
+	$(SIGNOFF_RUN) signoff/lane_1500_rev2.toml -j 8
+
+signoff-prescreen_1500_rev2: rev2-prescreen
+	$(SIGNOFF_RUN) signoff/prescreen_1500_rev2.toml -j 8
+
+# OWN CHECKS OF THE REVISION'S PAIR
+# The grade's level checks on the revised layouts, with the revised lane's
+# views, the revision's sign-off runs for flat timing and the patched RTL for
+# equivalence and the four-state reset check. The change has no placed
+# stage, so the floorplan check reads the final DEFs.
+CHECKS_REV2 := build/checks_rev2
+CHECKS_REV2_INPUTS = $(REV2_LANE)/lane.def $(REV2_LANE)/lane.v $(REV2_LANE)/lane.lef $(REV2_LANE)/lane_slow.lib \
+    $(REV2_LANE)/lane_fast.lib $(REV2_TOP)/prescreen.def $(REV2_TOP)/prescreen.v $(REV2_LANE)/synth.v \
+    $(REV2_TOP)/synth.v $(REV2)/rtl.sum build/kit_update/banned_cells.txt
+CHECKS_REV2_VARIABLES = CHECKS=$(CHECKS_REV2) \
+    LANE_LAYOUT=$(REV2_LANE)/lane.def PRESCREEN_LAYOUT=$(REV2_TOP)/prescreen.def \
+    LANE_PLACED_DEF=$(REV2_LANE)/lane.def PRESCREEN_PLACED_DEF=$(REV2_TOP)/prescreen.def \
+    LANE_LEF=$(REV2_LANE)/lane.lef LANE_LIB_SLOW=$(REV2_LANE)/lane_slow.lib LANE_LIB_FAST=$(REV2_LANE)/lane_fast.lib \
+    LANE_CELLS_VIEW=$(REV2_LANE)/lane.v PRESCREEN_CELLS_VIEW=$(REV2_TOP)/prescreen.def \
+    CHECKS_SET_RC=$(REV2_SET_RC) CHECKS_RCX_RULES=$(REV2_RCX_RULES) \
+    FLAT_SIGNOFF_lane=build/signoff/lane_1500_rev2 FLAT_SIGNOFF_prescreen=build/signoff/prescreen_1500_rev2 \
+    PRESCREEN_CLOCK_TREE=1 \
+    LANE_EQ_NETLIST=$(CHECKS_REV2)/views/lane.v PRESCREEN_EQ_NETLIST=$(CHECKS_REV2)/views/prescreen.v \
+    EQ_SYNTH_lane=$(REV2_LANE)/synth.v EQ_SYNTH_prescreen=$(REV2_TOP)/synth.v \
+    LANE_RTL_FILES="$(sort $(REV2_LANE_RTL))" PRESCREEN_RTL_FILES="$(sort $(REV2_PRESCREEN_RTL))" \
+    XPROP_RTL="$(sort $(patsubst rtl/%,$(REV2_SRC)/rtl/%,$(wildcard rtl/*.sv)))" XPROP_BUILD=$(CHECKS_REV2)/xprop \
+    EQ_ROOT=$(realpath $(dir $(CHECKS_REV2)))/$(notdir $(CHECKS_REV2))
+
+checks-rev2: $(CHECKS_REV2_INPUTS) $(REV2_LANE)/applied.txt $(REV2_TOP)/applied.txt $(REV2_LANE)/base.txt \
+        $(REV2_TOP)/base.txt $(REV2_LANE)/clock_wires.txt $(REV2_TOP)/clock_wires.txt rev2-checks-test
+	$(CHECKS_1500_ENVIRONMENT) $(MAKE) $(addprefix -o ,$(CHECKS_REV2_INPUTS)) $(LEVEL_CHECKS) check-xprop \
+	    $(CHECKS_REV2_VARIABLES)
