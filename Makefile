@@ -60,12 +60,12 @@ signoff-prescreen_1500: prescreen_1500-final
 	$(SIGNOFF_RUN) signoff/prescreen_1500.toml -j 8
 
 # The whole sign-off: both frozen levels, the kit update's ECO at both
-# levels with its own configurations and both levels of the 1.5 GHz grade,
-# then the project's own checks on the three pairs, the replacement table
-# and the ECO's seeded test.
+# levels with its own configurations, both levels of the 1.5 GHz grade and
+# both of its revision 2, then the project's own checks on the four pairs,
+# the replacement table and the ECO's seeded test.
 signoff: signoff-lane signoff-prescreen signoff-lane-eco signoff-prescreen-eco \
-    signoff-lane_1500 signoff-prescreen_1500 .WAIT \
-    checks checks-eco eco-table-check eco-test eco-test-signoff
+    signoff-lane_1500 signoff-prescreen_1500 signoff-lane_1500_rev2 signoff-prescreen_1500_rev2 .WAIT \
+    checks checks-eco checks-rev2 eco-table-check eco-test eco-test-signoff
 
 early: lane-place prescreen-place
 	signoff run signoff/lane.toml --early build/lane/lane_placed.def --out build/signoff/lane.early

@@ -14,13 +14,15 @@ REV2_PATCHES = eco/rev2/rtl.patch $(wildcard eco/rev2/model.patch eco/rev2/tb.pa
 rev2-src: $(REV2_SRC)/applied
 
 $(REV2_SRC)/applied: $(REV2_PATCHES) $(wildcard rtl/*.sv) model/prescreen_model.sv tb/prescreen_tb.sv
-	rm -rf $(REV2_SRC)
-	mkdir -p $(REV2_SRC)
-	cp -r rtl model tb $(REV2_SRC)/
+	rm -rf $(REV2_SRC).new
+	mkdir -p $(REV2_SRC).new
+	cp -r rtl model tb $(REV2_SRC).new/
 	for patch in $(REV2_PATCHES); do \
-	    patch -d $(REV2_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	    patch -d $(REV2_SRC).new -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done
-	ls $(REV2_PATCHES) > $@
+	ls $(REV2_PATCHES) > $(REV2_SRC).new/applied
+	rm -rf $(REV2_SRC)
+	mv $(REV2_SRC).new $(REV2_SRC)
 
 # Synthesis follows the patched RTL's content alone, not the bench's patches.
 $(REV2)/rtl.sum: $(REV2_SRC)/applied
@@ -194,7 +196,7 @@ $(REV2_TOP)/applied.txt: $(REV2_TOP)/prescreen.v eco/rev2/prescreen_changes.txt 
 signoff-lane_1500_rev2: rev2-lane
 	$(SIGNOFF_RUN) signoff/lane_1500_rev2.toml -j 8
 
-signoff-prescreen_1500_rev2: rev2-prescreen
+signoff-prescreen_1500_rev2: rev2-prescreen signoff-lane_1500_rev2
 	$(SIGNOFF_RUN) signoff/prescreen_1500_rev2.toml -j 8
 
 # OWN CHECKS OF THE REVISION'S PAIR
@@ -224,3 +226,15 @@ checks-rev2: $(CHECKS_REV2_INPUTS) $(REV2_LANE)/applied.txt $(REV2_TOP)/applied.
         $(REV2_TOP)/base.txt $(REV2_LANE)/clock_wires.txt $(REV2_TOP)/clock_wires.txt rev2-checks-test
 	$(CHECKS_1500_ENVIRONMENT) $(MAKE) $(addprefix -o ,$(CHECKS_REV2_INPUTS)) $(LEVEL_CHECKS) check-xprop \
 	    $(CHECKS_REV2_VARIABLES)
+
+# WHERE THE NEW WIRING RUNS
+$(REV2_LANE)/wiring.txt: $(REV2_LANE)/lane.def eco/rev2/wiring.py
+	$(REV2_PYTHON) eco/rev2/wiring.py $(REV2_LANE_START)/6_final.def $< --level lane > $@
+	cat $@
+
+$(REV2_TOP)/wiring.txt: $(REV2_TOP)/prescreen.def eco/rev2/wiring.py
+	$(REV2_PYTHON) eco/rev2/wiring.py $(REV2_TOP_START)/6_final.def $< --level prescreen > $@
+	cat $@
+
+rev2-lane: $(REV2_LANE)/wiring.txt $(REV2_LANE)/applied.txt
+rev2-prescreen: $(REV2_TOP)/wiring.txt $(REV2_TOP)/applied.txt
