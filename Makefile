@@ -16,6 +16,7 @@ include tools/xprop.mk
 -include eco/eco.mk
 -include eco/rev2/checks.mk
 -include eco/rev2/rev2.mk
+-include eco/rev2/function.mk
 -include tools/rev2.mk
 
 # FUNCTION

@@ -72,7 +72,7 @@
       "+test=queue_full",
       "+test=framing",
       "+test=hard_cases",
-      "+test=thresholds",
+      "+test=thresholds,class_rule",
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both",

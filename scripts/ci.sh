@@ -40,6 +40,15 @@ background() {
 # testbench runs.
 background lane-unit-mutants make lane-unit-mutants
 background proofs make proofs
+# Revision 2's function checks on its patched RTL, model and bench, on four
+# threads beside the rest.
+rev2_function() {
+  step rev2-src make rev2-src
+  step function-prescreen_1500_rev2 signoff run signoff/prescreen_1500_rev2.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/prescreen_1500_rev2.function
+  step function-lane_1500_rev2 signoff run signoff/lane_1500_rev2.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/lane_1500_rev2.function
+  step rev2-bench-bad make rev2-bench-bad
+}
+rev2_function > build/ci/rev2_function.result &
 step function-prescreen signoff run signoff/prescreen.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/prescreen.function
 step function-lane signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/lane.function
 step cycle-budget make budget-probe
@@ -52,6 +61,12 @@ grade() {
   step router-drc-lane_1500 python3 -B scripts/router_drc.py build/lane_1500/orfs/reports/asap7/lane/base/5_route_drc.rpt
   step flow-prescreen_1500 make prescreen_1500-final
   step router-drc-prescreen_1500 python3 -B scripts/router_drc.py build/prescreen_1500/reports/asap7/prescreen/base/5_route_drc.rpt
+  # Revision 2's metal-only change on both, with its own checks.
+  step eco-rev2 make rev2
+  step rev2-applied make build/rev2/lane/applied.txt build/rev2/prescreen/applied.txt
+  step rev2-checks-test make rev2-checks-test
+  step router-drc-lane_1500_rev2 python3 -B scripts/router_drc.py build/rev2/lane/route_drc.rpt
+  step router-drc-prescreen_1500_rev2 python3 -B scripts/router_drc.py build/rev2/prescreen/route_drc.rpt
 }
 grade > build/ci/grade.result &
 
