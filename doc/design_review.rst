@@ -240,3 +240,71 @@ the RTL or the layouts of release 1.0.
      - minor
      - One entry each.
      - sign-off of prescreen and prescreen_eco
+
+Review of revision 2
+--------------------
+
+Revision 2 of the 1.5 GHz grade (release 1.2) changes the class rule and the
+ID in metal alone. A reading of its plan against the released interface, the
+classifier and register RTL, the spare lists and sign-off's frozen items
+found the cases below before any change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The reason given for the change, a copy of a high-entropy extent inside
+       a block, mostly does not move: the sampler keeps one beat in four and
+       windows wrap inside a beat, so R rises only where content repeats
+       within about 16 bytes of a multiple of 256 bytes.
+     - serious
+     - The specification states the reach: a high-entropy unit of about
+       1.5 KB or more held twice at such a distance moves from bypass to fast
+       LZ; a misaligned copy stays bypassed.
+     - patched bench: a 2 KB unit stored twice that moves and a copy at
+       distance 2,112 that does not, both against the patched model
+   * - V2
+     - Firmware that bypasses everything with h0_bypass = 0 gets class 1 for
+       every block with R >= rep_fast, and rep_fast = 0 sends every good block
+       to fast LZ; no select bit can be added in metal.
+     - serious
+     - Revision 2's threshold meanings are stated: bypass-all is
+       h0_bypass = 0 with rep_fast of 1,017 or more, rep_fast = 0 bypasses no
+       good block, and firmware chooses by ID.version.
+     - patched bench: both extremes; Interface note (Class, revision 2)
+   * - V3
+     - make rebuilds release 1.1 with another tool build or a step cut short,
+       and a cell lands a site away; sign-off's frozen check compares the ECO
+       with that rebuild and passes, while the metal masks no longer fit the
+       released base layers.
+     - serious
+     - A committed digest of release 1.1's base layers per level (every
+       instance's master, place and orientation, fill included) is compared
+       with the rebuilt start before the change and with its result after.
+     - ``make rev2`` (eco/rev2/lane_1500.base, prescreen_1500.base);
+       ``make rev2-checks-test`` fails it on a cell moved one site and on a
+       swapped master
+   * - V4
+     - A detailed route that stops on untouched nets is cured by ripping up
+       wires, clock nets among them; sign-off's frozen clock tree item
+       compares cells, places and sinks only, so the lane's insertion delay
+       could move and the top, balanced to release 1.1's lane, lose hold.
+     - serious
+     - The change keeps every clock net's wires: a script compares them with
+       the start and fails on a difference.
+     - ``make rev2`` (clock_wires.txt of each level); ``make
+       rev2-checks-test`` fails it on a clock wire shifted one track; flat
+       timing of the revised hierarchy
+   * - V5
+     - Bit 0 needs no h0 compare: the new bit 0 is the old bit 0 OR
+       (R >= rep_fast).
+     - minor
+     - Stated; the risk is the repeat compare alone, which may take cells of
+       one kind from two spare groups.
+     - the change list (eco/rev2/lane_changes.txt)

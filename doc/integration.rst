@@ -457,3 +457,43 @@ differ from the layouts.
 .. include:: spares_lane_1500.rst
 
 .. include:: spares_prescreen_1500.rst
+
+Revision 2 (release 1.2)
+------------------------
+
+Revision 2 of the grade (levels ``lane_1500_rev2`` and
+``prescreen_1500_rev2``) changes the class rule and ID.version (Interface
+note, Class, revision 2; Registers) by new wiring on release 1.1's base
+layers. Every cell, its place and orientation, the fill, taps and the supply
+wiring on M8 and M9 are release 1.1's; only signal wires and vias on M1 to
+M7 differ, on the nets that the change lists name and the nets routed again
+with them.
+
+What a chip team takes:
+
+* The GDS of both levels. Release 1.1's base masks serve; the metal masks
+  up to M7 are new. The lane's metal changes in all four lane instances
+  alike.
+* The lane's LEF is release 1.1's, byte for byte (checked by ``make
+  handoff``), so the chip floorplan and the top's pins stay as they are.
+* New Liberty of the lane at three corners, netlists, SPEF of both levels
+  and the stand-alone SDC of each mode, written from the revised layouts
+  into ``build/handoff_rev2/`` by ``make handoff``. The constraints are
+  those of the grade; the targets are unchanged.
+* Firmware reads ID (0x50530208 in revision 2) and writes the thresholds
+  with revision 2's meanings. Bypass-all is h0_bypass = 0 with rep_fast of
+  1,017 or more; rep_fast = 0 bypasses no good block.
+* Test: the scan chains are release 1.1's, with no spare on a chain; the
+  spare gates now in use are combinational and sit between scan flops, so
+  patterns for the revised netlists must be generated again.
+
+Spares used by revision 2 (``in use`` in the lists below, which ``make
+spares-lists-rev2`` writes and ``make handoff`` checks against the
+layouts): in each lane, 39 of group 0's 90 cells, which rebuild the 11-bit
+compare R >= rep_fast and join it into class bit 0's register; in the top, 3
+cells of group 4 on the read path of ahb_hrdata[8] and [9]. No tie cell and
+no spare flop is in use.
+
+.. include:: spares_lane_1500_rev2.rst
+
+.. include:: spares_prescreen_1500_rev2.rst

@@ -248,6 +248,35 @@ Class
   #. otherwise h1 < h1_strong gives class 2, strong LZ;
   #. otherwise class 1, fast LZ.
 
+Class, revision 2
+  Revision 2 of the 1.5 GHz grade (release 1.2) takes the repeat test first:
+
+  #. R >= rep_fast gives class 1, fast LZ;
+  #. otherwise h0 >= h0_bypass gives class 0, bypass;
+  #. otherwise h1 < h1_strong gives class 2, strong LZ;
+  #. otherwise class 1, fast LZ.
+
+  Class bit 1 is revision 1's, and bit 0 is revision 1's bit 0 OR
+  (R >= rep_fast). A block counts in the statistics in its revision 2
+  class. Release 1.0 and release 1.1 are revision 1.
+
+Thresholds in revision 2
+  h0_bypass = 0 bypasses only blocks whose R is below rep_fast, so bypassing
+  every good block takes h0_bypass = 0 with rep_fast of 1,017 or more (R is
+  at most 1,016). rep_fast = 0 bypasses no good block: every one gets class
+  1. The widths and reset values of the thresholds are unchanged. No bit
+  selects the rule: firmware reads ID.version and writes the thresholds that
+  mean what it wants on the revision it finds.
+
+Reach of revision 2
+  With the reset thresholds (120, 80, 256), R rises above the 40 to 70 of
+  random data only where content repeats at a distance within about 16
+  bytes of a multiple of 256 bytes, since the sample keeps one beat in four
+  and windows wrap within a beat. A block that holds a high-entropy unit of
+  about 1.5 KB or more twice at such a distance (a 2 KB unit stored twice)
+  moves from bypass to fast LZ; a copy at a distance off that grid stays
+  bypassed, and smaller repeated units already give h0 below 120.
+
 A lane captures the thresholds that the core holds in the cycle in which it
 takes its sample's first word. A threshold write therefore applies to every
 block whose sample starts after the new set reaches the core, and not to a
@@ -281,8 +310,8 @@ high. Only word transfers (ahb_hsize = 2) to word addresses are served.
    * - 0x000
      - ID
      - RO
-     - 0x50530108
-     - [31:16] 0x5053, [15:8] version 1, [7:0] W
+     - 0x50530108 (revision 1), 0x50530208 (revision 2)
+     - [31:16] 0x5053, [15:8] version (1 in release 1.0 and 1.1, 2 in release 1.2), [7:0] W
    * - 0x004
      - THRESH
      - RW

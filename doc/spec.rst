@@ -380,3 +380,46 @@ and scan on the south edge. Signals use M1 to M7, M8 and M9 carry power.
 
 The static drop limit of 3% per rail is split as 2.0% for the top and 1.0%
 inside a lane.
+
+Revision 2 of the 1.5 GHz grade
+-------------------------------
+
+Release 1.2 is revision 2 of the grade, made on release 1.1's base layers by
+a change of wiring alone. It changes two things:
+
+* Class rule, in the lane's classifier: R >= rep_fast gives class 1;
+  otherwise h0 >= h0_bypass gives class 0; otherwise h1 < h1_strong gives
+  class 2; otherwise class 1. Class bit 1 is unchanged and the new bit 0 is
+  the old bit 0 OR (R >= rep_fast), so the change needs the repeat compare
+  alone, and one lane change serves all four placements.
+* ID.version reads 2 (ID = 0x50530208), in the top's register block on the
+  read path into the ahb_hrdata flops.
+
+Ports, the register map, threshold widths and reset values, the verdict
+format, the statistics (a block counts in its new class), cycles a block and
+latency, outlines, pins and pin orders and the grade's timing targets are
+those of release 1.1.
+
+Reach. The sample keeps one beat in four and windows wrap inside a beat, so
+R rises above random data's (about 40 to 70 at W = 8) only where content
+repeats at a distance within about 16 bytes of a multiple of 256 bytes.
+With the reset thresholds, revision 2 moves a block that holds a
+high-entropy unit of about 1.5 KB or more twice at such a distance (a 2 KB
+unit stored twice) from bypass to fast LZ. A misaligned copy stays
+bypassed, and smaller repeated units already give h0 below 120. The
+patched bench measures the pair: a random 2 KB unit stored twice at distance
+2,048 gives h0 122, R 354 and fast LZ; the same unit copied at distance 2,112
+gives h0 125, R 60 and stays bypassed; a random block gives R 45.
+
+Threshold meanings. h0_bypass = 0 bypasses only blocks with R below
+rep_fast, so bypassing every good block takes h0_bypass = 0 with rep_fast of
+1,017 or more (R is at most 1,016), and rep_fast = 0 bypasses no good block.
+No bit can select the rule in metal: THRESH has no free flop and the spare
+flops are on clk_core. Firmware tells the revisions apart by ID.version.
+
+The change. Synthesis merged the repeat compare into the lane's class
+logic, so the change rebuilds the 11-bit compare from spare gates of the
+group nearest the classifier and adds its result to the hold term of class
+bit 0's next-state gate; the top takes three spare gates into the read path
+of ahb_hrdata[8] and [9]. The RTL, model and bench of revision 2 are patches
+that the build applies to copies, so release 1.0 and 1.1 build as before.

@@ -309,8 +309,62 @@ Other checks
 * The scan shift simulation (scripts/scan_shift.py) shifts a pattern through
   every chain of the final netlists.
 
+Revision 2
+----------
+
+Revision 2 of the grade has its own RTL, model and testbench, each a patch
+in ``eco/rev2/`` that ``make rev2-src`` applies to copies in
+``build/rev2/src/``; tb/ and model/ stay as released and still pass on
+release 1.0's and 1.1's RTL. The patched bench expects ID 0x50530208 in every
+register check and adds ``class_rule``, which runs after ``thresholds`` in
+the same run (``+test=thresholds,class_rule``, since sign-off takes twelve
+runs and the released list has twelve; each test after the first starts
+from a reset of both domains):
+
+* each branch of the new rule at its threshold edges, on text blocks with
+  h0 67, h1 31 and R 367: R reaching rep_fast with h0 at h0_bypass gives
+  class 1, R one below gives class 0, h1 below h1_strong gives 2 and the
+  rest 1; a second block at its own edges keeps lane mutant 5
+  (cfg_h0_bypass_q[1] stuck at 1), which the thresholds case no longer
+  catches under the new rule;
+* the reach at the reset thresholds: a random 2 KB unit stored twice at
+  distance 2,048 gives h0 122, h1 8, R 354 and class 1 (bypass in release
+  1.1); the same unit with a copy at distance 2,112 gives h0 125, h1 12,
+  R 60 and stays class 0; a random block gives R 45. Both are checked
+  directly and against the patched model;
+* both threshold extremes on 12 kinds of good block: h0_bypass = 0 with
+  rep_fast 1,017 or 2,047 bypasses all 12; rep_fast = 1,016 gives class 1
+  only to an 8-byte pattern repeated through the block (R 1,016); rep_fast = 0
+  gives class 1 to all 12, and a short block still gets class 3;
+* the statistics after the pair: bypass +1, fast +1, strong and framing
+  +0, repeats +414 (354 + 60);
+* an ID read that expects 0x50530208.
+
+Sign-off's function checks on the patched RTL (``signoff run
+signoff/prescreen_1500_rev2.toml --only lock,design,bench,coverage,mutants``
+and the same for lane_1500_rev2, in the development build): all 12 runs
+pass at both levels, cycles per block 64.00 and latency 225 (limit 228),
+lines and branches 100%, mutants 29 of 30 at the top (control 18 of 20) and
+30 of 30 at the lane (control 18 of 20). The survivors are release 1.x's:
+top 16, 101 and 104, lane 108 and 110, with the reasons above.
+``make rev2-bench-bad`` runs ``class_rule`` and ``registers`` of the
+patched bench on release 1.1's RTL and fails unless both fail; they do, on
+the ID, on the branch where R reaches rep_fast and on the unit stored
+twice.
+
+The change itself is checked beside sign-off: the change lists are written
+again from release 1.1's netlists by ``eco/rev2/plan.py``, which evaluates
+the changed cones over random and near-equal operands before writing them
+and must equal the committed lists; ``eco/rev2/applied.py`` finds every
+connection of a list in the final netlist and no spare in use outside it,
+and fails on the start's netlist; sign-off's equiv and rtl checks compare
+each final netlist with the patched RTL's synthesis and the patched RTL.
+
 Weaknesses
 ----------
+
+* ``tests/lane_unit_tb.sv`` computes release 1.x's class rule and runs on
+  the released RTL only; revision 2's rule is tested through the top.
 
 * The forwarded whole-word write is met only in pair bank 0, after the
   estimator's last read, with one pair of counters. The other pair banks
