@@ -173,7 +173,8 @@ The figures and survivors are the same as in the earlier runs
 its mutants check still counts the three below as survivors. The bounded
 equivalence proofs are the project's own (``make proofs``, described in the
 note Bounded equivalence proofs). They show two of the three unobservable
-within their bounds, and the third is still argued only.
+within their bounds, and a top-level case of the project's own catches the
+third.
 
 * ``rtl/cdc_req.sv`` line 23, ``req`` stuck at 1 in ``req && ack_seen``.
   acked is read only by set_delivered and user_inflight. The two forms give
@@ -198,14 +199,25 @@ within their bounds, and the third is still argued only.
   address in the cycle before, and agree at the lane port
   (``build/proofs/feed_ce_mutant``). A copy whose ram_we loses its reset too
   fails in cycle 1.
-* ``rtl/feed.sv`` line 48, the credit test of ``u_feed0`` stuck true. This
-  one is still open. Blocks for one lane start at least 256 cycles apart and
+* ``rtl/feed.sv`` line 48, the credit test of ``u_feed0`` stuck true.
+  Sign-off's bench starts blocks for one lane at least 256 cycles apart, and
   the lane takes a word every update cycle, so the credit never fell below
-  10 at lanes 0 to 2 and 6 at lane 3 in any run. At the top the check never
-  decides anything. A bounded proof has to reach lane 0's second sample,
-  about 460 cycles after reset, and it reached 212 cycles in its 240 s limit
-  (``make proof-credit``, ``build/proofs/feed_credit_mutant``). We know of no
-  stimulus at the ports that shows the mutant, so no test was added for it.
+  10 at lanes 0 to 2 and 6 at lane 3 in any of its runs. The released
+  testbench is locked and still lets 104 survive. A legal stream shows it:
+  a two-beat short block to lane 0 with G idle cycles between its beats,
+  then eight 64-beat blocks at full rate. Feed 0 reads most of the short
+  block after its tlast, lane 0 ends its estimator phase late and holds
+  block 105's first words, and the mutant reads on without credits and
+  overruns the lane's 16-word input buffer. ``make top-credit-mutant`` runs
+  this case (``tests/top_credit_tb.sv``) against the reference model for
+  G = 30, 40 and 61 and catches the mutant at each. The design gives
+  3F0C105 and 3E8C109 at every G. The mutant gives block 105 h0 122 and h1
+  13 against 126 and 12 (G = 30 and 61) and block 109 h0 121 and h1 13
+  against 125 and 12 (G = 30), or no verdict for block 109 within 4,000
+  cycles (G = 40 and 61) (``build/mutants_top``). The bounded check for the
+  state (``make proof-credit``) reached 212 cycles in its 240 s limit and
+  is kept only as a record, as the note Bounded equivalence proofs (section
+  Top mutant 104) describes.
 
 Lane, run through the top-level bench as ``dut.u_lane0`` (sign-off's bench and
 mutants checks, runs ``build/signoff/mut29`` and ``build/signoff/lane_mut2``).
@@ -306,6 +318,9 @@ Other checks
   lane mutant 110 in ``build/mutants_lane/`` and fails unless every seed
   catches it, and ``make proofs`` fails unless every proof holds and every
   bad input fails.
+* ``make top-credit-mutant`` runs ``tests/top_credit_tb.sv`` on the RTL and
+  on a copy with top mutant 104 in ``build/mutants_top/``, and fails unless
+  the RTL passes and the copy fails at every gap.
 * The scan shift simulation (scripts/scan_shift.py) shifts a pattern through
   every chain of the final netlists.
 

@@ -40,6 +40,7 @@ background() {
 # testbench runs.
 background lane-unit-mutants make lane-unit-mutants
 background proofs make proofs
+background top-credit-mutant make top-credit-mutant
 # Revision 2's function checks on its patched RTL, model and bench, on four
 # threads beside the rest.
 rev2_function() {

@@ -1,8 +1,8 @@
 # SURVIVING MUTANTS
-# The lane's unit test on RTL copies that carry a surviving lane mutant, and
-# the bounded equivalence proofs for the survivors that no legal stimulus
-# shows (tests/proofs/README.rst).
-.PHONY: lane-unit-mutants proofs proof-covers proof-credit
+# The lane's unit test and the top-level credit case on RTL copies that carry
+# a surviving mutant, and the bounded equivalence proofs for the survivors
+# that no legal stimulus shows (tests/proofs/README.rst).
+.PHONY: lane-unit-mutants top-credit-mutant proofs proof-covers proof-credit
 
 MUTANTS_PYTHON ?= python3 -B
 MUTANTS_LANE_BUILD := build/mutants_lane
@@ -40,6 +40,47 @@ lane-unit-mutants:
 	    grep -m1 "BENCH FAIL sample" $(MUTANTS_LANE_BUILD)/lane110/early_$$seed.log; \
 	done
 	@echo "lane-unit-mutants: mutant 110 caught on seeds $(MUTANTS_SEEDS)"
+
+# TOP MUTANT 104
+MUTANTS_TOP_BUILD := build/mutants_top
+MUTANTS_TOP_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/prescreen.json'))['files']))")
+MUTANTS_TOP_GAPS = 30 40 61
+
+# $(1): build folder, $(2): RTL folder. Loops stay rolled (--unroll-count 1)
+# because the model's functions, inlined and unrolled into the bench's tasks,
+# give a C++ file that takes more than half an hour to compile.
+define top_credit_build
+	mkdir -p $(1)
+	verilator --binary --timing -j 2 --unroll-count 1 --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module top_credit_tb -Mdir $(1)/obj model/prescreen_model.sv tests/top_credit_tb.sv \
+	    $(patsubst rtl/%,$(2)/%,$(MUTANTS_TOP_FILES)) \
+	    sim/fakeram7_64x256.v sim/fakeram7_64x28.v sim/fakeregfile_64x64.v sim/fakeregfile_128x64.v \
+	    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(1)/build.log 2>&1 \
+	    || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+top_credit_log = $(1)/gap$$gap.log
+top_credit_run = $(1)/obj/Vtop_credit_tb +verilator+rand+reset+2 +verilator+seed+1 +gap=$$gap > $(top_credit_log)
+
+# Every gap must pass on the RTL. The mutant copy counts as caught only where
+# a run ends with a failed check of its own, so a crash or a missing log
+# fails the target.
+top-credit-mutant:
+	$(call top_credit_build,$(MUTANTS_TOP_BUILD)/design,rtl)
+	for gap in $(MUTANTS_TOP_GAPS); do \
+	    $(call top_credit_run,$(MUTANTS_TOP_BUILD)/design) && grep -q "^BENCH PASS" $(call top_credit_log,$(MUTANTS_TOP_BUILD)/design) \
+	        && ! grep -q "BENCH FAIL" $(call top_credit_log,$(MUTANTS_TOP_BUILD)/design) \
+	        || { echo "design fails gap $$gap"; exit 1; }; \
+	done
+	$(MUTANTS_PYTHON) scripts/mutant_rtl.py copy top104 $(MUTANTS_TOP_BUILD)/top104/rtl
+	$(call top_credit_build,$(MUTANTS_TOP_BUILD)/top104,$(MUTANTS_TOP_BUILD)/top104/rtl)
+	for gap in $(MUTANTS_TOP_GAPS); do \
+	    $(call top_credit_run,$(MUTANTS_TOP_BUILD)/top104) || { echo "mutant 104 run ends in error, gap $$gap"; exit 1; }; \
+	    grep -q "^BENCH FAIL with" $(call top_credit_log,$(MUTANTS_TOP_BUILD)/top104) \
+	        || { echo "mutant 104 passes gap $$gap"; exit 1; }; \
+	    grep "^BENCH FAIL gap" $(call top_credit_log,$(MUTANTS_TOP_BUILD)/top104) || exit 1; \
+	done
+	@echo "top-credit-mutant: mutant 104 caught at gaps $(MUTANTS_TOP_GAPS)"
 
 # BOUNDED EQUIVALENCE PROOFS
 # Each run is proof:task:expected status. The tasks expected to fail give
@@ -79,8 +120,10 @@ proof-covers:
 	$(call proof_mutants,$(PROOF_MUTANTS))
 	@$(call proof_runs,$(PROOF_COVERS))
 
-# Top mutant 104 stays open. This bound does not finish in its time limit,
-# so the target fails.
+# Top mutant 104 is shown at the ports by top-credit-mutant above, so the
+# state that this check rules out is reachable. The target is kept to
+# repeat the runs in tests/proofs/README.rst, and it fails, because the bound
+# does not finish in its time limit.
 proof-credit:
 	mkdir -p $(PROOFS_BUILD)
 	@$(call proof_runs,feed_credit:mutant:PASS)
