@@ -27,6 +27,20 @@ lane_1500,setup_slack_ns,0.031203
 lane_1500,synth_cells,39595
 lane_1500,timed_endpoints,47950
 lane_1500,wire_length_um,215525
+lane_1500_rev2,bench_cycles_per_block,64
+lane_1500_rev2,bench_verdict_latency_cycles,225
+lane_1500_rev2,cell_area_um2,7263.52
+lane_1500_rev2,core_area_um2,17064.2
+lane_1500_rev2,die_area_um2,17150.6
+lane_1500_rev2,excepted_endpoints,0
+lane_1500_rev2,exceptions,4
+lane_1500_rev2,hold_slack_ns,0.012742
+lane_1500_rev2,period_ns,0.666
+lane_1500_rev2,power_mw,182.937
+lane_1500_rev2,setup_slack_ns,0.03241
+lane_1500_rev2,synth_cells,39586
+lane_1500_rev2,timed_endpoints,47950
+lane_1500_rev2,wire_length_um,216905
 lane_eco,bench_cycles_per_block,64
 lane_eco,bench_verdict_latency_cycles,225
 lane_eco,cell_area_um2,7304.84
@@ -71,6 +85,21 @@ prescreen_1500,setup_slack_ns,0.029558
 prescreen_1500,synth_cells,15548
 prescreen_1500,timed_endpoints,22222
 prescreen_1500,wire_length_um,327195
+prescreen_1500_rev2,bench_cycles_per_block,64
+prescreen_1500_rev2,bench_verdict_latency_cycles,225
+prescreen_1500_rev2,cell_area_um2,3561.33
+prescreen_1500_rev2,core_area_um2,184288
+prescreen_1500_rev2,die_area_um2,186245
+prescreen_1500_rev2,excepted_endpoints,1605
+prescreen_1500_rev2,exceptions,8
+prescreen_1500_rev2,hold_slack_ns,0.017321
+prescreen_1500_rev2,max_delays_ns,40.1384
+prescreen_1500_rev2,period_ns,0.666
+prescreen_1500_rev2,power_mw,792.376
+prescreen_1500_rev2,setup_slack_ns,0.029544
+prescreen_1500_rev2,synth_cells,15484
+prescreen_1500_rev2,timed_endpoints,22222
+prescreen_1500_rev2,wire_length_um,327241
 prescreen_eco,bench_cycles_per_block,64
 prescreen_eco,bench_verdict_latency_cycles,225
 prescreen_eco,cell_area_um2,3634.05
