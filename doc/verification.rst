@@ -367,6 +367,15 @@ patched bench on release 1.1's RTL and fails unless both fail; they do, on
 the ID, on the branch where R reaches rep_fast and on the unit stored
 twice.
 
+The framing run also carries ``credit_gap`` (``+test=framing,credit_gap``),
+which sends the stream of top mutant 104 above through the bench's driver,
+scoreboard and model for G = 30, 40 and 61, each from a reset of both
+domains, with the latency check off because the short block is still in
+lane 0's way. All 12 runs then pass at the top with cycles per block 64.00
+and latency 225, and the mutants check catches 104 in that run, giving 29 of
+30 and control 19 of 20 with top 16 and 101 left (``build/rev2_h5/bench``
+and ``build/rev2_h5/mutants``).
+
 The change itself is checked beside sign-off: the change lists are written
 again from release 1.1's netlists by ``eco/rev2/plan.py``, which evaluates
 the changed cones over random and near-equal operands before writing them
@@ -380,6 +389,11 @@ Weaknesses
 
 * ``tests/lane_unit_tb.sv`` computes release 1.x's class rule and runs on
   the released RTL only; revision 2's rule is tested through the top.
+* In ``credit_gap`` the blocks queued behind the slow short block on lane 0
+  take 246 to 277 cycles from their last beat to their verdict. The
+  Interface note promises 228 cycles only without contention, so that case
+  does not check latency; no case measures the latency behind a short block
+  in release 1.x's bench either.
 
 * The forwarded whole-word write is met only in pair bank 0, after the
   estimator's last read, with one pair of counters. The other pair banks

@@ -1,18 +1,20 @@
 --- a/tb/prescreen_tb.sv
 +++ b/tb/prescreen_tb.sv
-@@ -31,6 +31,11 @@
+@@ -31,6 +31,13 @@
    localparam int TOP_STALE = 127;            // bank 0 pairs left in bin 1FE by a KIND_TOP_WORD sample
    localparam int unsigned TOP_HEAD_SEED = 32'h70D0_0001;
    localparam int unsigned LIMIT_SEED = 32'h7E57_0114;
 +  localparam int unsigned UNIT_SEED = 32'h7E57_2B00;
 +  localparam int unsigned PERIOD_SEED = 32'h7E57_331C;
 +  localparam int unsigned EXTREME_SEED = 32'h7E57_4000;
++  localparam int unsigned GAP_SEED = 32'h1D0C_0104;
++  localparam int CREDIT_GAPS [3] = '{30, 40, 61};
 +  localparam int UNIT_BYTES = 2048;
 +  localparam int COPY_DISTANCE = 2112;       // 64 bytes past the unit, off the sampled beats
    localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
  
    // REGISTER MAP
-@@ -45,7 +50,7 @@
+@@ -45,7 +52,7 @@
    localparam logic [11:0] ADDR_STAT_STRONG = 12'h028;
    localparam logic [11:0] ADDR_STAT_FRAMING = 12'h02C;
    localparam logic [11:0] ADDR_STAT_REPEATS = 12'h030;
@@ -21,17 +23,18 @@
    localparam logic [31:0] THRESH_MASK = 32'h07FF_7F7F;
    localparam logic [11:0] UNUSED_ADDRESSES [5] = '{12'h018, 12'h01C, 12'h034, 12'h400, 12'hFFC};
  
-@@ -67,6 +72,9 @@
+@@ -67,6 +74,10 @@
    localparam int KIND_FILL = 9;             // directed only, never drawn by random_kind
    localparam int KIND_TOP_WORD = 10;        // directed only, bank 0's pairs in its last word
    localparam int KIND_TOP_HEAD = 11;        // directed only, random after a first pair in that word
 +  localparam int KIND_TWICE = 12;           // directed only, a random 2 KB unit stored twice
 +  localparam int KIND_SHIFTED = 13;         // directed only, the unit and a copy of it at COPY_DISTANCE
 +  localparam int KIND_PERIOD = 14;          // directed only, an 8-byte pattern throughout
++  localparam int KIND_BEAT_MARK = 15;       // directed only, beat number in the high nibble of sampled bytes
  
    localparam string TEXT_SOURCE = {
      "the block is read once and its sample is kept in the buffer of its lane while ",
-@@ -230,6 +238,8 @@
+@@ -230,6 +241,8 @@
      int run_left = 0;
      int position;
      int swap;
@@ -40,7 +43,7 @@
  
      // per-block tables
      for (int i = 0; i < 128; i++) begin
-@@ -245,6 +255,11 @@
+@@ -245,6 +258,11 @@
        table_bytes[swap] = value;
      end
      value = 8'(next_random(state));
@@ -52,7 +55,7 @@
  
      for (int beat = 0; beat < beats && beat < MAX_BEATS; beat++) begin
        for (int i = 0; i < BEAT_BYTES; i++) begin
-@@ -286,6 +301,17 @@
+@@ -286,6 +304,18 @@
            KIND_FILL: value = (next_random(state) % 4 == 0) ? 8'(next_random(state)) : 8'(seed >> 24);
            KIND_TOP_WORD: value = (i % W != 0) ? ((beat == LAST_SAMPLED_BEAT && i == BEAT_BYTES - 7) ? TOP_LAST_Y : TOP_Y) : TOP_X;
            KIND_TOP_HEAD: value = (beat == 0 && i < 2) ? (i == 0 ? TOP_X : TOP_Y) : 8'(next_random(state));
@@ -67,10 +70,11 @@
 +            end
 +          end
 +          KIND_PERIOD: value = unit[i % W];
++          KIND_BEAT_MARK: value = (beat % 4 == 0) ? {4'(beat / 4), 4'(next_random(state))} : 8'(next_random(state));
            default: value = 8'h00;
          endcase
          block_beats[beat][i] = value;
-@@ -563,6 +589,7 @@
+@@ -563,6 +593,7 @@
    int verdicts_two_sets = 0;
    int class_count [4] = '{0, 0, 0, 0};
    int unsigned repeat_sum = 0;
@@ -78,7 +82,7 @@
  
    function automatic string verdict_text(logic [27:0] data);
      return $sformatf("%07h (class %0d h0 %0d h1 %0d tag %03h)", data, data[27:26], data[25:19], data[18:12], data[11:0]);
-@@ -613,6 +640,7 @@
+@@ -613,6 +644,7 @@
  
      // statistics as the core counts them
      class_count[got_class]++;
@@ -86,7 +90,7 @@
      if (b.good) begin
        repeat_sum += 32'(b.stats.repeats);
      end
-@@ -2048,46 +2076,258 @@
+@@ -2048,46 +2080,320 @@
      snapshot_check("random");
    endtask
  
@@ -278,6 +282,67 @@
 +    snapshot_check("class rule");
 +  endtask
 +
++  // TEST: CREDIT GAP
++  // Lane 0 takes a two-beat short block whose beats are G cycles apart, then blocks 5 and 9 of eight
++  // full blocks sent at full rate. Feed 0 reads most of the short block after its tlast, so lane 0
++  // is still estimating when block 5 arrives and the feed must wait for credits with words ready.
++  // A sample word lost or taken twice moves the byte counts of the beat-marked blocks.
++  task automatic test_credit_gap();
++    longint short_first;
++    longint full_first;
++    int verdicts_before;
++    int errors_before;
++
++    // Latency is not checked, because the short block is still in lane 0's way when blocks 5 and 9
++    // arrive, which the Interface note (Latency) counts as contention.
++    latency_check = 1'b0;
++    foreach (CREDIT_GAPS[c]) begin
++      test_name = $sformatf("credit_gap, gap %0d", CREDIT_GAPS[c]);
++      if (c > 0) begin
++        both_reset(16, 8);
++        wait_core_ready();
++      end
++      if (blocks_since_reset != 0) begin
++        fail($sformatf("%0d blocks since the last reset, so the short block misses lane 0", blocks_since_reset));
++      end
++      verdicts_before = verdicts_taken;
++      errors_before = errors;
++
++      // short block
++      last_beat_pause = CREDIT_GAPS[c];
++      send_block(KIND_BEAT_MARK, GAP_SEED, 2);
++      last_beat_pause = 0;
++      if (last_accept_cycle - previous_first_cycle != CREDIT_GAPS[c] + 1) begin
++        fail($sformatf("short block's beats taken %0d cycles apart, expected %0d", last_accept_cycle - previous_first_cycle,
++                       CREDIT_GAPS[c] + 1));
++      end
++      short_first = previous_first_cycle;
++
++      // full blocks at full rate
++      for (int k = 1; k <= 8; k++) begin
++        send_block(KIND_BEAT_MARK, GAP_SEED + 32'(k), 64);
++        if (k == 1) begin
++          full_first = previous_first_cycle;
++        end
++      end
++      wait_drain();
++
++      if (last_accept_cycle - full_first != 8 * 64 - 1) begin
++        fail($sformatf("full blocks took %0d cycles, expected %0d at full rate", last_accept_cycle - full_first + 1, 8 * 64));
++      end
++      if (verdicts_taken - verdicts_before != 9) begin
++        fail($sformatf("%0d verdicts for 9 blocks", verdicts_taken - verdicts_before));
++      end
++      if (errors == errors_before) begin
++        $display("credit gap %0d: 9 verdicts as the model gives, block 2 started %0d cycles after the short block",
++                 CREDIT_GAPS[c], full_first - short_first);
++      end
++      snapshot_check(test_name);
++    end
++    test_name = "credit_gap";
++    latency_check = 1'b1;
++  endtask
++
    // MAIN
 +  // +test takes one test or several separated by commas. A test after the first starts from a reset
 +  // of both domains, and the watchdog allows each test its own budget.
@@ -350,6 +415,7 @@
 +        "registers": test_registers();
 +        "random": test_random();
 +        "class_rule": test_class_rule();
++        "credit_gap": test_credit_gap();
 +        default: fail($sformatf("unknown test %s", test_name));
 +      endcase
 +      wait_drain(3000, 100);
