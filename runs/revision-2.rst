@@ -30,7 +30,9 @@ the views.
        OR2x2 3; no tie cell, no spare flop
      - 126 (39 spare outputs, 85 spare inputs, 2 inputs of the class bit's
        AO32)
-     - 79, 39 of them new; sign-off's nets_rerouted 79
+     - 79: 39 new, 37 that gained or lost pins, and 3 signal nets beside
+       them (_12931_, net1567, net873) whose wires the router moved; sign-off's
+       nets_rerouted 79
      - M2 118, M3 228, M4 347, M5 429, M6 735 um of wire on those nets (476
        um on the 40 old ones before), all within x 0.8 to 47.9 um and y 42.5
        to 99.4 um: from the classifier's registers at the west edge to group
