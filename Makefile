@@ -2,7 +2,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all bench lane prescreen signoff signoff-lane signoff-prescreen signoff-lane_1500 signoff-prescreen_1500 \
-    early ci kit-update handoff clean lane-unit pictures pictures-1500
+    early ci kit-update handoff clean lane-unit pictures pictures-1500 pictures-rev2
 
 all: lane prescreen
 
@@ -87,6 +87,15 @@ pictures: $(PICTURE_TOP_GDS) $(PICTURE_LANE_GDS)
 pictures-1500: build/prescreen_1500/final.gds build/lane_1500/lane_final.gds
 	$(PICTURE_PYTHON) scripts/picture.py top build/prescreen_1500/final.gds doc/images/prescreen_1500.png --width 900
 	$(PICTURE_PYTHON) scripts/picture.py lane build/lane_1500/lane_final.gds doc/images/lane_1500.png --width 640
+
+# Revision 2's change over the grade's layouts: the changed nets' wiring and
+# the spares in use, with the rest of the wiring in grey.
+pictures-rev2: build/rev2/lane/lane.gds build/rev2/prescreen/prescreen.gds
+	$(PICTURE_PYTHON) scripts/picture.py lane build/rev2/lane/lane.gds doc/images/lane_1500_rev2.png --width 640 \
+	    --change build/rev2/lane/start/6_final.def build/rev2/lane/lane.def eco/rev2/lane_changes.txt
+	$(PICTURE_PYTHON) scripts/picture.py top build/rev2/prescreen/prescreen.gds doc/images/prescreen_1500_rev2.png \
+	    --width 900 --change build/rev2/prescreen/start/6_final.def build/rev2/prescreen/prescreen.def \
+	    eco/rev2/prescreen_changes.txt
 
 # HAND-OFF
 include scripts/handoff.mk

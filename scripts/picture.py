@@ -53,6 +53,10 @@ MACRO_FRAME_LAYER = (1004, 0)
 PIN_LAYER = 1010
 HALO_LAYER = (1020, 0)
 TEXT_LAYER = (1021, 0)
+CHANGE_LAYER = (1030, 0)
+SPARE_LAYER = (1031, 0)
+CHANGE_COLOUR = 0xe41a1c
+SPARE_COLOUR = 0x000000
 
 
 def fail(message):
@@ -204,6 +208,9 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--change", nargs=3, metavar=("START_DEF", "FINAL_DEF", "CHANGES"),
+                        help="draw a metal-only change over the layout: the wires of the nets that differ "
+                             "between the two DEFs, and the spare cells of the change list")
     parser.add_argument("--lef-dir", action="append",
                         default=[os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")])
     arguments = parser.parse_args()
@@ -236,6 +243,45 @@ def main():
         picture.add((number, 0), region)
         drawn_metals.append(metal)
         print(f"picture: {metal}, {region.count()} signal shapes of {top.name}")
+
+    # A METAL-ONLY CHANGE
+    # The changed nets' wires as lines of a few pixels, and the spares in use.
+    change_entries = []
+    if arguments.change:
+        sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco", "rev2"))
+        import wiring
+        start_def, final_def, change_list = arguments.change
+        before, units = wiring.read_nets(start_def)
+        after, _ = wiring.read_nets(final_def)
+        changed = [name for name, entry in after.items() if before.get(name) != entry]
+        lines = db.Region()
+        half = 1.2 * pixel
+        for name in changed:
+            for _, x1, y1, x2, y2 in wiring.segments(after[name]):
+                box = db.DBox(min(x1, x2) / units, min(y1, y2) / units, max(x1, x2) / units, max(y1, y2) / units)
+                lines.insert(box.enlarged(half, half).to_itype(source.dbu))
+        picture.add(CHANGE_LAYER, lines.merged())
+        spares = set()
+        with open(change_list) as handle:
+            for line in handle:
+                words = line.split("#", 1)[0].split()
+                if words and re.match(r"^spare_\d+_\d+$", words[0]):
+                    spares.add(words[0])
+        component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+        found = 0
+        with open(final_def) as handle:
+            for line in handle:
+                match = component.match(line)
+                if match and match.group(1) in spares:
+                    x, y = int(match.group(3)) / units, int(match.group(4)) / units
+                    picture.add(SPARE_LAYER, db.DBox(x, y, x + 0.6, y + 0.27).enlarged(0.5 * pixel, 0.5 * pixel))
+                    found += 1
+                if line.startswith("END COMPONENTS"):
+                    break
+        if found != len(spares):
+            fail(f"{final_def} places {found} of the {len(spares)} spares in {change_list}")
+        change_entries = [("new wiring", CHANGE_LAYER), ("spares in use", SPARE_LAYER)]
+        print(f"picture: {len(changed)} changed nets and {found} spares in use drawn")
 
     # MACROS
     # Fills lie under the wiring and frames over it.
@@ -305,9 +351,13 @@ def main():
     extent = die_box
     for box in picture.labels:
         extent = extent + box
-    entries = [(metal, (METALS[metal], 0)) for metal in drawn_metals]
+    if arguments.change:
+        entries = [("wiring before, M2 to " + drawn_metals[-1], (METALS[drawn_metals[0]], 0))]
+    else:
+        entries = [(metal, (METALS[metal], 0)) for metal in drawn_metals]
     entries += [("lane", LANE_LAYER), ("memory", MACRO_LAYER)] if is_top else [("bank", MACRO_LAYER)]
     frames = {LANE_LAYER: LANE_FRAME_LAYER, MACRO_LAYER: MACRO_FRAME_LAYER}
+    entries += change_entries
     entries += [("supply grid not drawn", None)]
     x, row = extent.left, extent.bottom - 1.5 * size
     for text, spec in entries:
@@ -338,8 +388,11 @@ def main():
     # listed from the bottom of the drawing up
     styles = [(DIE_LAYER, 0xffffff, 0x000000, 2), (LANE_LAYER, LANE_FILL, LANE_FILL, 0),
               (MACRO_LAYER, MACRO_FILL, MACRO_FILL, 0)]
-    styles += [((METALS[metal], 0), WIRE_COLOURS[metal], WIRE_COLOURS[metal], 0) for metal in drawn_metals]
+    # Under a change, the rest of the wiring stands back in grey.
+    wire_colour = (lambda metal: 0xd0d0d0) if arguments.change else (lambda metal: WIRE_COLOURS[metal])
+    styles += [((METALS[metal], 0), wire_colour(metal), wire_colour(metal), 0) for metal in drawn_metals]
     styles += [(LANE_FRAME_LAYER, LANE_FRAME, LANE_FRAME, 0), (MACRO_FRAME_LAYER, MACRO_FRAME, MACRO_FRAME, 0)]
+    styles += [(CHANGE_LAYER, CHANGE_COLOUR, CHANGE_COLOUR, 0), (SPARE_LAYER, SPARE_COLOUR, SPARE_COLOUR, 0)]
     styles += [(spec, colour, colour, 0) for spec, colour in pin_styles]
     styles += [(HALO_LAYER, 0xffffff, 0xffffff, 0), (TEXT_LAYER, 0x000000, 0x000000, 0)]
     for spec, fill, frame, width in styles:
