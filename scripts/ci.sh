@@ -35,6 +35,11 @@ background() {
   ( step "$@" ) > "build/ci/$key.result" &
 }
 
+# KIT UPDATE
+# The grade's configurations name the update's extraction rules at every
+# corner, so they are written before any step in the background reads them.
+step kit-update make kit-update
+
 # FUNCTION
 # The mutant copy and the proofs run on one or two threads beside the
 # testbench runs.
