@@ -3,7 +3,7 @@ Runs
 
 Every layout run that decided something, failed ones too. Each release run,
 which rebuilt and signed off every level, has its own record,
-release-1.0.rst and release-1.1.rst. Slacks are in ps
+release-1.0.rst, release-1.1.rst and release-1.2.rst. Slacks are in ps
 at the slow corner (setup) and the fast corner (hold), with scan flops, clock
 gates, 5% derates and the clock uncertainty in. Placed and clock-tree figures
 come from estimated parasitics, routed figures from extraction with the kit's
@@ -290,4 +290,34 @@ mode, with the updated extraction rules at every corner.
      - +29.6
      - +17.3
      - 9.1%
+
+Revision 2 of the grade
+-----------------------
+
+Record: revision-2.rst. Metal-only rounds on release 1.1's routed lane and
+top (``make rev2``), judged by the round's own timer and then by sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what changed
+     - setup
+     - hold
+     - result
+   * - lane, e1
+     - an AO22 in front of class bit 0's D pin, the compare from group 0
+     - -95.6 (round's timer)
+     - +12.2
+     - the old next state goes out to group 0 and back; not kept
+   * - lane, e2 (final)
+     - the compare joined into the AO32's hold term; D keeps its net
+     - +32.4 (sign-off)
+     - +12.7
+     - SIGNOFF PASS, clock wires and base layers unchanged
+   * - top, e1 (final)
+     - three gates of group 4 on the hrdata[8] and [9] read path
+     - +29.5 (sign-off)
+     - +17.3
+     - SIGNOFF PASS
 
