@@ -374,7 +374,10 @@ domains, with the latency check off because the short block is still in
 lane 0's way. All 12 runs then pass at the top with cycles per block 64.00
 and latency 225, and the mutants check catches 104 in that run, giving 29 of
 30 and control 19 of 20 with top 16 and 101 left (``build/rev2_h5/bench``
-and ``build/rev2_h5/mutants``).
+and ``build/rev2_h5/mutants``). In the release run the same bench also
+catches lane mutant 110 at the lane level (lane_1500_rev2: mutants 30 of 30,
+control 19 of 20, with 108 left, which the bounded proof shows
+unobservable).
 
 The change itself is checked beside sign-off: the change lists are written
 again from release 1.1's netlists by ``eco/rev2/plan.py``, which evaluates
