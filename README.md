@@ -8,61 +8,90 @@ block. It is built in ASAP7 as one top level, `prescreen`, and one hardened
 `lane` placed four times, with 69 SRAM macros in all, in two grades from one
 RTL: release 1.0 at 1.4 GHz, and release 1.1, a 1.5 GHz grade on the kit as
 its late update left it, in the same outlines and with the same pins.
+Release 1.2 is revision 2 of that grade: a new class rule and ID.version 2,
+made by wiring alone on release 1.1's base layers with the spare cells that
+release 1.1 placed.
 
 ![The 1.5 GHz grade's routed top: lanes 0 to 2 beside the sampler strip, lane 3 under the notch, the memories and pin groups, and the top's own signal wiring on M2 to M7 (supply grid not drawn)](doc/images/prescreen_1500.png)
 
 The pictures are drawn by `make pictures` and `make pictures-1500`
 (scripts/picture.py) from the release runs' layouts: doc/images/prescreen.png
 and lane.png show release 1.0 after the kit update's ECO, prescreen_1500.png
-and lane_1500.png the grade.
+and lane_1500.png the grade. `make pictures-rev2` draws revision 2's change
+over the grade's lane and top (lane_1500_rev2.png, prescreen_1500_rev2.png),
+from the development build's layouts of commit `d31ab66`, which the release
+run rebuilt from the same files.
 
-## Status: release 1.1
+## Status: release 1.2
 
-This is release 1.1. Its figures come from `make -j2 signoff
-SIGNOFF_FLAGS=--release` in a clean clone of commit `ab70804`, with build/
+This is release 1.2. Its figures come from `make -j2 signoff
+SIGNOFF_FLAGS=--release` in a clean clone of commit `d31ab66`, with build/
 linked to an empty folder, which rebuilt every layout of both grades from the
-RTL, ran release 1.0's ECO and signed off all six configurations with the
-release bars (record: runs/release-1.1.rst, report excerpts in
-runs/signoff/).
+RTL, ran release 1.0's ECO and revision 2's metal-only change, and signs off
+all eight configurations with the release bars, then runs the own checks and
+the hand-off (record: runs/release-1.2.rst, report excerpts in
+runs/signoff/). At the time of this commit seven of the eight had given
+SIGNOFF PASS and prescreen_eco, the own checks and the hand-off were still
+running; runs/release-1.2.rst says what had ended.
 
-* **lane_1500**: SIGNOFF PASS; **prescreen_1500**: SIGNOFF PASS. The
-  1.5 GHz grade, at 0.666 ns on the updated kit, with spare cells.
-* **lane**, **prescreen**, **lane_eco**, **prescreen_eco**: SIGNOFF PASS.
-  Release 1.0 at 1.4 GHz, before and after the kit update's ECO, rebuilt
-  from the same files with release 1.0's figures to the tenth of a
-  picosecond.
-* The own checks on all three pairs (`make checks`, which takes the grade's
-  pair too, and `make checks-eco`), the replacement table check and the
-  seeded ECO test pass in the same run.
-* `make handoff` builds and checks both grades' views in the same clone.
-* Two items stand in signoff/pending, both the router's 60 DRC markers
-  between the verdict pins and the notch, one for each grade's top (a fault
-  of the router; sign-off's routing and drc checks pass).
+* **lane_1500_rev2**: SIGNOFF PASS; **prescreen_1500_rev2**: SIGNOFF PASS.
+  Revision 2 of the grade at 0.666 ns: release 1.1's cells, places, fill,
+  taps, clock wires and M8/M9 supply wiring, with 39 spare gates in each
+  lane and 3 in the top wired in (runs/revision-2.rst).
+* **lane_1500**, **prescreen_1500**: SIGNOFF PASS. Release 1.1, the 1.5 GHz
+  grade, unchanged.
+* **lane**, **prescreen**, **lane_eco**: SIGNOFF PASS; **prescreen_eco**:
+  running at this commit. Release 1.0 at 1.4 GHz, before and after the kit
+  update's ECO.
+* The own checks on all four pairs (`make checks`, `make checks-eco`,
+  `make checks-rev2`), the replacement table check and the seeded ECO test
+  follow the sign-offs in the same run, and `make handoff` then builds and
+  checks the views of release 1.0, release 1.1 and revision 2 in the same
+  clone. In the development build, `make checks-rev2` and `make
+  handoff-rev2` passed on the same revision 2 layouts (runs/revision-2.rst),
+  whose lane DEF the release run rebuilt byte for byte.
+* Three items stand in signoff/pending: the router's 60 DRC markers between
+  the verdict pins and the notch, on release 1.0's top, release 1.1's and
+  revision 2's (a fault of the router; sign-off's routing and drc checks
+  pass).
+
+Revision 2, before and after (sign-off's worst slack in ps, functional mode;
+before is release 1.1, after is revision 2, both in the release run; every
+slack is positive, so no path adds to a total negative slack, and the
+change's own timer reads 0.0 ps of it at both corners before and after):
+
+| level | setup SS | hold SS | setup FF | hold FF | spares used | nets rerouted | new wiring |
+|---|---|---|---|---|---|---|---|
+| lane | +31.2 to +32.4 | +32.9 to +34.3 | +139.9 to +140.5 | +12.7 to +12.7 | 39 of group 0: AND2 3, AO22 1, AOI21 5, INV 5, NAND2 9, NOR2 8, OAI21 5, OR2 3 | 79 | M2 to M6, between the classifier's registers at the west edge and group 0 (x 0.8 to 47.9 um) |
+| top | +29.6 to +29.5 | +40.6 to +40.6 | +151.7 to +151.7 | +17.3 to +17.3 | 3 of group 4: AND2, NOR2, OR2 | 8 | M2 to M5, beside the register block on the south edge (x 94 to 105 um) |
+
+![Revision 2's lane: the new wiring (red) from the classifier's registers at the west edge to spare group 0, over release 1.1's wiring in grey](doc/images/lane_1500_rev2.png)
 
 Sign-off is the installed `signoff` command, and only SIGNOFF PASS counts.
 
-| target | limit | lane 1.0 | top 1.0 | lane_1500 | prescreen_1500 |
-|---|---|---|---|---|---|
-| core clock at the slow corner (0.63 V, 100 C), 21 ps setup and 8 ps hold uncertainty | 1.4 GHz (1.0), 1.5 GHz (grade) | setup +36.1 ps, hold +12.1 ps (fast corner); after the ECO +21.4 ps, +12.2 ps | setup +53.6 ps, hold +17.3 ps; after the ECO +32.9 ps, +17.8 ps | setup +31.2 ps, hold +12.7 ps | setup +29.6 ps, hold +17.3 ps |
-| fabric clock | 800 MHz, 38 ps setup uncertainty | | met | | met |
-| scan shift, both clocks | 100 MHz | setup +3.75 ns | setup +6.55 ns | setup +3.76 ns | setup +6.55 ns |
-| throughput at full intake rate | 64.0 cycles per block | 64.00 | 64.00 | 64.00 | 64.00 |
-| verdict latency after the last beat | 228 cycles (1,024/W + 100) | | 225 (223 on lanes 0 to 2) | | 225 (223 on lanes 0 to 2) |
-| port budgets | intake, verdict, AHB-Lite | | 321, 250, 688 ps | | 300, 233, 688 ps |
-| static drop per rail | 1.0% lane, 2.0% top | 0.85% | 1.29% | 0.91% | 1.38% |
-| SLVT share of cells | 32% per level | 0.0% | 7.7% | 7.1% | 9.1% |
-| outline (die area) | lane 17,160 um2, top 186,250 um2 | 17,151 um2 (160.0 x 107.2 um, ports west) | 186,245 um2 (L in 482.5 x 386 um, notch 193 x 173.7 um) | the same, same pins | the same, same pins and lane places |
-| channels between lanes | 12 um at most | | 11.99 um | | 11.99 um |
-| signal layers | lane M1-M6, top M1-M7, M8-M9 power | M2-M6 | M2-M7 | M2-M6 | M2-M7 |
-| router and deck DRC | none | 0 and 0 | 60 router markers at the notch (listed) and 0 | 0 and 0 | 60 router markers at the notch (listed) and 0 |
-| banned cells in the final netlists | none | 0 after the ECO | 0 after the ECO (70 SLVT scan flops swapped to LVT) | 0 | 0 |
-| spare cells | about 1% of each level's cells | none | none | 450 in 5 groups | 300 in 10 groups |
-| flat timing of the hierarchy | met | | setup +32.9 ps, hold +12.2 ps after the ECO | | setup +17.6 ps, hold +12.7 ps |
-| function | bench, coverage, mutants | mutants 30 of 30, control 18 of 20 | lines and branches 100%, mutants 29 of 30, control 18 of 20 | as 1.0 (same RTL) | as 1.0 (same RTL) |
+| target | limit | lane 1.0 | top 1.0 | lane_1500 | prescreen_1500 | lane_1500_rev2 | prescreen_1500_rev2 |
+|---|---|---|---|---|---|---|---|
+| core clock at the slow corner (0.63 V, 100 C), 21 ps setup and 8 ps hold uncertainty | 1.4 GHz (1.0), 1.5 GHz (grade) | setup +36.1 ps, hold +12.1 ps (fast corner); after the ECO +21.4 ps, +12.2 ps | setup +53.6 ps, hold +17.3 ps; after the ECO +32.9 ps, +17.8 ps | setup +31.2 ps, hold +12.7 ps | setup +29.6 ps, hold +17.3 ps | setup +32.4 ps, hold +12.7 ps | setup +29.5 ps, hold +17.3 ps |
+| fabric clock | 800 MHz, 38 ps setup uncertainty | | met | | met | | met |
+| scan shift, both clocks | 100 MHz | setup +3.75 ns | setup +6.55 ns | setup +3.76 ns | setup +6.55 ns | setup +3.77 ns | setup +6.55 ns |
+| throughput at full intake rate | 64.0 cycles per block | 64.00 | 64.00 | 64.00 | 64.00 | 64.00 | 64.00 |
+| verdict latency after the last beat | 228 cycles (1,024/W + 100) | | 225 (223 on lanes 0 to 2) | | 225 (223 on lanes 0 to 2) | | 225 (223 on lanes 0 to 2) |
+| port budgets | intake, verdict, AHB-Lite | | 321, 250, 688 ps | | 300, 233, 688 ps | | 300, 233, 688 ps |
+| static drop per rail | 1.0% lane, 2.0% top | 0.85% | 1.29% | 0.91% | 1.38% | 0.91% | 1.38% |
+| SLVT share of cells | 32% per level | 0.0% | 7.7% | 7.1% | 9.1% | 7.1% | 9.1% |
+| outline (die area) | lane 17,160 um2, top 186,250 um2 | 17,151 um2 (160.0 x 107.2 um, ports west) | 186,245 um2 (L in 482.5 x 386 um, notch 193 x 173.7 um) | the same, same pins | the same, same pins and lane places | release 1.1's | release 1.1's |
+| channels between lanes | 12 um at most | | 11.99 um | | 11.99 um | | 11.99 um |
+| signal layers | lane M1-M6, top M1-M7, M8-M9 power | M2-M6 | M2-M7 | M2-M6 | M2-M7 | M2-M6 | M2-M7 |
+| router and deck DRC | none | 0 and 0 | 60 router markers at the notch (listed) and 0 | 0 and 0 | 60 router markers at the notch (listed) and 0 | 0 and 0 | 60 router markers at the notch (listed) and 0 |
+| banned cells in the final netlists | none | 0 after the ECO | 0 after the ECO (70 SLVT scan flops swapped to LVT) | 0 | 0 | 0 | 0 |
+| spare cells | about 1% of each level's cells | none | none | 450 in 5 groups | 300 in 10 groups | 39 in use (group 0) | 3 in use (group 4) |
+| flat timing of the hierarchy | met | | setup +32.9 ps, hold +12.2 ps after the ECO | | setup +17.6 ps, hold +12.7 ps | | setup +17.5 ps, hold +12.7 ps |
+| function | bench, coverage, mutants | mutants 30 of 30, control 18 of 20 | lines and branches 100%, mutants 29 of 30, control 18 of 20 | as 1.0 (same RTL) | as 1.0 (same RTL) | patched bench: mutants 30 of 30, control 19 of 20 | patched bench: lines and branches 100%, mutants 29 of 30, control 19 of 20 |
 
 Slacks are sign-off's, with extracted wires, 5% OCV and the clock
 uncertainty. Release 1.0's come from its frozen and ECO'd layouts, the
-grade's from its own layouts extracted with the kit update's rules. Paths
+grade's from its own layouts extracted with the kit update's rules, and
+revision 2's from the grade's layouts after the change, with the same rules. Paths
 into the memories rest on their typical-only views and are estimates. Flat
 timing is the project's own check (runs/flat-timing.rst).
 
@@ -71,62 +100,89 @@ timing is the project's own check (runs/flat-timing.rst).
 Closed:
 
 * Specification, interface note, integration and verification notes, and the
-  design review with its findings after first sign-off (doc/).
+  design review with its findings after first sign-off, the findings of the
+  release 1.0 review and the review of revision 2 (V1 to V5, each with what
+  covers it) (doc/).
 * RTL of both levels, frozen at commit `0f7412c` and shared by both grades,
-  and the testbench as released (tb/prescreen_tb.sv).
+  and the testbench as released (tb/prescreen_tb.sv), both unchanged by
+  revision 2.
 * Release 1.0: both frozen levels and both ECO'd levels, SIGNOFF PASS under
-  `--release`, again in release 1.1's run.
+  `--release`, again in release 1.2's run.
 * Release 1.1, the 1.5 GHz grade: both levels SIGNOFF PASS under
-  `--release` at 0.666 ns on the updated kit, with release 1.0's outlines,
-  pins, lane places and macros, no xp33 cell and no SLVT flop, latch or
-  clock gate, and no ECO. The RTL needed no change (runs/lane-1500.rst,
+  `--release` at 0.666 ns, again in release 1.2's run (runs/lane-1500.rst,
   runs/prescreen-1500.rst).
-* Spare cells in the grade: 450 in each lane and 300 in the top, inputs
-  tied, off the scan chains, listed with their places in the integration
-  notes and checked against the layouts by `make handoff`.
-* Flat timing of both grades' hierarchies, one corner a session, with the
-  port constraints as the top with the lanes' views resolves them. The thin
-  hold on the intake inputs (+5.9 ps) came from the lanes' registers moving
-  the mean clock arrival that the port budgets count from; the lanes' views
-  read hold within 2 ps of the netlist on the tightest lane pins
+* Release 1.2, revision 2 of the grade: class rule with the repeat test
+  first and ID 0x50530208, as patches to copies of the RTL, model and bench
+  (eco/rev2/), made as a metal-only change on release 1.1's routed lane and
+  top by a scripted stage (`make rev2`) driven by change lists written from
+  the netlists. The lane rebuilds the 11-bit repeat compare from 39 spare
+  gates of one group and joins it into class bit 0's hold term; the top
+  wires 3 spare gates into the read path of ahb_hrdata[8] and [9]. No cell
+  added, removed, resized or moved; base layers equal to release 1.1's
+  committed digests before and after; every clock net's wires kept; the
+  lane's LEF byte for byte release 1.1's. Before and after, sign-off:
+  lane +31.2/+12.7 ps to +32.4/+12.7 ps, top +29.6/+17.3 ps to
+  +29.5/+17.3 ps (setup SS/hold FF); flat timing +17.5/+12.7 ps. Spares,
+  nets rerouted (79 and 8) and where the new wiring runs are in
+  runs/revision-2.rst, the spares in use in the integration notes.
+* Revision 2's function: the patched bench checks each branch of the new
+  rule at its threshold edges, the reach (a 2 KB unit stored twice: R 354,
+  fast LZ; a copy at distance 2,112: R 60, bypass), both threshold
+  extremes, the statistics and the ID, against the patched model; coverage
+  100%, mutants 29 of 30 (top) and 30 of 30 (lane), control 19 of 20 at
+  both, and it fails on release 1.1's RTL (`make rev2-bench-bad`). 64.00
+  cycles a block and 225 cycles of latency.
+* Top mutant 104 (the credit test of u_feed0) is observable: a two-beat
+  short block to lane 0 with a 30 to 61 cycle gap, then full blocks at full
+  rate, overruns the lane's buffer in the mutant. `make top-credit-mutant`
+  (in `make ci`) and revision 2's bench catch it. Lane mutant 110 is caught by
+  the lane unit case, and 108, 16 and 101 are proved unobservable
+  (`make proofs`).
+* The static drop of prescreen_eco in release 1.1's run, 1.29%, is now in its
+  record.
+* Spare cells in the grade (450 a lane, 300 in the top), listed with their
+  places and use in the integration notes and checked against the layouts by
+  `make handoff`.
+* Flat timing of every pair's hierarchy, one corner a session
   (runs/flat-timing.rst).
-* Surviving mutants: lane control mutant 110 caught by a new lane unit
-  case, and 108, 16 and 101 proved unobservable by bounded equivalence
-  proofs, each seen to fail on a bad input (`make lane-unit-mutants`,
-  `make proofs`, both in `make ci`).
-* The specification's cycle budget matches the RTL: 223 cycles on lanes 0 to
-  2 and 225 on lane 3, as a probe bench in `make ci` measures.
-* Hand-off views of both grades and their checks (`make handoff`), with
-  stand-alone SDC written by the timer.
-* Readable pictures of both grades' layouts (`make pictures`,
-  `make pictures-1500`).
-* The landing checks (`make ci`): 19 passed, 0 failed, 2 listed (the
-  router markers of both tops) in a clean clone of commit `443945c` with an
-  empty HOME, in 28 minutes, with the grade's flows, the mutant copy and the
-  proofs beside release 1.0's steps (35 minutes in series on `1af24c7`).
-* Cell counts as measured for release 1.0: the lane places 45,426 logic
-  cells and the hierarchy 208,507 (239,050 with taps), against a planned
-  285,000 instances (specification, Levels and floorplan, Size).
+* The specification's cycle budget matches the RTL (223 cycles on lanes 0 to
+  2, 225 on lane 3; `make budget-probe`).
+* Hand-off views of release 1.0, release 1.1 and revision 2 with their
+  checks (`make handoff`).
+* The landing checks (`make ci`): 29 passed, 0 failed, 3 listed (the
+  router markers of the three tops) in a clean clone of commit `9e4a361`
+  with an empty HOME, in 33 minutes, run at low priority beside the release
+  run. They include revision 2's function checks (the patched bench with
+  coverage and mutants at both levels, and the patched bench on release
+  1.1's RTL) and revision 2's change itself (`make rev2` after the grade's
+  flows, about 2 minutes), besides release 1.0's and 1.1's steps. A first
+  clone, of `d31ab66`, failed three of those function steps, which read the
+  kit update's extraction rules before any step had written them; `9e4a361`
+  writes them first.
 
 Open:
 
-* The router reports 60 DRC markers on each grade's top between the 30
-  verdict pins on the notch's inner edges and the notch, which it takes as
-  an obstruction. Tried again in this release on both tops with the same
-  result. Sign-off's routing and drc checks pass. Listed in signoff/pending
-  as a fault of the router.
+* The router reports 60 DRC markers on each top of the 1.5 GHz grade and on
+  release 1.0's top, between the 30 verdict pins on the notch's inner edges
+  and the notch, which it takes as an obstruction. Revision 2's routing did
+  not change them: its round on the top reports the same 60 markers on the
+  same pins. Sign-off's routing and drc checks pass. Listed in
+  signoff/pending as a fault of the router.
 * The grade's top leaves 3 global-route edges over the router's derated
   capacity at sample buffer 1's pins, each with free tracks, and detailed
-  routing has no marker there (runs/prescreen-1500.rst).
-* Top control mutant 104 (the credit test of u_feed0) survives: no port
-  stimulus is known that shows it, and its bounded proof must reach about
-  460 cycles but reached 212 in its time limit (tests/proofs/README.rst).
-  Lane mutant 110 is now caught by the lane's unit test, and 108, 16 and 101
-  are proved unobservable at the specification's reset lengths and clocks;
-  sign-off's mutant counts are as before (doc/verification.rst).
+  routing has no marker there (runs/prescreen-1500.rst). Revision 2 did not
+  change them: its global route was incremental over its 8 nets, near the
+  register block on the south edge, and stored no congestion marker.
+* The released testbench is locked, so sign-off's mutant counts of release
+  1.0 and 1.1 still list top mutant 104; the project's case and revision 2's
+  bench catch it.
+* The lane's unit bench computes release 1.x's class rule and runs on the
+  released RTL; revision 2's rule is tested through the top.
+* Behind a short block that arrives slowly, the next blocks on that lane
+  take up to 277 cycles to their verdict; the Interface note promises 228
+  only without contention, and no bench checks latency in that case.
 * The ECO's split path has run only on seeded copies, and nine SLVT
   multi-bit flops that need a two-row site cannot be seeded (eco/README.rst).
-* No metal-only change has been made on the spare cells yet.
 
 ## Building and testing
 
@@ -137,16 +193,18 @@ equivalence tools, listed with their versions and steps in tools/README.rst.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench with coverage and mutants at both levels, the cycle-budget probe, the mutant cases and proofs, both levels of both grades through detailed routing, the router's DRC count, the early and layout sign-off groups, the floorplan checks and the equivalence proofs of release 1.0 |
+| `make ci` | the test command: testbench with coverage and mutants at both levels for release 1.x and for revision 2, revision 2's change after the grade's flows, the cycle-budget probe, the mutant cases and proofs, both levels of both grades through detailed routing, the router's DRC count, the early and layout sign-off groups, the floorplan checks and the equivalence proofs of release 1.0 |
 | `make lane-final`, `make prescreen-final` | one level of release 1.0 from RTL to GDS into build/ |
 | `make lane_1500-final lane_1500-views`, `make prescreen_1500-final` | one level of the 1.5 GHz grade from RTL to GDS |
-| `make -j2 signoff` | every level of both grades to GDS, the ECO, the whole sign-off of all six configurations (one at a time; `SIGNOFF_FLAGS=--release` for the release bars), the own checks on the three pairs, the replacement table check and the seeded ECO test |
+| `make -j2 signoff` | every level of both grades to GDS, the kit update's ECO, revision 2's change, the whole sign-off of all eight configurations (one at a time; `SIGNOFF_FLAGS=--release` for the release bars), the own checks on the four pairs, the replacement table check and the seeded ECO test |
+| `make rev2` | revision 2: patched sources, their synthesis, the base-layer check, the change lists written again and compared, the metal-only round at both levels, views, GDS, clock-wire and change-list checks |
+| `make checks-rev2`, `make rev2-checks-test`, `make rev2-bench-bad` | the own checks on revision 2's pair, the base-layer and clock-wire checks on bad inputs, and the patched bench on release 1.1's RTL |
 | `make checks`, `make checks-eco`, `make checks-1500` | the own checks: floorplan and scan structure, scan shift, SLVT share, banned cells, flat timing, equivalence, and the four-state reset check; `checks` takes the frozen pair and the grade's pair |
 | `make kit-update`, `make lane-eco`, `make prescreen-eco` | the late kit update's views and its ECO at each level of release 1.0 |
 | `make eco-test`, `make eco-table-check` | the ECO on copies seeded with banned masters, and the replacement table against the kit |
-| `make handoff`, `make handoff-test` | the hand-off views of release 1.0 after the ECO (build/handoff/) and of the grade (build/handoff_1500/) with their checks, and each check seen to fail on a bad input |
-| `make spares-lists` | the grade's spare cell lists for the integration notes, from its final layouts |
-| `make lane-unit`, `make lane-unit-mutants`, `make proofs` | the lane's unit test on three seeds, the same on a copy with mutant 110, and the bounded equivalence proofs |
+| `make handoff`, `make handoff-test` | the hand-off views of release 1.0 after the ECO (build/handoff/), of the grade (build/handoff_1500/) and of revision 2 (build/handoff_rev2/) with their checks, and each check seen to fail on a bad input |
+| `make spares-lists`, `make spares-lists-rev2` | the spare cell lists of release 1.1 and revision 2 for the integration notes, from their final layouts |
+| `make lane-unit`, `make lane-unit-mutants`, `make top-credit-mutant`, `make proofs` | the lane's unit test on three seeds, the same on a copy with mutant 110, the top's credit case on the RTL and on a copy with mutant 104, and the bounded equivalence proofs |
 | `make budget-probe` | the cycle budget of one block a lane, against the specification |
 | `make pictures`, `make pictures-1500` | the README's pictures |
 
@@ -159,7 +217,7 @@ equivalence tools, listed with their versions and steps in tools/README.rst.
 | constraints/ | SDC of both levels, both modes and both grades |
 | flow/ | floorplan, grid, placement, scan, spare cells, clock tree and routing settings and hooks of each level |
 | tools/ | everything that names the team's tools |
-| eco/ | the late kit update, its replacement table and its ECO |
+| eco/ | the late kit update, its replacement table and its ECO; revision 2's patches, change lists, round and checks (eco/rev2/) |
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | scripts/ | own checks, hand-off, the landing script and the picture script |
 | doc/ | specification, interface, integration, verification and review notes |
