@@ -18,9 +18,9 @@ Result
 ------
 
 Started 11:52 beside the landing checks (at low priority, until 13:00).
-At the time of this record seven of the eight runs had ended, each with
-SIGNOFF PASS, and prescreen_eco, the own checks and the hand-off were still
-running. Verdicts, in the order the runs ended::
+All eight sign-off runs had ended by 15:10, each with SIGNOFF PASS; at the
+time of this record the own checks and the hand-off were still running.
+Verdicts, in the order the runs ended::
 
   SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS lane_1500: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -29,6 +29,7 @@ running. Verdicts, in the order the runs ended::
   SIGNOFF PASS prescreen: 30 passed; not applicable: frozen, antenna, rebuilt, faults
   SIGNOFF PASS prescreen_1500: 30 passed; not applicable: frozen, antenna, rebuilt, faults
   SIGNOFF PASS prescreen_1500_rev2: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS prescreen_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 Sign-off's figures, setup at SS and hold at FF in ps (functional mode),
 static drop per rail:
@@ -58,9 +59,9 @@ static drop per rail:
      - 1.29%
    * - prescreen_eco
      - 0.714 ns
-     - running at this record
-     -
-     -
+     - +32.9
+     - +17.8
+     - 1.29%
    * - lane_1500
      - 0.666 ns
      - +31.2

@@ -30,9 +30,9 @@ linked to an empty folder, which rebuilt every layout of both grades from the
 RTL, ran release 1.0's ECO and revision 2's metal-only change, and signs off
 all eight configurations with the release bars, then runs the own checks and
 the hand-off (record: runs/release-1.2.rst, report excerpts in
-runs/signoff/). At the time of this commit seven of the eight had given
-SIGNOFF PASS and prescreen_eco, the own checks and the hand-off were still
-running; runs/release-1.2.rst says what had ended.
+runs/signoff/). All eight gave SIGNOFF PASS (11:52 to 15:10); at the time
+of this commit the own checks and the hand-off were still running in that
+clone, and runs/release-1.2.rst says what had ended.
 
 * **lane_1500_rev2**: SIGNOFF PASS; **prescreen_1500_rev2**: SIGNOFF PASS.
   Revision 2 of the grade at 0.666 ns: release 1.1's cells, places, fill,
@@ -40,9 +40,8 @@ running; runs/release-1.2.rst says what had ended.
   lane and 3 in the top wired in (runs/revision-2.rst).
 * **lane_1500**, **prescreen_1500**: SIGNOFF PASS. Release 1.1, the 1.5 GHz
   grade, unchanged.
-* **lane**, **prescreen**, **lane_eco**: SIGNOFF PASS; **prescreen_eco**:
-  running at this commit. Release 1.0 at 1.4 GHz, before and after the kit
-  update's ECO.
+* **lane**, **prescreen**, **lane_eco**, **prescreen_eco**: SIGNOFF PASS.
+  Release 1.0 at 1.4 GHz, before and after the kit update's ECO.
 * The own checks on all four pairs (`make checks`, `make checks-eco`,
   `make checks-rev2`), the replacement table check and the seeded ECO test
   follow the sign-offs in the same run, and `make handoff` then builds and
@@ -107,7 +106,7 @@ Closed:
   and the testbench as released (tb/prescreen_tb.sv), both unchanged by
   revision 2.
 * Release 1.0: both frozen levels and both ECO'd levels, SIGNOFF PASS under
-  `--release`, again in release 1.2's run.
+  `--release`, again in release 1.2's run with the same figures.
 * Release 1.1, the 1.5 GHz grade: both levels SIGNOFF PASS under
   `--release` at 0.666 ns, again in release 1.2's run (runs/lane-1500.rst,
   runs/prescreen-1500.rst).
