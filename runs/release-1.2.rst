@@ -18,9 +18,15 @@ Result
 ------
 
 Started 11:52 beside the landing checks (at low priority, until 13:00).
-All eight sign-off runs had ended by 15:10, each with SIGNOFF PASS; at the
-time of this record the own checks and the hand-off were still running.
-Verdicts, in the order the runs ended::
+The run ended at 15:14 with exit 0 (202 minutes): all eight sign-off runs
+gave SIGNOFF PASS, and the own checks of the four pairs, the replacement
+table check and the seeded ECO test passed (revision 2's flat timing +17.5
+ps setup at the slow corner, +12.7 ps hold at the fast one; equivalence of
+both final netlists with the patched RTL, exit 0; scan shift through 8 and
+40 chains). ``make -j4 handoff handoff-test`` then passed in 94 seconds
+(exit 0); revision 2's read-back at the slow corner: lane func +25.4 ps
+setup, +30.3 ps hold, top func +21.1 and +41.0 ps. Verdicts, in the order
+the runs ended::
 
   SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS lane_1500: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

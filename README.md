@@ -30,9 +30,10 @@ linked to an empty folder, which rebuilt every layout of both grades from the
 RTL, ran release 1.0's ECO and revision 2's metal-only change, and signs off
 all eight configurations with the release bars, then runs the own checks and
 the hand-off (record: runs/release-1.2.rst, report excerpts in
-runs/signoff/). All eight gave SIGNOFF PASS (11:52 to 15:10); at the time
-of this commit the own checks and the hand-off were still running in that
-clone, and runs/release-1.2.rst says what had ended.
+runs/signoff/). The run ended with exit 0 after 202 minutes: all eight
+gave SIGNOFF PASS and the own checks of all four pairs passed, and `make
+-j4 handoff handoff-test` then passed in the same clone for release 1.0,
+release 1.1 and revision 2.
 
 * **lane_1500_rev2**: SIGNOFF PASS; **prescreen_1500_rev2**: SIGNOFF PASS.
   Revision 2 of the grade at 0.666 ns: release 1.1's cells, places, fill,
@@ -44,11 +45,11 @@ clone, and runs/release-1.2.rst says what had ended.
   Release 1.0 at 1.4 GHz, before and after the kit update's ECO.
 * The own checks on all four pairs (`make checks`, `make checks-eco`,
   `make checks-rev2`), the replacement table check and the seeded ECO test
-  follow the sign-offs in the same run, and `make handoff` then builds and
-  checks the views of release 1.0, release 1.1 and revision 2 in the same
-  clone. In the development build, `make checks-rev2` and `make
-  handoff-rev2` passed on the same revision 2 layouts (runs/revision-2.rst),
-  whose lane DEF the release run rebuilt byte for byte.
+  passed in the same run (revision 2's flat timing +17.5 ps setup, +12.7 ps
+  hold; equivalence of both final netlists with the patched RTL), and `make
+  handoff` built and checked the views of release 1.0, release 1.1 and
+  revision 2 in the same clone (revision 2's lane LEF equal to release
+  1.1's).
 * Three items stand in signoff/pending: the router's 60 DRC markers between
   the verdict pins and the notch, on release 1.0's top, release 1.1's and
   revision 2's (a fault of the router; sign-off's routing and drc checks
