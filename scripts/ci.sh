@@ -35,6 +35,11 @@ background() {
   ( step "$@" ) > "build/ci/$key.result" &
 }
 
+# DISK
+# Room for every layout of the run, checked first so that a full disk shows
+# as one plain miss and not as write errors in later steps.
+step disk-space bash scripts/disk_space.sh 16 build
+
 # KIT UPDATE
 # The grade's configurations name the update's extraction rules at every
 # corner, so they are written before any step in the background reads them.
