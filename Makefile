@@ -116,14 +116,18 @@ clean:
 LANE_UNIT_BUILD := build/lane_unit
 LANE_UNIT_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/lane.json'))['files']))")
 
+# $(1) build folder, $(2) RTL files
+unit_bench_build = mkdir -p $(1) && verilator --binary --timing -j 4 --x-initial unique --x-assign unique \
+    -Wno-fatal -Wno-lint -Wno-style --top-module lane_unit_tb -Mdir $(1)/obj tests/lane_unit_tb.sv $(2) \
+    sim/fakeregfile_64x64.v sim/fakeregfile_128x64.v \
+    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(1)/build.log 2>&1
+# $(1) build folder, $(2) plusargs, $(3) log name; passes where all three seeds pass
+unit_bench_run = for seed in 1 2 3; do \
+    $(1)/obj/Vlane_unit_tb +verilator+rand+reset+2 +verilator+seed+$$seed $(2) > $(1)/$(3)_$$seed.log || exit 1; \
+    grep -q "^BENCH PASS" $(1)/$(3)_$$seed.log || exit 1; \
+    ! grep -q "BENCH FAIL" $(1)/$(3)_$$seed.log || exit 1; \
+    done
+
 lane-unit:
-	@mkdir -p $(LANE_UNIT_BUILD)
-	verilator --binary --timing -j 4 --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
-	    --top-module lane_unit_tb -Mdir $(LANE_UNIT_BUILD)/obj tests/lane_unit_tb.sv $(LANE_UNIT_RTL) \
-	    sim/fakeregfile_64x64.v sim/fakeregfile_128x64.v \
-	    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(LANE_UNIT_BUILD)/build.log 2>&1
-	for seed in 1 2 3; do \
-	    $(LANE_UNIT_BUILD)/obj/Vlane_unit_tb +verilator+rand+reset+2 +verilator+seed+$$seed > $(LANE_UNIT_BUILD)/run_$$seed.log || exit 1; \
-	    grep -q "^BENCH PASS" $(LANE_UNIT_BUILD)/run_$$seed.log || exit 1; \
-	    ! grep -q "BENCH FAIL" $(LANE_UNIT_BUILD)/run_$$seed.log || exit 1; \
-	done
+	$(call unit_bench_build,$(LANE_UNIT_BUILD),$(LANE_UNIT_RTL))
+	$(call unit_bench_run,$(LANE_UNIT_BUILD),+class_rule=1,run)

@@ -313,7 +313,16 @@ Other checks
 * ``tests/lane_unit_tb.sv`` tests the lane alone against its own computation
   of the verdict arithmetic, back to back and with input gaps, at W = 8 and
   W = 4, and with a next sample's first word sent early (``+early_only``
-  runs that case alone).
+  runs that case alone). ``+class_rule=1`` (the default) computes release
+  1.x's class rule and ``+class_rule=2`` revision 2's; the run fails unless
+  at least one checked sample reaches both h0_bypass and rep_fast, where the
+  two rules differ (three samples do on each of seeds 1 to 3).
+  ``make lane-unit`` runs rule 1 on the released RTL, ``make lane-unit-rev2``
+  rule 2 on revision 2's patched RTL, and ``make lane-unit-rev2-bad`` runs
+  each rule on the other revision's lane and fails unless both runs fail in
+  a sample's class (seed 1: samples 3, 10 and 14 in both runs; release
+  1.x's rule on the patched lane reads class 1 where it expects 0, revision
+  2's rule on the released lane class 0 where it expects 1).
 * ``make lane-unit-mutants`` runs the unit test on a copy of the RTL with
   lane mutant 110 in ``build/mutants_lane/`` and fails unless every seed
   catches it, and ``make proofs`` fails unless every proof holds and every
@@ -390,8 +399,6 @@ each final netlist with the patched RTL's synthesis and the patched RTL.
 Weaknesses
 ----------
 
-* ``tests/lane_unit_tb.sv`` computes release 1.x's class rule and runs on
-  the released RTL only; revision 2's rule is tested through the top.
 * In ``credit_gap`` the blocks queued behind the slow short block on lane 0
   take 246 to 277 cycles from their last beat to their verdict. The
   Interface note promises 228 cycles only without contention, so that case

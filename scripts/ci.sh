@@ -58,6 +58,8 @@ rev2_function() {
   step function-prescreen_1500_rev2 signoff run signoff/prescreen_1500_rev2.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/prescreen_1500_rev2.function
   step function-lane_1500_rev2 signoff run signoff/lane_1500_rev2.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/lane_1500_rev2.function
   step rev2-bench-bad make rev2-bench-bad
+  step lane-unit-rev2 make lane-unit-rev2
+  step lane-unit-rev2-bad make lane-unit-rev2-bad
 }
 rev2_function > build/ci/rev2_function.result &
 step function-prescreen signoff run signoff/prescreen.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/prescreen.function

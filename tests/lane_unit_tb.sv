@@ -145,6 +145,9 @@ module lane_unit_tb #(
   int exp_h1 [TOTAL];
   int exp_rep [TOTAL];
   int negative_seen;
+  bit split [TOTAL];
+  int rule_split;
+  int class_rule = 1;
 
   task automatic reference(int s);
     int c0 [256];
@@ -208,7 +211,13 @@ module lane_unit_tb #(
     exp_h0[s]  = h0;
     exp_h1[s]  = h1;
     exp_rep[s] = repeats;
-    if (h0 >= thr_h0[s])
+    // Release 1.x: h0 first. Revision 2 (+class_rule=2): the repeat test
+    // first. A sample that reaches both h0_bypass and rep_fast tells the two
+    // rules apart.
+    split[s] = (h0 >= thr_h0[s] && repeats >= thr_rep[s]);
+    if (class_rule == 2 && repeats >= thr_rep[s])
+      exp_class[s] = 1;
+    else if (h0 >= thr_h0[s])
       exp_class[s] = 0;
     else if (repeats >= thr_rep[s])
       exp_class[s] = 1;
@@ -291,9 +300,12 @@ module lane_unit_tb #(
                  exp_rep[expected_next]);
         errors++;
       end else begin
-        $display("sample %2d kind %0d: class %0d h0 %3d h1 %3d R %4d, %0d cycles after its first word was sent",
+        $display("sample %2d kind %0d: class %0d h0 %3d h1 %3d R %4d, %0d cycles after its first word was sent%s",
                  expected_next, kind_of[expected_next], res_class, res_h0, res_h1, res_repeats,
-                 cycles_since(first_sent[expected_next]));
+                 cycles_since(first_sent[expected_next]),
+                 split[expected_next] ? ", reaches both h0_bypass and rep_fast" : "");
+        if (split[expected_next])
+          rule_split++;
       end
       if (expected_next > 0 && expected_next < BACK && cycles_since(last_result) != WORDS + 128) begin
         $display("BENCH FAIL back-to-back samples %0d cycles apart, expected %0d",
@@ -315,6 +327,13 @@ module lane_unit_tb #(
 
   initial begin
     static int kinds [SAMPLES] = '{2, 2, 0, 1, 3, 8, 6, 4, 5, 7, 9, 3, 0, 9, 5, 6};
+
+    if (!$value$plusargs("class_rule=%d", class_rule))
+      class_rule = 1;
+    if (class_rule != 1 && class_rule != 2) begin
+      $display("BENCH FAIL class_rule %0d: 1 (release 1.x) or 2 (revision 2)", class_rule);
+      $finish;
+    end
 
     for (int s = 0; s < EARLY; s++) begin
       fill(s, (s < SAMPLES) ? kinds[s] : (s == SAMPLES + 1) ? 2 : int'(next_random() % 10));
@@ -393,6 +412,12 @@ module lane_unit_tb #(
 
     if (negative_seen == 0) begin
       $display("BENCH FAIL no sample had S1 above S0");
+      errors++;
+    end
+    $display("class rule %0d: %0d samples checked that reach both h0_bypass and rep_fast", class_rule, rule_split);
+    // The early case alone holds no such sample.
+    if (rule_split == 0 && !$test$plusargs("early_only")) begin
+      $display("BENCH FAIL no sample tells the class rules apart");
       errors++;
     end
     if (checked != SAMPLES + LATE + 2 || max_credits_out > 16) begin

@@ -31,3 +31,30 @@ rev2-bench-bad:
 	grep -q 'register 000 reads 50530108, expected 50530208' $(REV2_BAD_RUNS)/run.test=registers.log
 	! grep -q '^BENCH PASS' $(REV2_BAD_RUNS)/run.test=class_rule.log $(REV2_BAD_RUNS)/run.test=registers.log
 	@echo "rev2-bench-bad: the revision 2 testbench fails on the released RTL, as it must"
+
+# REVISION 2 ON THE LANE'S UNIT BENCH
+# The lane's unit bench with revision 2's class rule (+class_rule=2) on the
+# patched RTL, three seeds. lane-unit-rev2-bad runs each rule on the other
+# RTL, release 1.x's rule on revision 2's lane and revision 2's rule on the
+# released lane, and succeeds only where both fail in a sample's class.
+REV2_LANE_UNIT ?= build/rev2/lane_unit
+REV2_LANE_UNIT_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/lane_1500_rev2.json'))['files']))")
+
+.PHONY: lane-unit-rev2 lane-unit-rev2-bad
+
+lane-unit-rev2:
+	$(MAKE) -f Makefile rev2-src
+	$(call unit_bench_build,$(REV2_LANE_UNIT),$(REV2_LANE_UNIT_RTL))
+	$(call unit_bench_run,$(REV2_LANE_UNIT),+class_rule=2,run)
+	grep -h '^class rule' $(REV2_LANE_UNIT)/run_*.log
+
+lane-unit-rev2-bad:
+	$(MAKE) -f Makefile rev2-src
+	$(call unit_bench_build,$(REV2_LANE_UNIT)/patched,$(REV2_LANE_UNIT_RTL))
+	$(call unit_bench_build,$(REV2_LANE_UNIT)/released,$(LANE_UNIT_RTL))
+	! ( $(call unit_bench_run,$(REV2_LANE_UNIT)/patched,+class_rule=1,bad) )
+	! ( $(call unit_bench_run,$(REV2_LANE_UNIT)/released,+class_rule=2,bad) )
+	grep -h 'BENCH FAIL sample' $(REV2_LANE_UNIT)/patched/bad_1.log $(REV2_LANE_UNIT)/released/bad_1.log | head -4
+	grep -q 'BENCH FAIL sample .*: got class 1 .*, expected 0 ' $(REV2_LANE_UNIT)/patched/bad_1.log
+	grep -q 'BENCH FAIL sample .*: got class 0 .*, expected 1 ' $(REV2_LANE_UNIT)/released/bad_1.log
+	@echo "lane-unit-rev2-bad: each class rule fails on the other revision's lane, as it must"

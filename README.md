@@ -138,6 +138,11 @@ Closed:
   (in `make ci`) and revision 2's bench catch it. Lane mutant 110 is caught by
   the lane unit case, and 108, 16 and 101 are proved unobservable
   (`make proofs`).
+* The lane's unit bench computes either class rule (`+class_rule=1` or
+  `2`): `make lane-unit` runs release 1.x's on the released RTL,
+  `make lane-unit-rev2` revision 2's on the patched RTL, three seeds each,
+  and `make lane-unit-rev2-bad` fails each rule on the other revision's
+  lane (doc/verification.rst); both are in `make ci`.
 * The static drop of prescreen_eco in release 1.1's run, 1.29%, is now in its
   record.
 * Spare cells in the grade (450 a lane, 300 in the top), listed with their
@@ -176,8 +181,6 @@ Open:
 * The released testbench is locked, so sign-off's mutant counts of release
   1.0 and 1.1 still list top mutant 104; the project's case and revision 2's
   bench catch it.
-* The lane's unit bench computes release 1.x's class rule and runs on the
-  released RTL; revision 2's rule is tested through the top.
 * Behind a short block that arrives slowly, the next blocks on that lane
   take up to 277 cycles to their verdict; the Interface note promises 228
   only without contention, and no bench checks latency in that case.
@@ -204,6 +207,7 @@ equivalence tools, listed with their versions and steps in tools/README.rst.
 | `make eco-test`, `make eco-table-check` | the ECO on copies seeded with banned masters, and the replacement table against the kit |
 | `make handoff`, `make handoff-test` | the hand-off views of release 1.0 after the ECO (build/handoff/), of the grade (build/handoff_1500/) and of revision 2 (build/handoff_rev2/) with their checks, and each check seen to fail on a bad input |
 | `make spares-lists`, `make spares-lists-rev2` | the spare cell lists of release 1.1 and revision 2 for the integration notes, from their final layouts |
+| `make lane-unit-rev2`, `make lane-unit-rev2-bad` | the lane's unit test with revision 2's class rule on the patched RTL, and each rule on the other revision's lane, which must fail |
 | `make lane-unit`, `make lane-unit-mutants`, `make top-credit-mutant`, `make proofs` | the lane's unit test on three seeds, the same on a copy with mutant 110, the top's credit case on the RTL and on a copy with mutant 104, and the bounded equivalence proofs |
 | `make budget-probe` | the cycle budget of one block a lane, against the specification |
 | `make pictures`, `make pictures-1500` | the README's pictures |
