@@ -112,9 +112,25 @@ and HOME empty, at low priority beside the release run:
   listed (the router markers of release 1.0's, release 1.1's and revision
   2's tops), 33 minutes.
 
+The landing run of ``f38a44e`` failed after 871 seconds: the disk filled
+during ``layout-lane`` (``No space left on device``), with the release run's
+and the earlier landing clone's build folders still on it, and every layout
+step after it failed. The landing script now checks for 16 GB free under
+build/ first. Later clean clones on an otherwise idle machine, HOME empty:
+
+* ``82fd05b``, with that check: 30 passed, 0 failed, 3 listed, 25 minutes;
+  build/ held 11 GB at the end.
+* ``531780e``, with the lane's unit bench under each class rule
+  (``lane-unit-rev2``, ``lane-unit-rev2-bad``): 32 passed, 0 failed, 3
+  listed, 26 minutes. The router's DRC count on the three tops was taken
+  again from their new routes: 60 markers on each, on the same verdict
+  pins, with the router's version unchanged.
+
 Later commits
 -------------
 
 Commits after ``d31ab66`` change documents, the run records, the sign-off
-excerpts, the pictures and their make rule, and the landing script; none
-changes a file that the release run reads to build or judge a layout.
+excerpts, the pictures and their make rule, the landing script, and the
+lane's unit bench with its make rules (in the Makefile and revision 2's
+function rules, outside ``make signoff``); none changes a file or a rule
+that the release run uses to build or judge a layout.

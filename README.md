@@ -154,16 +154,17 @@ Closed:
   2, 225 on lane 3; `make budget-probe`).
 * Hand-off views of release 1.0, release 1.1 and revision 2 with their
   checks (`make handoff`).
-* The landing checks (`make ci`): 29 passed, 0 failed, 3 listed (the
-  router markers of the three tops) in a clean clone of commit `9e4a361`
-  with an empty HOME, in 33 minutes, run at low priority beside the release
-  run. They include revision 2's function checks (the patched bench with
-  coverage and mutants at both levels, and the patched bench on release
-  1.1's RTL) and revision 2's change itself (`make rev2` after the grade's
-  flows, about 2 minutes), besides release 1.0's and 1.1's steps. A first
-  clone, of `d31ab66`, failed three of those function steps, which read the
-  kit update's extraction rules before any step had written them; `9e4a361`
-  writes them first.
+* The landing checks (`make ci`): 32 passed, 0 failed, 3 listed (the
+  router markers of the three tops, found again in this run) in a clean
+  clone of commit `531780e` with an empty HOME, in 26 minutes on an
+  otherwise idle machine (runs/release-1.2.rst). They include revision 2's
+  function checks (the patched bench with coverage and mutants at both
+  levels, the patched bench on release 1.1's RTL, and the lane's unit bench
+  with each class rule) and revision 2's change itself (`make rev2` after
+  the grade's flows, about 2 minutes), besides release 1.0's and 1.1's
+  steps. The run's first step checks for 16 GB free under build/ (the run
+  left 11 GB there): the landing run of `f38a44e` stopped with a full disk
+  in its layout steps, beside build folders of earlier runs.
 
 Open:
 
