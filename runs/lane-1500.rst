@@ -14,7 +14,7 @@ Probe
 -----
 
 Before the first layout we timed release 1.0's ECO'd lane
-(/var/cache/prescreen-release/eco/lane/) at 666 ps with the updated rules, in
+(build/eco/lane/ of the release run) at 666 ps with the updated rules, in
 a scratch copy of the lane_eco configuration with ``CLK_CORE_PERIOD = 666``
 (build/signoff/lane_1500.probe)::
 

@@ -11,7 +11,7 @@ prescreen_1500-final`` at 4 threads (about 2 minutes) and was judged by::
       --out build/signoff/prescreen_1500.TAG
 
 Until the grade's lane had views, runs r1 to r3 took release 1.0's lane
-views after the ECO (/var/cache/prescreen-release/eco/lane/) through
+views after the ECO (build/eco/lane/ of the release run) through
 ``PRESCREEN_1500_LANE_DIR``, and a scratch copy of the configuration that
 names them (build/prescreen_1500_probe/standin.toml, not committed).
 
