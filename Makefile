@@ -18,6 +18,10 @@ include tools/xprop.mk
 -include eco/rev2/rev2.mk
 -include eco/rev2/function.mk
 -include tools/rev2.mk
+-include w4/w4.mk
+include flow/lane_w4.mk
+-include flow/prescreen_w4.mk
+-include w4/checks.mk
 
 # FUNCTION
 # Testbench runs as sign-off runs them, for both levels.

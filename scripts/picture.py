@@ -18,10 +18,11 @@ TOP_MACROS = {
     "fakeram7_64x256": [f"u_feed{index}.u_ram.u_macro" for index in range(4)],
     "fakeram7_64x28": ["u_reorder.u_ram.u_macro"],
 }
-LANE_MACROS = {
-    "fakeregfile_64x64": [f"g_byte_bank[{index}].u_bank.u_macro" for index in range(8)],
-    "fakeregfile_128x64": [f"g_pair_bank[{index}].u_bank.u_macro" for index in range(8)],
-}
+def lane_macros(banks):
+    return {
+        "fakeregfile_64x64": [f"g_byte_bank[{index}].u_bank.u_macro" for index in range(banks)],
+        "fakeregfile_128x64": [f"g_pair_bank[{index}].u_bank.u_macro" for index in range(banks)],
+    }
 
 # PIN GROUPS
 TOP_PINS = [
@@ -208,6 +209,7 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--banks", type=int, default=8, help="byte banks and pair banks a lane (W)")
     parser.add_argument("--change", nargs=3, metavar=("START_DEF", "FINAL_DEF", "CHANGES"),
                         help="draw a metal-only change over the layout: the wires of the nets that differ "
                              "between the two DEFs, and the spare cells of the change list")
@@ -221,7 +223,7 @@ def main():
     is_top = arguments.level == "top"
     print(f"picture: {arguments.gds}, cell {top.name}")
 
-    macros = placed_macros(top, TOP_MACROS if is_top else LANE_MACROS, arguments.lef_dir)
+    macros = placed_macros(top, TOP_MACROS if is_top else lane_macros(arguments.banks), arguments.lef_dir)
     die = die_outline(source, top)
     outline = [polygon.to_dtype(source.dbu) for polygon in die.each()]
     die_box = die.bbox().to_dtype(source.dbu)
