@@ -66,6 +66,7 @@
       "+test=reset_both",
       "+test=reset_sweep",
       "+test=registers",
+      "+test=stream,reach",
       "+test=random +seed=7"
     ],
     "timescale": "1ns/1ps",
