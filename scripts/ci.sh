@@ -38,12 +38,16 @@ background() {
 # DISK
 # Room for every layout of the run, checked first so that a full disk shows
 # as one plain miss and not as write errors in later steps.
-step disk-space bash scripts/disk_space.sh 16 build
+step disk-space bash scripts/disk_space.sh 20 build
 
 # KIT UPDATE
 # The grade's configurations name the update's extraction rules at every
 # corner, so they are written before any step in the background reads them.
 step kit-update make kit-update
+
+# The derivative's sources are patched once here, before the steps in the
+# background that read them.
+step w4-src make w4-src
 
 # FUNCTION
 # The mutant copy and the proofs run on one or two threads beside the
@@ -82,6 +86,32 @@ grade() {
   step router-drc-prescreen_1500_rev2 python3 -B scripts/router_drc.py build/rev2/prescreen/route_drc.rpt
 }
 grade > build/ci/grade.result &
+
+# W = 4 DERIVATIVE
+# Its function checks on the patched RTL, model and bench, and both levels
+# through detailed routing with the router's DRC count and the floorplan
+# checks, on four threads beside the rest.
+w4_function() {
+  step budget-probe-w4 make budget-probe-w4
+  step gap-probe-w4 make gap-probe-w4
+  step gap-probe-w4-bad make gap-probe-w4-bad
+  step function-prescreen_w4 signoff run signoff/prescreen_w4.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/prescreen_w4.function
+  step function-lane_w4 signoff run signoff/lane_w4.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/lane_w4.function
+  step w4-bench-bad make w4-bench-bad
+  step lane-unit-w4 make lane-unit-w4
+}
+w4_function > build/ci/w4_function.result &
+
+w4_layout() {
+  step flow-lane_w4 make lane_w4-final lane_w4-views
+  step router-drc-lane_w4 python3 -B scripts/router_drc.py build/lane_w4/orfs/reports/asap7/lane/base/5_route_drc.rpt
+  step floorplan-lane_w4 make check-floorplan-lane_w4
+  step flow-prescreen_w4 make prescreen_w4-final
+  step router-drc-prescreen_w4 python3 -B scripts/router_drc.py build/prescreen_w4/reports/asap7/prescreen/base/5_route_drc.rpt
+  step floorplan-prescreen_w4 make check-floorplan-prescreen_w4
+  step floorplan-w4-test make check-floorplan-w4-test
+}
+w4_layout > build/ci/w4_layout.result &
 
 # LANE LAYOUT
 step flow-lane make lane-final lane-views

@@ -84,3 +84,20 @@ signoff-prescreen_w4: prescreen_w4-final signoff-lane_w4
 	$(SIGNOFF_RUN) signoff/prescreen_w4.toml -j 8
 
 signoff-w4: signoff-lane_w4 signoff-prescreen_w4 .WAIT checks-w4
+
+# SPARE CELLS
+# The integration notes list the derivative's spare cells from its final
+# DEFs, as for the 1.5 GHz grade, and spares-check-w4 compares the lists with
+# the layouts.
+.PHONY: spares-lists-w4 spares-check-w4
+spares-lists-w4: build/lane_w4/lane_final.def build/prescreen_w4/final.def
+	$(HANDOFF_PYTHON) scripts/spares_list.py build/lane_w4/lane_final.def doc/spares_lane_w4.rst --level lane
+	$(HANDOFF_PYTHON) scripts/spares_list.py build/prescreen_w4/final.def doc/spares_prescreen_w4.rst --level prescreen
+
+spares-check-w4: build/lane_w4/lane_final.def build/prescreen_w4/final.def
+	@mkdir -p $(W4)/spares
+	$(HANDOFF_PYTHON) scripts/spares_list.py build/lane_w4/lane_final.def $(W4)/spares/lane.rst --level lane
+	$(HANDOFF_PYTHON) scripts/spares_list.py build/prescreen_w4/final.def $(W4)/spares/prescreen.rst --level prescreen
+	diff -u doc/spares_lane_w4.rst $(W4)/spares/lane.rst
+	diff -u doc/spares_prescreen_w4.rst $(W4)/spares/prescreen.rst
+	@echo "PASS spares: the integration notes list the spare cells of both derivative layouts"
