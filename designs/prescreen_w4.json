@@ -77,8 +77,7 @@
       "+test=reset_fabric",
       "+test=reset_both",
       "+test=reset_sweep",
-      "+test=registers",
-      "+test=stream,reach",
+      "+test=registers,stream,reach",
       "+test=random +seed=7"
     ],
     "timescale": "1ns/1ps"
