@@ -68,3 +68,60 @@ w4-bench-bad: w4-src rev2-src $(W4_BENCH_BAD)/obj/bench
 	grep -q "register 000 reads 50530208, expected 50530204" $(W4_BENCH_BAD)/run.registers.log
 	! grep -q "^BENCH PASS" $(foreach test,$(W4_BENCH_BAD_TESTS),$(W4_BENCH_BAD)/run.$(test).log)
 	@echo "w4-bench-bad: the W = 4 testbench fails on revision 2's W = 8 RTL, as it must"
+
+# FAILURES EXPECTED OF A BAD STREAM
+# The bench on a copy of the derivative's RTL with reorder slots 4 and 5
+# swapped, so the verdicts of two blocks leave out of tag order. The target
+# succeeds only where the stream test's order check fails.
+W4_STREAM_BAD ?= $(W4)/stream_bad
+
+.PHONY: w4-stream-bad
+
+# $(1): build folder, $(2): model file, $(3): RTL files
+define w4_bench_model_build
+	rm -rf $(1)/obj
+	mkdir -p $(1)
+	verilator --cc --exe --main --timing -j $(W4_BENCH_JOBS) --unroll-count 1 --timescale 1ns/1ps \
+	    --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	    -DFUNCTIONAL -DUNIT_DELAY= --top-module prescreen_tb --prefix Vbench -o bench -Mdir $(1)/obj \
+	    $(2) $(3) $(wildcard sim/*.v) $(W4_BENCH_CELLS) $(W4_SRC)/tb/prescreen_tb.sv \
+	    > $(1)/build.log 2>&1 || { grep -m 5 '%Error' $(1)/build.log; exit 1; }
+	$(MAKE) -s -C $(1)/obj -f Vbench.mk -j $(W4_BENCH_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(1)/build.log 2>&1 \
+	    || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+w4-stream-bad: w4-src
+	rm -rf $(W4_STREAM_BAD)/src
+	mkdir -p $(W4_STREAM_BAD)/src
+	cp -r $(W4_SRC)/rtl $(W4_STREAM_BAD)/src/
+	patch -d $(W4_STREAM_BAD)/src -p1 --no-backup-if-mismatch -s < w4/reorder_swap.patch
+	$(call w4_bench_model_build,$(W4_STREAM_BAD),$(W4_SRC)/model/prescreen_model.sv,$(patsubst $(W4_SRC)/%,$(W4_STREAM_BAD)/src/%,$(wildcard $(W4_SRC)/rtl/*.sv)))
+	$(call w4_bench_run,$(W4_STREAM_BAD),stream)
+	grep -h "^ERROR" $(W4_STREAM_BAD)/run.stream.log | tee $(W4_STREAM_BAD)/errors.txt
+	grep -q "stream: verdict [0-9]* has tag [0-9a-f]*, expected [0-9a-f]*" $(W4_STREAM_BAD)/run.stream.log
+	! grep -q "^BENCH PASS" $(W4_STREAM_BAD)/run.stream.log
+	@echo "w4-stream-bad: the stream test's order check fails on swapped reorder slots, as it must"
+
+# FAILURES EXPECTED OF A WRONG BOUND OF R
+# The bench with R_MAX set to 1,016, revision 2's bound at W = 8, on the
+# derivative's model and RTL. The target succeeds only where the reach test
+# fails in its bound check and nowhere else.
+W4_REACH_BAD ?= $(W4)/reach_bad
+W4_REACH_BAD_MESSAGE = reach: R reaches [0-9]* on random and 1020 on structured blocks, bound 1016
+
+.PHONY: w4-reach-bad
+
+# The build macro names the derivative's bench, so its path is swapped for
+# the edited copy's.
+w4-reach-bad: w4-src
+	rm -rf $(W4_REACH_BAD)
+	mkdir -p $(W4_REACH_BAD)/tb
+	perl -0pe 's/(\n  localparam int R_MAX = )WORDS \* W - W;/$${1}1016;/ or die' $(W4_SRC)/tb/prescreen_tb.sv \
+	    > $(W4_REACH_BAD)/tb/prescreen_tb.sv
+	$(subst $(W4_SRC)/tb/,$(W4_REACH_BAD)/tb/,$(call w4_bench_build,$(W4_REACH_BAD),$(wildcard $(W4_SRC)/rtl/*.sv)))
+	$(call w4_bench_run,$(W4_REACH_BAD),reach)
+	grep -h "^ERROR" $(W4_REACH_BAD)/run.reach.log | tee $(W4_REACH_BAD)/errors.txt
+	grep -q "$(W4_REACH_BAD_MESSAGE)" $(W4_REACH_BAD)/errors.txt
+	! grep -v "$(W4_REACH_BAD_MESSAGE)" $(W4_REACH_BAD)/errors.txt
+	! grep -q "^BENCH PASS" $(W4_REACH_BAD)/run.reach.log
+	@echo "w4-reach-bad: the reach test's bound check fails on R_MAX 1016, as it must"

@@ -35,6 +35,7 @@ $(W4)/lane_rtl.sum: $(W4_SRC)/applied
 
 -include w4/probe.mk
 -include w4/function.mk
+-include w4/mutants.mk
 
 # OWN CHECKS OF THE DERIVATIVE'S PAIR
 # The level checks on the derivative's layouts, with its lane's views, its

@@ -1,0 +1,83 @@
+# SURVIVING MUTANTS AT W = 4
+# Sign-off's mutants check on the derivative's lane leaves mutants 10, 17 and
+# 25. The lane's unit bench at W = 4 catches 17 and 25 on mutant copies of the
+# derivative's RTL, and a bounded equivalence proof covers 10, which no legal
+# stream shows. The copies put each change behind a parameter, as sign-off's
+# netlist mutants do, so that only the named bank carries it.
+W4_MUTANTS := $(W4)/mut
+W4_MUTANTS_SEEDS = 1 2 3
+
+.PHONY: lane-unit-w4-mutants proofs-w4 proof-covers-w4
+
+# $(1): mutant, $(2): RTL folder
+w4_mutant_copy = rm -rf $(2) && mkdir -p $(2) && cp $(W4_SRC)/rtl/*.sv $(2)/ && \
+	case $(1) in \
+	17) perl -0pi -e 's/module hist_bank \#\(\n/module hist_bank \#(\n  parameter bit VALID_STUCK = 1'"'"'b0,\n/ or die; \
+	        s/      fwd1_valid <= s3_write;/      fwd1_valid <= VALID_STUCK ? 1'"'"'b1 : s3_write;/ or die' $(2)/hist_bank.sv \
+	    && perl -0pi -e 's/hist_bank \#\(\.ADDR_BITS\(7\)\) u_pipe \(/hist_bank \#(.ADDR_BITS(7), .VALID_STUCK(k == 3)) u_pipe (/ or die' \
+	        $(2)/lane.sv;; \
+	25) perl -0pi -e 's/module hist_bank \#\(\n/module hist_bank \#(\n  parameter bit WHOLE_STUCK = 1'"'"'b0,\n/ or die; \
+	        s/    fwd1_whole   <= s3_whole;/    fwd1_whole   <= WHOLE_STUCK ? 1'"'"'b0 : s3_whole;/ or die' $(2)/hist_bank.sv \
+	    && perl -0pi -e 's/hist_bank \#\(\.ADDR_BITS\(7\)\) u_pipe \(/hist_bank \#(.ADDR_BITS(7), .WHOLE_STUCK(k == 0)) u_pipe (/ or die' \
+	        $(2)/lane.sv;; \
+	*) false;; \
+	esac
+
+# LANE MUTANTS 17 AND 25
+# 17 sets fwd1_valid in every cycle out of reset in pair bank 3, so an idle
+# slot leaves a forwarding entry of zero at est_addr 0. The constant zero
+# sample with gaps (sample 12) updates that counter two slots later and
+# gives h1 44 against 0. 25 holds fwd1_whole at 0 in pair bank 0, so the
+# first pair after the clear misses the zero of the clear of word 127 and
+# adds to the word's power-up contents (sample 0). The seed sets those
+# contents, and on seed 2 the clear's counter field happens to equal the
+# pair's, so 25 must fail on seeds 1 and 3 only.
+W4_MUTANT_UNIT_FILES = $(patsubst rtl/%,%,$(W4_LANE_RTL))
+
+lane-unit-w4-mutants: w4-src
+	$(call unit_bench_build,$(W4_MUTANTS)/unit_design,-GW=4 $(W4_LANE_UNIT_RTL)) || { tail -20 $(W4_MUTANTS)/unit_design/build.log; exit 1; }
+	$(call unit_bench_run,$(W4_MUTANTS)/unit_design,+class_rule=2,run)
+	for mutant in 17 25; do \
+	    $(call w4_mutant_copy,$$mutant,$(W4_MUTANTS)/lane$$mutant/rtl) || exit 1; \
+	done
+	for mutant in 17 25; do \
+	    $(call unit_bench_build,$(W4_MUTANTS)/lane$$mutant,-GW=4 $(addprefix $(W4_MUTANTS)/lane$$mutant/rtl/,$(W4_MUTANT_UNIT_FILES))) \
+	        || { tail -20 $(W4_MUTANTS)/lane$$mutant/build.log; exit 1; }; \
+	done
+	for run in 17:1 17:2 17:3 25:1 25:3; do \
+	    mutant=$${run%%:*}; seed=$${run#*:}; log=$(W4_MUTANTS)/lane$$mutant/run_$$seed.log; \
+	    $(W4_MUTANTS)/lane$$mutant/obj/Vlane_unit_tb +verilator+rand+reset+2 +verilator+seed+$$seed +class_rule=2 > $$log; \
+	    grep -q "^BENCH FAIL sample" $$log || { echo "mutant $$mutant passes seed $$seed"; exit 1; }; \
+	    echo "mutant $$mutant, seed $$seed: $$(grep -m1 '^BENCH FAIL sample' $$log)"; \
+	done
+	@echo "lane-unit-w4-mutants: mutant 17 caught on seeds 1 to 3, mutant 25 on seeds 1 and 3"
+
+# LANE MUTANT 10
+# The proof's mutant holds word_first[21] at 0 in every cycle, as sign-off's
+# does. Each run is task:expected status, and an error, a time-out or an
+# undecided bound fails the target.
+W4_PROOFS := $(W4_MUTANTS)/proofs
+
+w4_proof_runs = failed=0; \
+	for run in $(1); do \
+	    task=$${run%%:*}; expected=$${run\#*:}; \
+	    rm -rf $(W4_PROOFS)/buffer_first_$$task; \
+	    (cd w4/proofs && sby -f buffer_first.sby $$task -d ../../$(W4_PROOFS)/buffer_first_$$task > /dev/null 2>&1); \
+	    status=$$(cut -d' ' -f1 $(W4_PROOFS)/buffer_first_$$task/status 2>/dev/null); \
+	    if [ "$$status" = "$$expected" ]; then echo "buffer_first $$task: $$status as expected"; \
+	    else echo "buffer_first $$task: $${status:-no status}, expected $$expected"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+$(W4_PROOFS)/mutants/buffer_first.sv: $(W4_SRC)/applied
+	mkdir -p $(dir $@)
+	perl -0pe 's/^module lane_buffer #\(/module lane_buffer_mutant #(/m or die; \
+	    s/(      word_first\[write_ptr\] <= in_first;\n    end\n)/$$1    word_first[21] <= 1'"'"'b0;\n/ or die' \
+	    $(W4_SRC)/rtl/lane_buffer.sv > $@.tmp
+	mv $@.tmp $@
+
+proofs-w4: w4-src $(W4_PROOFS)/mutants/buffer_first.sv
+	@$(call w4_proof_runs,mutant:PASS any_first:FAIL)
+
+proof-covers-w4: w4-src $(W4_PROOFS)/mutants/buffer_first.sv
+	@$(call w4_proof_runs,reached:PASS)
