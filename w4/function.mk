@@ -125,3 +125,34 @@ w4-reach-bad: w4-src
 	! grep -v "$(W4_REACH_BAD_MESSAGE)" $(W4_REACH_BAD)/errors.txt
 	! grep -q "^BENCH PASS" $(W4_REACH_BAD)/run.reach.log
 	@echo "w4-reach-bad: the reach test's bound check fails on R_MAX 1016, as it must"
+
+# FAILURES EXPECTED OF A FEED THAT IGNORES CREDIT
+# The credit_gap test on a copy of the derivative's RTL whose feed 0 reads
+# without credit, and on the design. After the short block, lane 0 takes the
+# first words of blocks 5 and 9 about the gap less 8 cycles after its feed
+# starts them, against 7 cycles at full rate, so from a gap of about 40
+# cycles such a feed overruns the lane's 24-word buffer. The run stops at its
+# fifth error, within the 60-cycle gap, so the target succeeds where block 4
+# gets a wrong verdict at gaps 45 and 60 and the design passes.
+W4_CREDIT_MUTANT ?= $(W4)/credit_mutant
+
+.PHONY: w4-credit-mutant
+
+w4-credit-mutant: w4-src $(W4_BENCH)/obj/bench
+	rm -rf $(W4_CREDIT_MUTANT)/src
+	mkdir -p $(W4_CREDIT_MUTANT)/src
+	cp -r $(W4_SRC)/rtl $(W4_CREDIT_MUTANT)/src/
+	patch -d $(W4_CREDIT_MUTANT)/src -p1 --no-backup-if-mismatch -s < w4/feed_nocredit.patch
+	$(call w4_bench_build,$(W4_CREDIT_MUTANT),$(patsubst $(W4_SRC)/%,$(W4_CREDIT_MUTANT)/src/%,$(wildcard $(W4_SRC)/rtl/*.sv)))
+	$(call w4_bench_run,$(W4_CREDIT_MUTANT),credit_gap)
+	grep -h "^ERROR" $(W4_CREDIT_MUTANT)/run.credit_gap.log | tee $(W4_CREDIT_MUTANT)/errors.txt
+	for gap in 45 60; do \
+	    grep -q "credit_gap, gap $$gap, .*: block 4: design [0-9a-f]* (.*), model " $(W4_CREDIT_MUTANT)/errors.txt \
+	        || { echo "no wrong verdict for block 4 at gap $$gap"; exit 1; }; \
+	done
+	! grep -q "^BENCH PASS" $(W4_CREDIT_MUTANT)/run.credit_gap.log
+	$(W4_BENCH)/obj/bench +verilator+seed+1 +test=credit_gap +seed=1 +period_ns=0.714 \
+	    > $(W4_CREDIT_MUTANT)/design.credit_gap.log 2>&1; true
+	grep "^credit gap" $(W4_CREDIT_MUTANT)/design.credit_gap.log
+	grep -q "^BENCH PASS" $(W4_CREDIT_MUTANT)/design.credit_gap.log
+	@echo "w4-credit-mutant: credit_gap fails on a feed that ignores credit and passes on the design, as it must"
