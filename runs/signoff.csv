@@ -55,6 +55,33 @@ lane_eco,setup_slack_ns,0.021421
 lane_eco,synth_cells,39873
 lane_eco,timed_endpoints,47950
 lane_eco,wire_length_um,217661
+lane_w4,bench_cycles_per_block,96
+lane_w4,bench_reach_random_h0_max,126
+lane_w4,bench_reach_random_h0_min,125
+lane_w4,bench_reach_random_h1_max,13
+lane_w4,bench_reach_random_h1_min,11
+lane_w4,bench_reach_random_repeats_max,120
+lane_w4,bench_reach_random_repeats_min,90
+lane_w4,bench_reach_repeats_bound,1020
+lane_w4,bench_reach_structured_h0_max,127
+lane_w4,bench_reach_structured_h0_min,0
+lane_w4,bench_reach_structured_h1_max,32
+lane_w4,bench_reach_structured_h1_min,0
+lane_w4,bench_reach_structured_repeats_max,1020
+lane_w4,bench_reach_structured_repeats_min,53
+lane_w4,bench_verdict_latency_cycles,353
+lane_w4,cell_area_um2,4698.2
+lane_w4,core_area_um2,10368.9
+lane_w4,die_area_um2,10436.2
+lane_w4,excepted_endpoints,0
+lane_w4,exceptions,4
+lane_w4,hold_slack_ns,0.010907
+lane_w4,period_ns,0.714
+lane_w4,power_mw,89.6648
+lane_w4,setup_slack_ns,0.037529
+lane_w4,synth_cells,25173
+lane_w4,timed_endpoints,30092
+lane_w4,wire_length_um,127424
 prescreen,bench_cycles_per_block,64
 prescreen,bench_verdict_latency_cycles,225
 prescreen,cell_area_um2,3634.05
@@ -115,3 +142,31 @@ prescreen_eco,setup_slack_ns,0.032896
 prescreen_eco,synth_cells,15490
 prescreen_eco,timed_endpoints,22222
 prescreen_eco,wire_length_um,328701
+prescreen_w4,bench_cycles_per_block,96
+prescreen_w4,bench_reach_random_h0_max,126
+prescreen_w4,bench_reach_random_h0_min,125
+prescreen_w4,bench_reach_random_h1_max,13
+prescreen_w4,bench_reach_random_h1_min,11
+prescreen_w4,bench_reach_random_repeats_max,120
+prescreen_w4,bench_reach_random_repeats_min,90
+prescreen_w4,bench_reach_repeats_bound,1020
+prescreen_w4,bench_reach_structured_h0_max,127
+prescreen_w4,bench_reach_structured_h0_min,0
+prescreen_w4,bench_reach_structured_h1_max,32
+prescreen_w4,bench_reach_structured_h1_min,0
+prescreen_w4,bench_reach_structured_repeats_max,1020
+prescreen_w4,bench_reach_structured_repeats_min,53
+prescreen_w4,bench_verdict_latency_cycles,353
+prescreen_w4,cell_area_um2,4522.22
+prescreen_w4,core_area_um2,108043
+prescreen_w4,die_area_um2,109520
+prescreen_w4,excepted_endpoints,1605
+prescreen_w4,exceptions,8
+prescreen_w4,hold_slack_ns,0.017831
+prescreen_w4,max_delays_ns,40.2379
+prescreen_w4,period_ns,0.714
+prescreen_w4,power_mw,415.674
+prescreen_w4,setup_slack_ns,0.055821
+prescreen_w4,synth_cells,18613
+prescreen_w4,timed_endpoints,25854
+prescreen_w4,wire_length_um,303404

@@ -88,19 +88,29 @@ grade() {
 grade > build/ci/grade.result &
 
 # W = 4 DERIVATIVE
-# Its function checks on the patched RTL, model and bench, and both levels
-# through detailed routing with the router's DRC count and the floorplan
-# checks, on four threads beside the rest.
+# Its function checks on the patched RTL, model and bench, its probes, bench
+# and lane unit checks with their bad inputs, and both levels through
+# detailed routing with the router's DRC count and the floorplan checks, in
+# three chains beside the rest.
 w4_function() {
+  step function-prescreen_w4 signoff run signoff/prescreen_w4.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/prescreen_w4.function
+  step function-lane_w4 signoff run signoff/lane_w4.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/lane_w4.function
+}
+w4_function > build/ci/w4_function.result &
+
+w4_checks() {
   step budget-probe-w4 make budget-probe-w4
   step gap-probe-w4 make gap-probe-w4
   step gap-probe-w4-bad make gap-probe-w4-bad
-  step function-prescreen_w4 signoff run signoff/prescreen_w4.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/prescreen_w4.function
-  step function-lane_w4 signoff run signoff/lane_w4.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/lane_w4.function
-  step w4-bench-bad make w4-bench-bad
   step lane-unit-w4 make lane-unit-w4
+  step lane-unit-w4-mutants make lane-unit-w4-mutants
+  step proofs-w4 make proofs-w4
+  step w4-bench-bad make w4-bench-bad W4_BENCH_JOBS=2
+  step w4-stream-bad make w4-stream-bad W4_BENCH_JOBS=2
+  step w4-reach-bad make w4-reach-bad W4_BENCH_JOBS=2
+  step w4-credit-mutant make w4-credit-mutant W4_BENCH_JOBS=2
 }
-w4_function > build/ci/w4_function.result &
+w4_checks > build/ci/w4_checks.result &
 
 w4_layout() {
   step flow-lane_w4 make lane_w4-final lane_w4-views

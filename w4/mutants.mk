@@ -1,7 +1,7 @@
 # SURVIVING MUTANTS AT W = 4
 # Sign-off's mutants check on the derivative's lane leaves mutants 10, 17 and
-# 25. The lane's unit bench at W = 4 catches 17 and 25 on mutant copies of the
-# derivative's RTL, and a bounded equivalence proof covers 10, which no legal
+# 25. The W = 4 copy of the lane's unit bench catches 17 and 25 on mutant
+# copies of the derivative's RTL, and a bounded equivalence proof covers 10, which no legal
 # stream shows. The copies put each change behind a parameter, as sign-off's
 # netlist mutants do, so that only the named bank carries it.
 W4_MUTANTS := $(W4)/mut
@@ -27,30 +27,41 @@ w4_mutant_copy = rm -rf $(2) && mkdir -p $(2) && cp $(W4_SRC)/rtl/*.sv $(2)/ && 
 # 17 sets fwd1_valid in every cycle out of reset in pair bank 3, so an idle
 # slot leaves a forwarding entry of zero at est_addr 0. The constant zero
 # sample with gaps (sample 12) updates that counter two slots later and
-# gives h1 44 against 0. 25 holds fwd1_whole at 0 in pair bank 0, so the
-# first pair after the clear misses the zero of the clear of word 127 and
-# adds to the word's power-up contents (sample 0). The seed sets those
-# contents, and on seed 2 the clear's counter field happens to equal the
-# pair's, so 25 must fail on seeds 1 and 3 only.
+# gives h1 44 against 0. 25 holds fwd1_whole at 0 in pair bank 0, so a
+# pair two slots behind a whole-word write to its word is forwarded only
+# where the two counter fields match. The bench copy ends with two samples
+# sent back to back. All bank 0 pairs of the first but the last fall in
+# counter 0 of word 126, and the last in counter 2, which the estimator's
+# reads carry as their counter field. The second sample's first pair falls
+# in counter 0 of word 126 two slots after the estimator's read of that word,
+# so the mutant adds the first sample's 255 counts to it and gives h1 0
+# against 11 (kind 11) on every seed. Seeds 1 and 3 also fail on sample 0,
+# where the first pair after the bank clear adds to the word's power-up
+# contents.
 W4_MUTANT_UNIT_FILES = $(patsubst rtl/%,%,$(W4_LANE_RTL))
+W4_MUTANT_25_FAILURE = ^BENCH FAIL sample [0-9]* (kind 11)
+
+# The unit bench's build with its W = 4 copy in place of the released one
+w4_unit_bench_build = $(subst tests/lane_unit_tb.sv,$(W4_SRC)/tests/lane_unit_tb.sv,$(unit_bench_build))
 
 lane-unit-w4-mutants: w4-src
-	$(call unit_bench_build,$(W4_MUTANTS)/unit_design,-GW=4 $(W4_LANE_UNIT_RTL)) || { tail -20 $(W4_MUTANTS)/unit_design/build.log; exit 1; }
+	$(call w4_unit_bench_build,$(W4_MUTANTS)/unit_design,-GW=4 $(W4_LANE_UNIT_RTL)) || { tail -20 $(W4_MUTANTS)/unit_design/build.log; exit 1; }
 	$(call unit_bench_run,$(W4_MUTANTS)/unit_design,+class_rule=2,run)
 	for mutant in 17 25; do \
 	    $(call w4_mutant_copy,$$mutant,$(W4_MUTANTS)/lane$$mutant/rtl) || exit 1; \
 	done
 	for mutant in 17 25; do \
-	    $(call unit_bench_build,$(W4_MUTANTS)/lane$$mutant,-GW=4 $(addprefix $(W4_MUTANTS)/lane$$mutant/rtl/,$(W4_MUTANT_UNIT_FILES))) \
+	    $(call w4_unit_bench_build,$(W4_MUTANTS)/lane$$mutant,-GW=4 $(addprefix $(W4_MUTANTS)/lane$$mutant/rtl/,$(W4_MUTANT_UNIT_FILES))) \
 	        || { tail -20 $(W4_MUTANTS)/lane$$mutant/build.log; exit 1; }; \
 	done
-	for run in 17:1 17:2 17:3 25:1 25:3; do \
-	    mutant=$${run%%:*}; seed=$${run#*:}; log=$(W4_MUTANTS)/lane$$mutant/run_$$seed.log; \
+	for mutant in 17 25; do for seed in $(W4_MUTANTS_SEEDS); do \
+	    log=$(W4_MUTANTS)/lane$$mutant/run_$$seed.log; \
 	    $(W4_MUTANTS)/lane$$mutant/obj/Vlane_unit_tb +verilator+rand+reset+2 +verilator+seed+$$seed +class_rule=2 > $$log; \
-	    grep -q "^BENCH FAIL sample" $$log || { echo "mutant $$mutant passes seed $$seed"; exit 1; }; \
-	    echo "mutant $$mutant, seed $$seed: $$(grep -m1 '^BENCH FAIL sample' $$log)"; \
-	done
-	@echo "lane-unit-w4-mutants: mutant 17 caught on seeds 1 to 3, mutant 25 on seeds 1 and 3"
+	    failure="^BENCH FAIL sample"; [ $$mutant = 25 ] && failure="$(W4_MUTANT_25_FAILURE)"; \
+	    grep -q "$$failure" $$log || { echo "mutant $$mutant passes seed $$seed"; exit 1; }; \
+	    echo "mutant $$mutant, seed $$seed: $$(grep -m1 "$$failure" $$log)"; \
+	done; done
+	@echo "lane-unit-w4-mutants: mutants 17 and 25 caught on seeds 1 to 3"
 
 # LANE MUTANT 10
 # The proof's mutant holds word_first[21] at 0 in every cycle, as sign-off's

@@ -68,10 +68,14 @@ CHECKS_W4_ENVIRONMENT = CLK_CORE_PERIOD=$(LANE_W4_PERIOD) SYNTH_VTS="RVT LVT SLV
     SYNTH_BANNED_CELLS=build/kit_update/banned_cells.txt
 
 .PHONY: checks-w4
+# Every check runs, and the target fails after them if any failed.
+# CHECKS_W4_ONLY names a few of them.
+CHECKS_W4_LIST = $(filter-out check-floorplan-%,$(LEVEL_CHECKS)) check-xprop
 checks-w4: $(CHECKS_W4_INPUTS)
-	$(CHECKS_W4_ENVIRONMENT) $(MAKE) $(addprefix -o ,$^) \
-	    $(filter-out check-floorplan-%,$(LEVEL_CHECKS)) check-xprop $(CHECKS_W4_VARIABLES)
-	$(MAKE) check-floorplan-lane_w4 check-floorplan-prescreen_w4
+	$(CHECKS_W4_ENVIRONMENT) $(MAKE) -k $(addprefix -o ,$^) $(or $(CHECKS_W4_ONLY),$(CHECKS_W4_LIST)) \
+	    $(CHECKS_W4_VARIABLES); status=$$?; \
+	    $(MAKE) -k $(if $(CHECKS_W4_ONLY),$(filter check-floorplan-%,$(CHECKS_W4_ONLY)),check-floorplan-lane_w4 \
+	    check-floorplan-prescreen_w4) || status=1; exit $$status
 
 # SIGN-OFF
 # The lane's run starts before the top's, since the top's level check reads
