@@ -308,3 +308,77 @@ found the cases below before any change was made.
      - Stated; the risk is the repeat compare alone, which may take cells of
        one kind from two spare groups.
      - the change list (eco/rev2/lane_changes.txt)
+
+Review of the W = 4 derivative
+------------------------------
+
+The derivative (release 1.3) runs revision 2's function at W = 4. A reading
+of its plan against the W = 8 RTL, with the cycle-budget probe run on copies
+patched to W = 4, found the cases below before the RTL patch was written.
+The gap case (G1) was found later, by the derivative's testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The feed cuts each 256-bit buffer word into four 64-bit lane words and
+       reserves 4 credits a read. A 32-bit lane then takes 4 of every 8
+       bytes, counts 256 words across two blocks and returns one verdict per
+       two blocks under the wrong tag.
+     - serious
+     - The feed takes W: 32/W lane words of 8W bits a buffer word, 32/W
+       credits a read, and a holding word so that a read can be issued before
+       the shift register empties (G1).
+     - derivative bench ``stream`` (65 blocks at full rate, each first beat
+       96 cycles after the last, every verdict once and in order against the
+       model at W = 4); ``make budget-probe-w4``; ``make gap-probe-w4``
+   * - D2
+     - With the feed fixed, lane 3's 11-cycle credit round trip needs 11 + 8 -
+       1 = 18 input buffer words. With 16, its first latency is 389 cycles,
+       it falls 30 to 36 cycles behind a block, and at block 71 the intake
+       starts a sample in the slot that lane 3 is still reading.
+     - serious
+     - The buffer depth follows W: depth >= round trip + 32/W - 1, rounded
+       up to a multiple of 8, so 24 words at W = 4 and 16 at W = 8.
+     - ``make budget-probe-w4`` (351 cycles on lanes 0 to 2 and 353 on lane
+       3 in every block, no lane behind); the gap probe's buffer and credit
+       checks; the workload's latency figure
+   * - D3
+     - R is at most 1,024 - W, so 1,020 at W = 4. Firmware that reads
+       ID.version 2 and writes revision 2's bypass-all setting (h0_bypass 0,
+       rep_fast 1,017) gets fast LZ for a block of one repeated 4-byte value.
+       Random samples reach R of only 90 to 120, so a measurement alone
+       would not find the bound.
+     - serious
+     - R's bound is stated by counting. The bypass-all setting that holds at
+       every W is h0_bypass = 0 with rep_fast = 2,047, and firmware reads
+       ID[7:0] for anything that depends on W.
+     - derivative bench ``class_rule`` (the repeated 4-byte block with
+       h0_bypass 0 at rep_fast 1,017, 1,020, 1,021 and 2,047: classes 1, 1,
+       0, 0) and ``reach`` (fails unless R reaches exactly 1,020); Interface
+       note (Release 1.3)
+   * - D4
+     - Two stacked sample buffers (97.6 um) beside an 83.7 um lane 2 do not
+       fit the lane's height, and the W = 8 strip width (108.5 um) in the
+       smaller box runs lane 0 into the notch.
+     - minor
+     - The stack of buffers 2 and 3 reaches north into the channel between
+       lanes 1 and 2, and the strip's width is derived from the box.
+     - ``make check-floorplan-prescreen_w4``; sign-off's macros and
+       placement checks on prescreen_w4
+   * - G1
+     - At W = 4 a block with source gaps still fits the 96-cycle spacing, so
+       a lane has no idle time. Each buffer read that an intake write pushes
+       back left a bubble in the lane's word stream that was never made up,
+       and latency reached 360 cycles at 10 to 20% gaps.
+     - serious
+     - The feed's holding word (D1). Source gaps are not contention, and the
+       limit of 356 holds with them.
+     - derivative bench ``random``; ``make gap-probe-w4`` (worst 352) and
+       ``make gap-probe-w4-bad`` (357 to 361 without the holding word)

@@ -497,3 +497,42 @@ no spare flop is in use.
 .. include:: spares_lane_1500_rev2.rst
 
 .. include:: spares_prescreen_1500_rev2.rst
+
+Release 1.3: the W = 4 derivative
+---------------------------------
+
+The derivative (levels ``lane_w4`` and ``prescreen_w4``) has its own
+outline, so it needs a place of its own in the chip floorplan. Its ports,
+port names, clocks, resets, scan scheme and register map are release 1.0's,
+with ID 0x50530204 and revision 2's thresholds. It has reached its first
+full pass and its RTL freeze; no hand-off views are written for it yet, and
+``make handoff`` covers releases 1.0 to 1.2 alone.
+
+* Lane: 124.686 x 83.7 um, 108 signal pins on the west short edge, supply
+  pins on M6, signals on M2 to M6.
+* Top: an L in a 370 x 296 um box with the northeast notch of 148 x 133.2
+  um (from x = 222 and y = 162.8). Intake pins on the west edge, the 30
+  verdict pins on the notch's south inner edge, AHB-Lite, irq, clk_fabric,
+  resets and scan on the south edge. Signals on M2 to M7, M8 and M9 for
+  power.
+* Lanes, all R0: u_lane0 at (87.264, 201.840), u_lane1 at (87.264,
+  106.176), u_lane2 at (87.264, 10.512), u_lane3 at (223.938, 10.512).
+* clk_core at 0.714 ns with port budgets of 321 ps (intake), 250 ps
+  (verdict) and 688 ps (AHB-Lite and irq), clk_fabric at 800 MHz. The
+  committed constraints give these when ``CLK_CORE_PERIOD`` is 714.
+* Cells: as the 1.5 GHz grade, no cell that the kit update bans, and the
+  update's extraction rules from placement on.
+* Throughput one block per 96 cycles, latency at most 356 cycles after a
+  block's last beat without contention.
+* Firmware writes h0_bypass = 0 with rep_fast = 2,047 to bypass every good
+  block, a setting that holds at every W, and reads ID[7:0] for anything
+  else that depends on W.
+
+Spare cells, listed by ``make spares-lists-w4`` from the first pass's final
+layouts and checked against them by ``make spares-check-w4``: three groups
+of 90 in each lane's middle band and ten groups of 30 over the top's own
+rows, none in use.
+
+.. include:: spares_lane_w4.rst
+
+.. include:: spares_prescreen_w4.rst

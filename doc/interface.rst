@@ -180,10 +180,13 @@ both high at a clock edge.
 
 Latency: without contention (consumer ready, no earlier block still in a
 lane's way) a good block's verdict is valid at most 228 cycles (1,024/W + 100)
-after the clock edge that accepted its last beat. A framing error's verdict
+after the clock edge that accepted its last beat, and 356 cycles in release
+1.3. Gaps in the intake stream are not contention. A framing error's verdict
 is written to the reorder queue when the error is seen, and leaves in order.
 At full intake rate and with the consumer always ready, verdicts leave at one
-per 64 cycles on average.
+per 64 cycles on average, and one per 96 cycles in release 1.3, whose intake
+holds s_axis_tready low so that a block's first beat is taken at least 96
+cycles after the previous one's.
 
 Verdicts of blocks that were accepted before a core reset are lost. The first
 block after the reset gets the first verdict after it.
@@ -277,6 +280,17 @@ Reach of revision 2
   moves from bypass to fast LZ; a copy at a distance off that grid stays
   bypassed, and smaller repeated units already give h0 below 120.
 
+Release 1.3 (W = 4)
+  The derivative computes revision 2's verdict with W = 4: word j holds
+  positions 4j to 4j + 3, the bank is h[11:10], and R counts 0 to 1,020.
+  R is at most 1,024 - W in general, because word 0 never counts. Revision
+  2's bypass-all setting (h0_bypass = 0, rep_fast = 1,017) fails at W = 4:
+  a block of one repeated 4-byte value whose windows fall in four banks gets
+  R = 1,020 and class 1. The setting that bypasses every good block at every
+  W is h0_bypass = 0 with rep_fast = 2,047, its maximum. Firmware reads
+  ID[7:0] for anything that depends on W, as R's bound does. Random data
+  gives R of 90 to 120 at W = 4 (40 to 70 at W = 8).
+
 A lane captures the thresholds that the core holds in the cycle in which it
 takes its sample's first word. A threshold write therefore applies to every
 block whose sample starts after the new set reaches the core, and not to a
@@ -310,8 +324,8 @@ high. Only word transfers (ahb_hsize = 2) to word addresses are served.
    * - 0x000
      - ID
      - RO
-     - 0x50530108 (revision 1), 0x50530208 (revision 2)
-     - [31:16] 0x5053, [15:8] version (1 in release 1.0 and 1.1, 2 in release 1.2), [7:0] W
+     - 0x50530108 (revision 1), 0x50530208 (revision 2), 0x50530204 (release 1.3)
+     - [31:16] 0x5053, [15:8] version (1 in release 1.0 and 1.1, 2 in release 1.2 and 1.3), [7:0] W
    * - 0x004
      - THRESH
      - RW

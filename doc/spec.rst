@@ -423,3 +423,280 @@ group nearest the classifier and adds its result to the hold term of class
 bit 0's next-state gate; the top takes three spare gates into the read path
 of ahb_hrdata[8] and [9]. The RTL, model and bench of revision 2 are patches
 that the build applies to copies, so release 1.0 and 1.1 build as before.
+
+Release 1.3: the W = 4 derivative
+---------------------------------
+
+The derivative runs revision 2's function with lanes of W = 4, at 1.4 GHz on
+the updated kit, for a controller that needs lower cost at lower throughput.
+Its levels are ``lane_w4`` (the hardened lane, placed four times as
+``u_lane0`` to ``u_lane3``) and ``prescreen_w4``. Module, port, instance and
+register names, clocks, modes and the scan scheme are release 1.0's. The
+class rule, thresholds, statistics and verdict format are revision 2's, and
+ID reads 0x50530204 (version 2, W = 4).
+
+Its RTL, model and testbench are revision 2's patched copies with one more
+patch each (w4/rtl.patch, w4/model.patch, w4/tb.patch), which ``make
+w4-src`` applies to copies in build/w4/src. The RTL patch makes each
+constant that was sized at W = 8 follow W:
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - rule
+     - W = 8
+     - W = 4
+   * - lane words a buffer word, and their width
+     - 32/W words of 8W bits
+     - 4 of 64
+     - 8 of 32
+   * - credits reserved a buffer read
+     - 32/W
+     - 4
+     - 8
+   * - lane input buffer depth
+     - round trip (11 on lane 3) + 32/W - 1, up to a multiple of 8
+     - 16
+     - 24
+   * - feed's credits after reset
+     - the buffer depth
+     - 16
+     - 24
+   * - block spacing at the intake
+     - (1,024/W + 128)/4
+     - 64
+     - 96
+   * - ID[7:0]
+     - W
+     - 0x08
+     - 0x04
+
+The lanes take W from their own default (4 in the patched lane), since
+synthesis cannot set a parameter on the hardened lane.
+
+Feed
+~~~~
+
+A feed reads one buffer word every 32/W cycles and shifts it out as 32/W
+lane words, one a cycle. At W = 4 a block with source gaps still fits the
+96-cycle spacing, so a lane has no idle time to make up a bubble. Each feed
+therefore has a 256-bit holding word: a read may be issued before the shift
+register has emptied, and its data waits in the holding word until the shift
+register takes it. A read that an intake write pushes back by a cycle or two
+still arrives in time. Credits are taken for every word at the read, the
+holding word included, so the buffer depth rule is unchanged. Without the
+holding word, 10 to 20% source gaps gave latencies of 357 to 361 cycles, and
+with it the worst is 352 (``make gap-probe-w4``).
+
+Cycle budget at W = 4
+~~~~~~~~~~~~~~~~~~~~~
+
+A lane needs 1,024/4 + 128 = 384 cycles a sample (256 update and 128
+estimator cycles), so four lanes take one block per 96 cycles, and the
+intake takes a block's first beat at least 96 cycles after the previous
+one's. The latency of a good block at full rate, counted as in the W = 8
+table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - beat 0 accepted to the first sample word in the lane's input buffer
+     - 7 (9 for lane 3)
+   * - input buffer to first word taken
+     - 1
+   * - first word taken to last estimator read (255 more updates, one cycle for the last word's pairs, 128 reads)
+     - 384
+   * - bank pipeline, estimator stages, class, tag FIFO, queue and output buffer
+     - 22
+   * - total from beat 0
+     - 414 (416)
+   * - less 63 cycles from beat 0 to beat 63
+     - 351 (353)
+
+The limit is 1,024/W + 100 = 356 cycles, which leaves the 35-cycle pipeline
+budget of W = 8: lanes 0 to 2 keep 5 cycles in hand and lane 3 keeps 3. The
+probe bench gives these figures for every block of three rounds at full rate
+(``make budget-probe-w4``), and the testbench's workload reports 96.00
+cycles a block and 353 cycles of latency.
+
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen at commit ``abd58cd``: released rtl/ with
+revision 2's RTL patch and the derivative's (w4/rtl.patch as of that
+commit). Its first full pass, a whole sign-off of both levels from that RTL,
+passed (runs/w4-first-pass.rst). The outline at the freeze, which the
+derivative's configurations hold as die-area goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - width x height (um)
+     - die area (um2)
+     - utilization
+   * - lane_w4
+     - 124.686 x 83.7
+     - 10,436
+     - 62% from the first synthesis, 65.8% in the first pass's final layout
+   * - prescreen_w4
+     - 370 x 296, notch 148 x 133.2 from (222, 162.8)
+     - 109,520 (bounding box), 89,806 (the L)
+     - 48.9% in the first pass's final layout
+
+Repeat count and class rule at W = 4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sample has 1,024/W words of W windows each, and word 0 never counts, so R
+is at most 1,024 - W: 1,020 at W = 4 against 1,016 at W = 8. A window that
+loses a bank conflict inside its word is neither counted nor stored, and with
+four presence banks of 512 bits the counts of random and of repeated content
+differ from W = 8. A block of one repeated 4-byte value whose four windows
+hash to four banks reaches the bound.
+
+Revision 2's bypass-all setting of rep_fast >= 1,017 therefore fails at
+W = 4: that block gets R = 1,020 and fast LZ. The setting that bypasses every
+good block at every W is h0_bypass = 0 with rep_fast at its maximum of
+2,047. Firmware reads ID[7:0] for anything that depends on W.
+
+The reach of the class rule, measured with the model at W = 4 by the
+testbench's ``reach`` run (seed 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - samples
+     - blocks
+     - R
+     - h0
+     - h1
+   * - random
+     - 48
+     - 90 to 120
+     - 125 to 126
+     - 11 to 13
+   * - structured (text, records, walks, low-entropy and repeated units), with the bound's block
+     - 481
+     - 53 to 1,020
+     - 0 to 127
+     - 0 to 32
+
+Random data alone would never show the bound, so the bound's block is added
+by construction.
+
+Memories at W = 4
+~~~~~~~~~~~~~~~~~
+
+Each lane holds 4 fakeregfile_64x64 byte banks and 4 fakeregfile_128x64 pair
+banks. The top keeps its 4 fakeram7_64x256 sample buffers, two samples deep,
+and its fakeram7_64x28 reorder queue: 37 macros in all. The reorder queue's
+64 slots and the tag FIFOs' 4 entries cover the longer latency, because a
+lane takes one block in 384 cycles and holds at most two in flight.
+
+Sizes at W = 4
+~~~~~~~~~~~~~~
+
+The plan estimated about 25,000 instances a lane and 25,000 at the top. The
+first synthesis of the patched RTL gives 25,173 cells a lane and 18,613 at
+the top (the top's four holding words among them). W is fixed at 4, so
+neither level is padded or cut to meet an estimate. Counted by
+``scripts/cell_counts.py`` from the first full pass's final DEFs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - lane_w4
+     - prescreen_w4
+     - hierarchy (4 lanes and the top)
+   * - synthesized (sign-off's size check)
+     - 25,173
+     - 18,613
+     - 119,305
+   * - placed logic, with scan, tree, repair and spare cells
+     - 28,306
+     - 33,077
+     - 146,301
+   * - taps
+     - 2,184
+     - 8,367
+     - 17,103
+   * - fill and decap
+     - 29,543
+     - 125,771
+     - 243,943
+   * - macros
+     - 8
+     - 9 (4 lanes, 5 memories)
+     - 37 memories
+   * - all placed instances
+     - 60,041
+     - 167,224
+     - 407,388
+
+Lane floorplan at W = 4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane keeps the W = 8 arrangement with four bank columns: pair banks in a
+row along the north edge, byte banks along the south edge, each at the east
+end of its column with its pins facing west into the gap that holds its
+pipeline, and the presence banks, exchange and estimator in the middle band.
+Its 108 signal pins stand on the west short edge, over the middle band and
+the pipeline gap west of the first column. Signals use M2 to M6 and the
+supply pins are M6 straps, with twelve M5 strap pairs a column (2.6 um
+apart). The size comes from the first synthesis at 62% utilization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - um2
+   * - synthesized area less the banks' Liberty area (5,878.7 - 2,018.0)
+     - 3,860.7
+   * - scan flops, 0.0729 um2 more for each of 6,917 flops
+     - 504.3
+   * - bank LEF area, 4 x 8.36 x 28 and 4 x 8.36 x 33.6
+     - 2,059.9
+   * - total to place
+     - 6,424.9
+   * - core at 62%
+     - 10,363
+
+At 1.5:1 this is 2,309 sites by 308 rows (124.686 x 83.16 um), and one spare
+row at the north and south edges keeps the strap ends inside the die: the
+lane is 124.686 x 83.7 um (10,436 um2). Each bank column is 31.2 um wide,
+which leaves a 22.8 um pipeline gap west of each bank, and the middle band
+between the bank rows is 19.5 um high. The placed layout reads 64%
+utilization and the final one 65.8% (sign-off's placement figure), after
+scan, the tree, repair and spare cells.
+
+Top floorplan at W = 4
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top keeps release 1.0's topology: sample buffers and feeds in the strip
+behind the intake, lanes 0 to 2 stacked east of the strip, lane 3 in the arm
+under the notch, the reorder queue under the verdict pins. The outline
+follows from the lane:
+
+* height: 10 + 3 x 83.7 + 2 x 12 + 10 = 295.1 um for three lanes, two
+  channels of 12 um and margins of 10 um, rounded up to 296 so that the
+  width and the notch fall on 0.1 um;
+* width: 1.25 x 296 = 370 um;
+* notch: 40% x 45% = 148 x 133.2 um, from x = 222 and y = 162.8;
+* strip: lanes 0 and 1 end 10 um short of the notch, which leaves 222 - 10 -
+  124.686 = 87.3 um west of the stack;
+* lane 3: 12 um east of lane 2, from x = 223.9 to 348.6 and up to y = 94.2,
+  68 um under the notch.
+
+The L's bounding box is 370 x 296 um (109,520 um2), 59% of release 1.0's.
+Two stacked sample buffers (97.6 um with their 4 um pitch) are taller than a
+lane, so the stack of buffers 2 and 3 reaches north into the channel between
+lanes 1 and 2, where lane 3's feed leaves anyway, and buffer 1 is raised to
+clear it. The reorder queue is lowered under the notch until a pair of M8
+supply straps crosses it, because at 8 um under the notch its VSS reached M8
+through the edge of one strap alone. Intake pins are on the west edge, the
+verdict pins on the notch's south inner edge, AHB-Lite and scan on the south
+edge. Signals use M2 to M7, and M8 and M9 carry power, as in release 1.0.

@@ -396,6 +396,107 @@ connection of a list in the final netlist and no spare in use outside it,
 and fails on the start's netlist; sign-off's equiv and rtl checks compare
 each final netlist with the patched RTL's synthesis and the patched RTL.
 
+Release 1.3: the W = 4 derivative
+---------------------------------
+
+The derivative has its own model and testbench, each revision 2's patched
+copy with one more patch (``w4/model.patch``, ``w4/tb.patch``), applied by
+``make w4-src`` to copies in ``build/w4/src/``. The bench was written from
+the specification by someone other than the RTL patch's author. Every
+figure that follows W is derived again at W = 4: ID 0x50530204 (and
+ID[7:0] = W), 96 cycles a block, 356 cycles of latency, the block spacing of
+96, the contention window (900 cycles), the late-last-beat limit (63 +
+1,024/W = 319), the back-pressure periods and stall lengths (x 1.5), the
+threshold-write offsets (72 to 102), the credit gaps (45, 60 and 93) and R's
+bound in the snapshot check (1,020). The class-rule cases are computed with
+the model at W = 4, never copied:
+
+* each branch of revision 2's rule at its threshold edges, and R reaching
+  rep_fast with h0 below h0_bypass;
+* a block of one repeated 4-byte value, whose four windows fall in four
+  banks (R 1,020, h0 32, h1 0), with h0_bypass 0 at rep_fast 1,017 and 1,020
+  (class 1) and 1,021 and 2,047 (class 0), and 11 other kinds at the same
+  settings;
+* ``stream``: 65 blocks of 12 kinds at full rate, each first beat taken 96
+  cycles after the last, every verdict once and in tag order, classes 0, 1
+  and 2 all met, 96.00 cycles apart;
+* ``reach``: R, h0 and h1 of 48 random and 480 structured samples with the
+  model, printed as figures, with the bound's block added by construction,
+  and failing unless the structured maximum of R is exactly 1,020; the
+  blocks at both ends of each range go through the design;
+* every reset, threshold-write, back-pressure, queue-full, framing and
+  credit case of the released bench, run at W = 4 under its released name.
+
+Sign-off's function checks, in run 2 of the derivative (the whole sign-off
+of commit ``b311b8a``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane_w4
+     - prescreen_w4
+   * - bench runs passed
+     - 12 of 12
+     - 12 of 12
+   * - cycles per block, latency
+     - 96.00, 353
+     - 96.00, 353
+   * - lines, branches
+     - 100% of 391, 100% of 168
+     - 100% of 856, 100% of 400
+   * - mutants caught, control caught
+     - 27 of 30, 20 of 20
+     - 29 of 30, 19 of 20
+
+The own checks of the derivative's function:
+
+* ``make budget-probe-w4``: every block of three rounds at full rate takes
+  351 cycles on lanes 0 to 2 and 353 on lane 3, 96 cycles apart. It fails
+  on a wrong expected figure (seen with 350).
+* ``make gap-probe-w4``: 48 blocks with 10, 15 and 20% source gaps on
+  seeds 1 to 3, worst latency 352 and peak buffer fill 1 of 24. It fails on a
+  latency over 356, a word arriving while a feed's holding word is full, a
+  buffer overflow, a credit and depth mismatch or a verdict out of order.
+  ``make gap-probe-w4-bad`` shows it failing on latency (357 to 361) with
+  the feed that has no holding word; the holding-word check was seen to fail
+  on a copy whose pace rule was loosened (one clash a lane, a lost word,
+  then the watchdog).
+* ``make w4-bench-bad``: the W = 4 bench on revision 2's W = 8 RTL fails in
+  the ID, the block spacing (64 cycles), the stream's spacing and the class
+  rule.
+* ``make w4-stream-bad``: the stream test fails on a copy with reorder
+  slots 4 and 5 swapped (verdict 4 has tag 105, expected 104).
+* ``make lane-unit-w4``: the lane's unit bench at W = 4 with revision 2's
+  rule, three seeds.
+
+Survivors of the lane's mutants check, each settled outside sign-off,
+which still counts them:
+
+* 10, ``lane_buffer.sv`` line 51, the first flag of buffer entry 21 stuck at
+  0. Every sample is exactly 1,024/W = 256 words, because a feed reads all
+  32 slot words of every block, short ones included, so first words only
+  ever land in entries 0, 16 and 8 (256 mod 24 = 16). A bounded equivalence
+  proof compares the buffer with its mutant from any state with equal
+  registers whose write pointer agrees with the sample's word count modulo
+  8, with whole samples and at most 24 words outstanding: smp_ready,
+  head_valid and head_first agree for 12 cycles. With first flags allowed
+  on any word it fails at step 2, and its covers are reached (``make
+  proofs-w4``).
+* 17, ``hist_bank.sv`` line 166, pair bank 3's forwarding valid held high
+  after reset, so an idle slot leaves a forwarding entry of zero behind.
+  The lane unit bench catches it on seeds 1 to 3 (a constant zero sample
+  with gaps gives h1 44 against 0).
+* 25, ``hist_bank.sv`` line 164, pair bank 0's whole-word forwarding stuck
+  at 0, so the first pair after the bank clear adds to the word's power-up
+  contents. The lane unit bench catches it on seeds 1 and 3; on seed 2 the
+  power-up contents happen to equal the cleared word (``make
+  lane-unit-w4-mutants``).
+
+The top's survivors are release 1.x's faults under this run's numbers: 15
+(``cdc_req.sv`` line 23) and 100 (the lost reset of u_feed2's ram_ce, in the
+derivative's feed with its holding word). @TOP_PROOFS@
+
 Weaknesses
 ----------
 
@@ -424,3 +525,12 @@ Weaknesses
 * A register read directly behind a write to the same register, and an
   interrupt event meeting a write-one-to-clear in one cycle, are not checked;
   the second cannot be reached from the ports.
+* In the derivative, the holding word's rule (no read data arrives while the
+  holding word is full and the shift register is busy) rests on the
+  two-cycle read and W <= 8, and is checked by the gap probe alone.
+* The derivative's buffer depth of 24 keeps the early reads' margin only
+  because the rule's 18 words are rounded up; at the bare rule, reads would
+  be just in time again.
+* With the derivative's reset rep_fast of 256, text blocks (R 412 to 422)
+  and record blocks (R 582) get fast LZ, and all-zero or constant blocks sit
+  just below (R 255).

@@ -321,3 +321,56 @@ top (``make rev2``), judged by the round's own timer and then by sign-off.
      - +17.3
      - SIGNOFF PASS
 
+W = 4 derivative
+----------------
+
+Record: w4-first-pass.rst. Lane runs l0 to l2 and top runs t1 and t2 went
+from the netlist to GDS; each took 2 minutes (lane, 8 threads) or about 10
+(top, 4 threads). Slacks as above, flow figures unless named sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+   * - l0 (stand-in netlist, 123.2 x 82.6 um)
+     - routed
+     - +36.2
+     - 0
+     -
+     - 2
+     - 0
+   * - l1 (patched RTL, 123.2 x 82.6 um)
+     - routed
+     - +33.0
+     - 0
+     -
+     - 4
+     - 0
+   * - l2 (124.686 x 83.7 um), sign-off run 2
+     - signed off
+     - +37.5
+     - 0
+     - +10.9
+     - 0
+     - 0
+   * - t1 (queue 8 um under the notch)
+     - routed
+     - -12.3 (tree)
+     -
+     -
+     -
+     -
+   * - t2 (queue under a pair of M8 straps), sign-off run 2
+     - signed off
+     - +55.8
+     - 0
+     - +17.8
+     - 7
+     - 60 (notch, listed)
+

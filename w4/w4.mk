@@ -106,3 +106,8 @@ spares-check-w4: build/lane_w4/lane_final.def build/prescreen_w4/final.def
 	diff -u doc/spares_lane_w4.rst $(W4)/spares/lane.rst
 	diff -u doc/spares_prescreen_w4.rst $(W4)/spares/prescreen.rst
 	@echo "PASS spares: the integration notes list the spare cells of both derivative layouts"
+
+# PICTURES
+pictures-w4: build/prescreen_w4/final.gds build/lane_w4/lane_final.gds
+	$(PICTURE_PYTHON) scripts/picture.py top build/prescreen_w4/final.gds doc/images/prescreen_w4.png --width 900
+	$(PICTURE_PYTHON) scripts/picture.py lane build/lane_w4/lane_final.gds doc/images/lane_w4.png --width 640 --banks 4

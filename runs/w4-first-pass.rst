@@ -1,0 +1,134 @@
+W = 4 derivative: first full pass
+=================================
+
+The derivative's levels were laid out from the patched RTL by ``make
+lane_w4-final lane_w4-views`` (8 threads) and ``make prescreen_w4-final``
+(4 threads), then signed off whole, one level at a time, by ``make
+signoff-w4 SIGNOFF_FLAGS=--record``, which also ran the own checks on the
+pair (``make checks-w4``). Slacks are in ps, setup at SS and hold at FF in
+the functional mode, with the updated extraction rules at every corner.
+Flow figures come from the flow's own reports, sign-off figures from
+build/signoff/NAME of the run named.
+
+Lane
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist and outline
+     - placed
+     - routed (flow)
+     - sign-off
+     - router DRC
+   * - l0 (build/w4/trial)
+     - stand-in: revision 2's lane with W = 4 and the 16-word buffer, 123.2 x 82.6 um
+     - +58.8
+     - +36.2
+     -
+     - 0
+   * - l1
+     - patched RTL (24-word buffer), 123.2 x 82.6 um
+     -
+     - +33.0
+     -
+     - 0
+   * - l2
+     - patched RTL, 124.686 x 83.7 um from its first synthesis
+     - -26.1 (report), +58.3 (after repair)
+     - +33.9
+     - +37.5 / +10.9, drop 0.90%
+     - 0
+
+The stand-in told us the floorplan works before the RTL patch existed: the
+lane's ports are release 1.0's apart from smp_data, and its four bank columns
+placed and routed at 64% with no overflow. Run l2 takes its outline from the
+first synthesis of the patched RTL (25,173 cells, 5,878.7 um2) at 62%, as the
+specification derives it. Its layout is reproducible: a second run in
+build/w4/lane_check gave the same final DEF and netlist.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - placed
+     - tree
+     - routed
+     - flow drop (VDD, VSS)
+   * - t1
+     - reorder queue 8 um under the notch, as in release 1.0
+     - +0.4
+     - -12.3
+     -
+     - 2.91% on VSS
+   * - t2
+     - queue lowered until a pair of M8 straps crosses it
+     - +24.3
+     - +20.3 (hold +2.1)
+     - +56.2 / +18.2
+     - 1.91%, 1.87%
+
+In t1 the queue's VSS reached M8 only through the edge of one strap, and the
+flow's drop analysis read 2.91% against the top's 2.0%. Its worst path after
+the tree ran from rst_core_n (321 ps outside) to ``u_feed3.pipe_ready[1]``,
+whose flop is clocked about 71 ps early; global routing's repair mended it.
+In t2 the macro script lowers the queue until a VDD and VSS pair of M8 straps
+crosses it, as happened by chance in release 1.0. Global routing left
+overflow on 7 edges (M3 and M6, none above 100% of the die), the tightest at
+the east pin face of sample buffer 1. Detailed routing left only the router's
+60 markers between the verdict pins and the notch, as on every top before
+(listed in signoff/pending).
+
+Sign-off
+--------
+
+Run 1 (commit ``f8bf4d6``, the same RTL with the first bench) stopped at the lane on two
+items: the design file listed 13 bench runs, where sign-off takes 12, and
+runs/signoff.csv had no row for the new level. ``stream`` and ``reach``
+then joined the registers run, and run 2 recorded the figures
+(``SIGNOFF_FLAGS=--record``, commit ``b311b8a``, 40 minutes)::
+
+  SIGNOFF PASS lane_w4: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF PASS prescreen_w4: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane_w4
+     - prescreen_w4
+   * - setup SS / FF
+     - +37.5 / +160.5
+     - +55.8 / +176.6
+   * - hold FF / SS
+     - +10.9 / +31.9
+     - +17.8 / +41.6
+   * - static drop
+     - 0.90% (6.29 mV)
+     - 0.93% (6.50 mV)
+   * - power at the workload
+     - 89.7 mW
+     - 415.7 mW (395.0 in the memories' estimates and the lanes' views)
+   * - synthesized cells, placed cells
+     - 25,173, 28,306
+     - 18,613, 33,077
+   * - wire length
+     - 127,424 um
+     - 303,400 um
+
+The own checks of the pair (``make checks-w4``) then ran in the same build:
+flat timing +37.5 ps setup and +10.9 ps hold in both modes, on the same
+estimator path in u_lane1 as the lane's own sign-off; scan shift through
+all 40 chains; SLVT share and banned cells; and the four-state reset
+check, the floorplan checks (lane 21 items, top 28) and the top's
+equivalence (exit 0), the last three in a second call after the lane's
+equivalence job had stopped the first without an answer (exit 2 after 480
+s, 591 registers without a partner).
+
+Unchecked here: the hand-off views and their read-back, which the
+derivative does not have yet.

@@ -10,7 +10,10 @@ RTL: release 1.0 at 1.4 GHz, and release 1.1, a 1.5 GHz grade on the kit as
 its late update left it, in the same outlines and with the same pins.
 Release 1.2 is revision 2 of that grade: a new class rule and ID.version 2,
 made by wiring alone on release 1.1's base layers with the spare cells that
-release 1.1 placed.
+release 1.1 placed. Release 1.3, in progress, is a W = 4 derivative of
+revision 2 at 1.4 GHz on the updated kit, with half the histogram banks a lane
+and its own smaller outline (37 macros): it has passed its first full
+sign-off and its RTL is frozen; its closure and release come later.
 
 ![The 1.5 GHz grade's routed top: lanes 0 to 2 beside the sampler strip, lane 3 under the notch, the memories and pin groups, and the top's own signal wiring on M2 to M7 (supply grid not drawn)](doc/images/prescreen_1500.png)
 
@@ -95,10 +98,76 @@ revision 2's from the grade's layouts after the change, with the same rules. Pat
 into the memories rest on their typical-only views and are estimates. Flat
 timing is the project's own check (runs/flat-timing.rst).
 
+## Release 1.3: the W = 4 derivative, first full pass
+
+Levels `lane_w4` (hardened, placed four times) and `prescreen_w4`, built
+from revision 2's patched RTL, model and bench with one more patch each
+(w4/; `make w4-src` applies them to copies). The RTL patch makes every
+constant sized at W = 8 follow W: the feed's word cut (eight 32-bit words a
+buffer word), its credits (8 a read) and a holding word so that a read can
+go early, the lane buffer (24 words), the block spacing (96 cycles) and
+ID 0x50530204. RTL freeze: commit `abd58cd` (w4/rtl.patch as of that
+commit). Figures from the whole sign-off of commit `b311b8a` (`make
+signoff-w4 SIGNOFF_FLAGS=--record`, development build, run 2 of the
+derivative; record runs/w4-first-pass.rst, excerpts
+runs/signoff/lane_w4.txt and prescreen_w4.txt):
+
+| figure | lane_w4 | prescreen_w4 |
+|---|---|---|
+| sign-off verdict | SIGNOFF PASS (27 checks) | SIGNOFF PASS (29 checks) |
+| cells, synthesized / placed logic / all placed | 25,173 / 28,306 / 60,041 | 18,613 / 33,077 / 167,224 |
+| outline at the freeze | 124.686 x 83.7 um, 10,436 um2 (62% from the first synthesis, 65.8% final) | L in 370 x 296 um (109,520 um2), notch 148 x 133.2 um |
+| setup WNS / TNS, SS | +37.5 ps / 0 | +55.8 ps / 0 |
+| setup, FF | +160.5 ps | +176.6 ps |
+| hold, FF / SS | +10.9 ps / +31.9 ps | +17.8 ps / +41.6 ps |
+| scan shift setup, SS | +3.77 ns | +6.56 ns |
+| router DRC / deck DRC | 0 / 0 | 60 router markers at the notch (listed) / 0 |
+| static drop (limit) | 0.90% (1.0%) | 0.93% (2.0%) |
+| cycles a block, latency (limits 96, 356) | 96.00, 353 | 96.00, 353 |
+| coverage, mutants, control mutants | 100%, 27 of 30, 20 of 20 | 100%, 29 of 30, 19 of 20 |
+
+Own checks on the pair (`make checks-w4`, same build): flat timing of the
+hierarchy +37.5 ps setup and +10.9 ps hold, scan shift through all 40
+chains, SLVT share and banned cells, the four-state reset check, the
+floorplan checks of both levels, and equivalence of the top's final netlist
+with the patched RTL passed; the lane's equivalence job gave no answer
+(listed below). The gap probe (10 to 20% source gaps) keeps latency at 352
+at most, and the cycle-budget probe gives 351 cycles on lanes 0 to 2 and
+353 on lane 3 in every block.
+
+![The W = 4 derivative's routed top: lanes 0 to 2 east of the sampler strip, lane 3 under the notch, sample buffers 2 and 3 stacked into the channel between lanes 1 and 2](doc/images/prescreen_w4.png)
+
+![The W = 4 lane: four pair banks along the north edge, four byte banks along the south edge, 108 pins on the west edge](doc/images/lane_w4.png)
+
+The pictures are drawn by `make pictures-w4` from the development build's
+layouts of the run above.
+
 ## Closed and open
 
 Closed:
 
+* Release 1.3, the W = 4 derivative, first full pass: both levels through
+  GDS and a whole sign-off, SIGNOFF PASS at both (figures above); RTL
+  frozen at `abd58cd`; outline stated in the specification (section
+  Release 1.3) and held as a die-area goal in the derivative's
+  configurations; the specification, interface and integration notes
+  carry the derivative's sections (cycles and latency budget at W = 4, R's
+  bound of 1,024 - W and the bypass-all setting h0_bypass = 0 with rep_fast
+  = 2,047 that holds at every W, the reach at W = 4, memories, sizes and
+  the floorplan's derivation), and the design review carries D1 to D4 and
+  the gap case G1, each with what covers it.
+* The derivative's function: the patched bench against the model at W = 4
+  (12 runs, 96.00 cycles a block, latency 353 of 356), with `stream` (65
+  blocks at full rate, each verdict once and in order) and `reach` (R's
+  bound reached by construction); the bench fails on revision 2's W = 8
+  RTL (`make w4-bench-bad`), its stream check on swapped reorder slots, its
+  reach check on a copy expecting 1,016, and its credit case on a feed
+  that ignores credits. The lane's three mutant survivors are settled (17
+  and 25 by the W = 4 lane unit bench on every seed, 10 by a bounded
+  equivalence proof), and the top's two are release 1.x's faults.
+* The feed's holding word (found by the derivative's bench: 10 to 20% source
+  gaps gave 357 to 361 cycles of latency without it; `make gap-probe-w4`
+  and `make gap-probe-w4-bad`).
 * Specification, interface note, integration and verification notes, and the
   design review with its findings after first sign-off, the findings of the
   release 1.0 review and the review of revision 2 (V1 to V5, each with what
@@ -168,6 +237,13 @@ Closed:
 
 Open:
 
+* Release 1.3 is not released: its closure, hand-off views and release run
+  follow. Its top keeps the router's 60 notch markers (listed in
+  signoff/pending as for the other tops).
+* @LANE_EQ@
+* The lane's hold at the fast corner is +10.9 ps alone and in flat timing;
+  the machine's notes warn of 4 to 6 ps lost in a hierarchy, which this
+  pass did not show.
 * The router reports 60 DRC markers on each top of the 1.5 GHz grade and on
   release 1.0's top, between the 30 verdict pins on the notch's inner edges
   and the notch, which it takes as an obstruction. Revision 2's routing did
@@ -197,7 +273,7 @@ equivalence tools, listed with their versions and steps in tools/README.rst.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench with coverage and mutants at both levels for release 1.x and for revision 2, revision 2's change after the grade's flows, the cycle-budget probe, the mutant cases and proofs, both levels of both grades through detailed routing, the router's DRC count, the early and layout sign-off groups, the floorplan checks and the equivalence proofs of release 1.0 |
+| `make ci` | the test command: testbench with coverage and mutants at both levels for release 1.x, for revision 2 and for the W = 4 derivative, the derivative's probes, bad-input checks and both levels through detailed routing with their floorplan checks, revision 2's change after the grade's flows, the cycle-budget probe, the mutant cases and proofs, both levels of both grades through detailed routing, the router's DRC count, the early and layout sign-off groups, the floorplan checks and the equivalence proofs of release 1.0 |
 | `make lane-final`, `make prescreen-final` | one level of release 1.0 from RTL to GDS into build/ |
 | `make lane_1500-final lane_1500-views`, `make prescreen_1500-final` | one level of the 1.5 GHz grade from RTL to GDS |
 | `make -j2 signoff` | every level of both grades to GDS, the kit update's ECO, revision 2's change, the whole sign-off of all eight configurations (one at a time; `SIGNOFF_FLAGS=--release` for the release bars), the own checks on the four pairs, the replacement table check and the seeded ECO test |
@@ -211,6 +287,11 @@ equivalence tools, listed with their versions and steps in tools/README.rst.
 | `make lane-unit-rev2`, `make lane-unit-rev2-bad` | the lane's unit test with revision 2's class rule on the patched RTL, and each rule on the other revision's lane, which must fail |
 | `make lane-unit`, `make lane-unit-mutants`, `make top-credit-mutant`, `make proofs` | the lane's unit test on three seeds, the same on a copy with mutant 110, the top's credit case on the RTL and on a copy with mutant 104, and the bounded equivalence proofs |
 | `make budget-probe` | the cycle budget of one block a lane, against the specification |
+| `make lane_w4-final lane_w4-views`, `make prescreen_w4-final` | one level of the W = 4 derivative from its patched RTL to GDS |
+| `make signoff-w4` | the whole sign-off of both derivative levels, one at a time, then their own checks (`make checks-w4`); not in `make ci` |
+| `make w4-bench`, `make w4-bench-bad`, `make w4-stream-bad`, `make w4-reach-bad`, `make w4-credit-mutant` | the derivative's bench, and its checks on bad inputs |
+| `make budget-probe-w4`, `make gap-probe-w4`, `make gap-probe-w4-bad`, `make lane-unit-w4`, `make lane-unit-w4-mutants`, `make proofs-w4` | the derivative's probes, lane unit bench, mutant cases and bounded equivalence proofs |
+| `make pictures-w4`, `make spares-lists-w4`, `make spares-check-w4` | the derivative's pictures and spare cell lists |
 | `make pictures`, `make pictures-1500` | the README's pictures |
 
 ## Repository
