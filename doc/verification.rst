@@ -495,7 +495,15 @@ which still counts them:
 
 The top's survivors are release 1.x's faults under this run's numbers: 15
 (``cdc_req.sv`` line 23) and 100 (the lost reset of u_feed2's ram_ce, in the
-derivative's feed with its holding word). @TOP_PROOFS@
+derivative's feed with its holding word). The bounded equivalence proofs run again on the
+derivative's own files (``make proofs-w4``): the feed with the mutant and
+the feed without it, ``feed #(.W(4))`` with its holding word, agree at the
+lane port for 96 cycles from any equal state (one minimum reset and two
+buffer words through the holding word end by cycle 36), and a copy whose
+ram_we loses its reset too fails at cycle 1; the mutated register block
+agrees with u_ahb for 200 steps, the design never reaches the state that
+tells them apart in 320, and with the echo cut the proof fails at step 67,
+as in release 1.x. Every cover is reached (``make proof-covers-w4``).
 
 Weaknesses
 ----------

@@ -105,6 +105,7 @@ w4_checks() {
   step lane-unit-w4 make lane-unit-w4
   step lane-unit-w4-mutants make lane-unit-w4-mutants
   step proofs-w4 make proofs-w4
+  step proof-covers-w4 make proof-covers-w4
   step w4-bench-bad make w4-bench-bad W4_BENCH_JOBS=2
   step w4-stream-bad make w4-stream-bad W4_BENCH_JOBS=2
   step w4-reach-bad make w4-reach-bad W4_BENCH_JOBS=2

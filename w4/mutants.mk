@@ -63,23 +63,31 @@ lane-unit-w4-mutants: w4-src
 	done; done
 	@echo "lane-unit-w4-mutants: mutants 17 and 25 caught on seeds 1 to 3"
 
-# LANE MUTANT 10
-# The proof's mutant holds word_first[21] at 0 in every cycle, as sign-off's
-# does. Each run is task:expected status, and an error, a time-out or an
-# undecided bound fails the target.
+# BOUNDED EQUIVALENCE PROOFS
+# Lane mutant 10 and top mutants 15 and 100 (release 1.x's 16 and 101), each
+# on mutated copies of the derivative's own RTL. Each run is
+# proof:task:expected status, and an error, a time-out or an undecided bound
+# fails the target. The tasks expected to fail give each proof a bad input
+# that it must reject.
 W4_PROOFS := $(W4_MUTANTS)/proofs
+W4_PROOF_MUTANTS = $(addprefix $(W4_PROOFS)/mutants/,buffer_first.sv feed_ce.sv feed_we.sv thresh_acked.sv)
+W4_PROOF_RUNS = buffer_first:mutant:PASS buffer_first:any_first:FAIL \
+    feed_ce:mutant:PASS feed_ce:write_reset:FAIL \
+    thresh_acked:mutant:PASS thresh_acked:condition:PASS thresh_acked:echo_cut:FAIL
+W4_PROOF_COVERS = buffer_first:reached:PASS feed_ce:reached:PASS thresh_acked:reached:PASS
 
 w4_proof_runs = failed=0; \
 	for run in $(1); do \
-	    task=$${run%%:*}; expected=$${run\#*:}; \
-	    rm -rf $(W4_PROOFS)/buffer_first_$$task; \
-	    (cd w4/proofs && sby -f buffer_first.sby $$task -d ../../$(W4_PROOFS)/buffer_first_$$task > /dev/null 2>&1); \
-	    status=$$(cut -d' ' -f1 $(W4_PROOFS)/buffer_first_$$task/status 2>/dev/null); \
-	    if [ "$$status" = "$$expected" ]; then echo "buffer_first $$task: $$status as expected"; \
-	    else echo "buffer_first $$task: $${status:-no status}, expected $$expected"; failed=1; fi; \
+	    proof=$${run%%:*}; rest=$${run\#*:}; task=$${rest%%:*}; expected=$${rest\#*:}; \
+	    rm -rf $(W4_PROOFS)/$${proof}_$$task; \
+	    (cd w4/proofs && sby -f $$proof.sby $$task -d ../../$(W4_PROOFS)/$${proof}_$$task > /dev/null 2>&1); \
+	    status=$$(cut -d' ' -f1 $(W4_PROOFS)/$${proof}_$$task/status 2>/dev/null); \
+	    if [ "$$status" = "$$expected" ]; then echo "$$proof $$task: $$status as expected"; \
+	    else echo "$$proof $$task: $${status:-no status}, expected $$expected"; failed=1; fi; \
 	done; \
 	exit $$failed
 
+# Lane mutant 10 holds word_first[21] at 0 in every cycle, as sign-off's does.
 $(W4_PROOFS)/mutants/buffer_first.sv: $(W4_SRC)/applied
 	mkdir -p $(dir $@)
 	perl -0pe 's/^module lane_buffer #\(/module lane_buffer_mutant #(/m or die; \
@@ -87,8 +95,36 @@ $(W4_PROOFS)/mutants/buffer_first.sv: $(W4_SRC)/applied
 	    $(W4_SRC)/rtl/lane_buffer.sv > $@.tmp
 	mv $@.tmp $@
 
-proofs-w4: w4-src $(W4_PROOFS)/mutants/buffer_first.sv
-	@$(call w4_proof_runs,mutant:PASS any_first:FAIL)
+# Top mutant 100 drops the reset of ram_ce. The bad input drops ram_we's as
+# well, so the extra access in reset can be a write.
+$(W4_PROOFS)/mutants/feed_ce.sv: $(W4_SRC)/applied
+	mkdir -p $(dir $@)
+	perl -0pe 's/^module feed #\(/module feed_mutant #(/m or die; \
+	    s/(    if \(!rst_core_n\) begin\n)      ram_ce <= 1'"'"'b0;\n/$$1      ram_ce <= write_low || write_high || read_go;\n/ or die' \
+	    $(W4_SRC)/rtl/feed.sv > $@.tmp
+	mv $@.tmp $@
 
-proof-covers-w4: w4-src $(W4_PROOFS)/mutants/buffer_first.sv
-	@$(call w4_proof_runs,reached:PASS)
+$(W4_PROOFS)/mutants/feed_we.sv: $(W4_SRC)/applied
+	mkdir -p $(dir $@)
+	perl -0pe 's/^module feed #\(/module feed_mutant #(/m or die; \
+	    s/(    if \(!rst_core_n\) begin\n)      ram_ce <= 1'"'"'b0;\n      ram_we <= 1'"'"'b0;\n/$$1      ram_ce <= write_low || write_high || read_go;\n      ram_we <= write_low || write_high;\n/ or die' \
+	    $(W4_SRC)/rtl/feed.sv > $@.tmp
+	mv $@.tmp $@
+
+# Top mutant 15 takes acked as ack_seen alone. Only u_thresh carries it, so
+# the register block is written too, renamed, with that instance switched.
+$(W4_PROOFS)/mutants/thresh_acked.sv: $(W4_SRC)/applied
+	mkdir -p $(dir $@)
+	perl -0pe 's/^module cdc_req \(/module cdc_req_mutant (/m or die; \
+	    s/  assign acked = req && ack_seen;/  assign acked = ack_seen;/ or die' \
+	    $(W4_SRC)/rtl/cdc_req.sv > $@.tmp
+	perl -0pe 's/^module ahb_regs #\(/module ahb_regs_mutant #(/m or die; \
+	    s/^  cdc_req u_thresh \(/  cdc_req_mutant u_thresh (/m or die' \
+	    $(W4_SRC)/rtl/ahb_regs.sv >> $@.tmp
+	mv $@.tmp $@
+
+proofs-w4: w4-src $(W4_PROOF_MUTANTS)
+	@$(call w4_proof_runs,$(W4_PROOF_RUNS))
+
+proof-covers-w4: w4-src $(W4_PROOF_MUTANTS)
+	@$(call w4_proof_runs,$(W4_PROOF_COVERS))
