@@ -60,10 +60,21 @@ $(EQ_PRESCREEN)/in/ref.v: $(PRESCREEN_RTL_FILES) $(LANE_LIB_SLOW)
 
 # JOBS
 # Only exit 0 is a proof. Exit 2 (no answer) can hide a real difference.
+# EQ_JOB_lane=lane_w4 takes the W = 4 derivative's lane job.
+EQ_JOB_lane ?= lane
+EQ_JOB_prescreen ?= prescreen
+
+# The derivative's lane job lets an x of the reference take any value, so it
+# stops if the reference holds other x than the input buffer's two reads past
+# its last word.
+EQ_X_FINDINGS_lane_w4 = x u_buffer.head_data|x Index in lane|x u_buffer.head_first
+
 # $(call eq_job,LEVEL,FOLDER,NETLIST,LIBRARIES)
 define eq_job
+	$(if $(EQ_X_FINDINGS_$(EQ_JOB_$(1))),test "$$(grep '^x ' $(2)/in/ref.findings | paste -sd'|')" \
+	    = "$(EQ_X_FINDINGS_$(EQ_JOB_$(1)))" || { echo "the reference of $(1) holds x that $(EQ_JOB_$(1)) does not allow"; exit 1; })
 	$(PYTHON) scripts/drop_ports.py $(3) $(2)/in/net.v --top $(1) --port scan_out
-	sed "s#@LIBS@#$(call quoted_list,$(4))#" tools/eqcheck_$(1).yaml > $(2)/job.yaml
+	sed "s#@LIBS@#$(call quoted_list,$(4))#" tools/eqcheck_$(EQ_JOB_$(1)).yaml > $(2)/job.yaml
 	rm -rf $(2)/out
 	@mkdir -p $(2)/out
 	cd $(2) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
