@@ -60,7 +60,7 @@ CHECKS_W4_VARIABLES = CHECKS=$(CHECKS_W4) \
     FLAT_SIGNOFF_lane=build/signoff/lane_w4 FLAT_SIGNOFF_prescreen=build/signoff/prescreen_w4 \
     PRESCREEN_CLOCK_TREE=1 \
     LANE_EQ_NETLIST=$(CHECKS_W4)/views/lane.v PRESCREEN_EQ_NETLIST=$(CHECKS_W4)/views/prescreen.v \
-    EQ_SYNTH_lane=$(CHECKS_W4_LANE)/synth.v EQ_SYNTH_prescreen=$(CHECKS_W4_TOP)/synth.v \
+    EQ_SYNTH_lane=$(CHECKS_W4_LANE)/synth.v EQ_SYNTH_prescreen=$(CHECKS_W4_TOP)/synth.v EQ_JOB_lane=lane_w4 \
     LANE_RTL_FILES="$(sort $(LANE_W4_RTL))" PRESCREEN_RTL_FILES="$(sort $(W4_PRESCREEN_RTL))" \
     XPROP_RTL="$(sort $(patsubst rtl/%,$(W4_SRC)/rtl/%,$(wildcard rtl/*.sv)))" XPROP_BUILD=$(CHECKS_W4)/xprop \
     EQ_ROOT=$(realpath $(dir $(CHECKS_W4)))/$(notdir $(CHECKS_W4))
