@@ -533,6 +533,11 @@ Weaknesses
 * A register read directly behind a write to the same register, and an
   interrupt event meeting a write-one-to-clear in one cycle, are not checked;
   the second cannot be reached from the ports.
+* The derivative's lane equivalence job lets the reference's x take any
+  value, so the input buffer's outputs at pointer values 24 to 31 go
+  uncompared. The job stops if the reference holds any other x (seen to
+  stop on the top's reference, whose x are elsewhere). That the pointers
+  never reach 24 rests on the RTL.
 * In the derivative, the holding word's rule (no read data arrives while the
   holding word is full and the shift register is busy) rests on the
   two-cycle read and W <= 8, and is checked by the gap probe alone.

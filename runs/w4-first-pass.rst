@@ -128,7 +128,11 @@ all 40 chains; SLVT share and banned cells; and the four-state reset
 check, the floorplan checks (lane 21 items, top 28) and the top's
 equivalence (exit 0), the last three in a second call after the lane's
 equivalence job had stopped the first without an answer (exit 2 after 480
-s, 591 registers without a partner).
+s, 591 registers without a partner). The reference reads x past the
+24-word buffer's last word, and under golden_x free no power-up state with
+a pointer of 24 or more can match it. With the derivative's own job
+(golden_x dont_care, stopped if the reference holds any other x) the lane's
+equivalence passed in 5 s in a third call (commit ``be1c735``).
 
 Unchecked here: the hand-off views and their read-back, which the
 derivative does not have yet.

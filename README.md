@@ -129,9 +129,11 @@ runs/signoff/lane_w4.txt and prescreen_w4.txt):
 Own checks on the pair (`make checks-w4`, same build): flat timing of the
 hierarchy +37.5 ps setup and +10.9 ps hold, scan shift through all 40
 chains, SLVT share and banned cells, the four-state reset check, the
-floorplan checks of both levels, and equivalence of the top's final netlist
-with the patched RTL passed; the lane's equivalence job gave no answer
-(listed below). The gap probe (10 to 20% source gaps) keeps latency at 352
+floorplan checks of both levels, and equivalence of both final netlists
+with the patched RTL passed. The lane's equivalence first gave no answer
+(exit 2), since the reference reads x past the 24-word buffer's last word;
+its own job lets those x take any value and stops on any other x, and then
+passed (tools/README.rst). The gap probe (10 to 20% source gaps) keeps latency at 352
 at most, and the cycle-budget probe gives 351 cycles on lanes 0 to 2 and
 353 on lane 3 in every block.
 
@@ -240,7 +242,9 @@ Open:
 * Release 1.3 is not released: its closure, hand-off views and release run
   follow. Its top keeps the router's 60 notch markers (listed in
   signoff/pending as for the other tops).
-* @LANE_EQ@
+* The lane's equivalence leaves the input buffer's outputs at pointer
+  values 24 to 31 uncompared; that they are never reached rests on the RTL
+  (both pointers reset to 0 and wrap at 23), not on a proof.
 * The lane's hold at the fast corner is +10.9 ps alone and in flat timing;
   the machine's notes warn of 4 to 6 ps lost in a hierarchy, which this
   pass did not show.
