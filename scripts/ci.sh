@@ -49,6 +49,47 @@ step kit-update make kit-update
 # background that read them.
 step w4-src make w4-src
 
+# W = 4 DERIVATIVE
+# Its function checks on the patched RTL, model and bench, its probes, bench
+# and lane unit checks with their bad inputs, and both levels through
+# detailed routing with the router's DRC count and the floorplan checks, in
+# four chains beside the rest.
+w4_function() {
+  step function-prescreen_w4 signoff run signoff/prescreen_w4.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/prescreen_w4.function
+  step function-lane_w4 signoff run signoff/lane_w4.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/lane_w4.function
+}
+w4_function > build/ci/w4_function.result &
+
+w4_checks() {
+  step budget-probe-w4 make budget-probe-w4
+  step gap-probe-w4 make gap-probe-w4
+  step gap-probe-w4-bad make gap-probe-w4-bad
+  step lane-unit-w4 make lane-unit-w4
+  step lane-unit-w4-mutants make lane-unit-w4-mutants
+  step proofs-w4 make proofs-w4
+  step proof-covers-w4 make proof-covers-w4
+  step w4-bench-bad make w4-bench-bad W4_BENCH_JOBS=2
+  step w4-stream-bad make w4-stream-bad W4_BENCH_JOBS=2
+}
+w4_checks > build/ci/w4_checks.result &
+
+w4_bad_inputs() {
+  step w4-reach-bad make w4-reach-bad W4_BENCH_JOBS=2
+  step w4-credit-mutant make w4-credit-mutant W4_BENCH_JOBS=2
+}
+w4_bad_inputs > build/ci/w4_bad_inputs.result &
+
+w4_layout() {
+  step flow-lane_w4 make lane_w4-final lane_w4-views
+  step router-drc-lane_w4 python3 -B scripts/router_drc.py build/lane_w4/orfs/reports/asap7/lane/base/5_route_drc.rpt
+  step floorplan-lane_w4 make check-floorplan-lane_w4
+  step flow-prescreen_w4 make prescreen_w4-final
+  step router-drc-prescreen_w4 python3 -B scripts/router_drc.py build/prescreen_w4/reports/asap7/prescreen/base/5_route_drc.rpt
+  step floorplan-prescreen_w4 make check-floorplan-prescreen_w4
+  step floorplan-w4-test make check-floorplan-w4-test
+}
+w4_layout > build/ci/w4_layout.result &
+
 # FUNCTION
 # The mutant copy and the proofs run on one or two threads beside the
 # testbench runs.
@@ -86,43 +127,6 @@ grade() {
   step router-drc-prescreen_1500_rev2 python3 -B scripts/router_drc.py build/rev2/prescreen/route_drc.rpt
 }
 grade > build/ci/grade.result &
-
-# W = 4 DERIVATIVE
-# Its function checks on the patched RTL, model and bench, its probes, bench
-# and lane unit checks with their bad inputs, and both levels through
-# detailed routing with the router's DRC count and the floorplan checks, in
-# three chains beside the rest.
-w4_function() {
-  step function-prescreen_w4 signoff run signoff/prescreen_w4.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/prescreen_w4.function
-  step function-lane_w4 signoff run signoff/lane_w4.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/lane_w4.function
-}
-w4_function > build/ci/w4_function.result &
-
-w4_checks() {
-  step budget-probe-w4 make budget-probe-w4
-  step gap-probe-w4 make gap-probe-w4
-  step gap-probe-w4-bad make gap-probe-w4-bad
-  step lane-unit-w4 make lane-unit-w4
-  step lane-unit-w4-mutants make lane-unit-w4-mutants
-  step proofs-w4 make proofs-w4
-  step proof-covers-w4 make proof-covers-w4
-  step w4-bench-bad make w4-bench-bad W4_BENCH_JOBS=2
-  step w4-stream-bad make w4-stream-bad W4_BENCH_JOBS=2
-  step w4-reach-bad make w4-reach-bad W4_BENCH_JOBS=2
-  step w4-credit-mutant make w4-credit-mutant W4_BENCH_JOBS=2
-}
-w4_checks > build/ci/w4_checks.result &
-
-w4_layout() {
-  step flow-lane_w4 make lane_w4-final lane_w4-views
-  step router-drc-lane_w4 python3 -B scripts/router_drc.py build/lane_w4/orfs/reports/asap7/lane/base/5_route_drc.rpt
-  step floorplan-lane_w4 make check-floorplan-lane_w4
-  step flow-prescreen_w4 make prescreen_w4-final
-  step router-drc-prescreen_w4 python3 -B scripts/router_drc.py build/prescreen_w4/reports/asap7/prescreen/base/5_route_drc.rpt
-  step floorplan-prescreen_w4 make check-floorplan-prescreen_w4
-  step floorplan-w4-test make check-floorplan-w4-test
-}
-w4_layout > build/ci/w4_layout.result &
 
 # LANE LAYOUT
 step flow-lane make lane-final lane-views
