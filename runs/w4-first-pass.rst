@@ -36,7 +36,7 @@ Lane
      - 0
    * - l2
      - patched RTL, 124.686 x 83.7 um from its first synthesis
-     - -26.1 (report), +58.3 (after repair)
+     - -26.1 in the stage report (3.7% of the period), +58.3 by the repair hook's own estimate
      - +33.9
      - +37.5 / +10.9, drop 0.90%
      - 0
@@ -133,6 +133,16 @@ s, 591 registers without a partner). The reference reads x past the
 a pointer of 24 or more can match it. With the derivative's own job
 (golden_x dont_care, stopped if the reference holds any other x) the lane's
 equivalence passed in 5 s in a third call (commit ``be1c735``).
+
+Run 3 (commit ``4d02c22``, 32 minutes with the own checks) repeated the
+whole sign-off after the outline joined the configurations as die-area
+goals, without ``--record``, so that the record check compared every figure
+with run 2's. Every figure came out the same, and the goals and record
+checks passed; the own checks of the pair passed in one call, the lane's
+equivalence among them (excerpts in runs/signoff/ are from this run)::
+
+  SIGNOFF PASS lane_w4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS prescreen_w4: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Unchecked here: the hand-off views and their read-back, which the
 derivative does not have yet.

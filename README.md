@@ -109,12 +109,14 @@ go early, the lane buffer (24 words), the block spacing (96 cycles) and
 ID 0x50530204. RTL freeze: commit `abd58cd` (w4/rtl.patch as of that
 commit). Figures from the whole sign-off of commit `b311b8a` (`make
 signoff-w4 SIGNOFF_FLAGS=--record`, development build, run 2 of the
-derivative; record runs/w4-first-pass.rst, excerpts
+derivative), repeated with the same figures by run 3 of commit `4d02c22`
+with the outline as a die-area goal and the record check comparing (lane 29
+checks, top 30; record runs/w4-first-pass.rst, excerpts of run 3 in
 runs/signoff/lane_w4.txt and prescreen_w4.txt):
 
 | figure | lane_w4 | prescreen_w4 |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS (27 checks) | SIGNOFF PASS (29 checks) |
+| sign-off verdict | SIGNOFF PASS (27 checks; 29 in run 3) | SIGNOFF PASS (29 checks; 30 in run 3) |
 | cells, synthesized / placed logic / all placed | 25,173 / 28,306 / 60,041 | 18,613 / 33,077 / 167,224 |
 | outline at the freeze | 124.686 x 83.7 um, 10,436 um2 (62% from the first synthesis, 65.8% final) | L in 370 x 296 um (109,520 um2), notch 148 x 133.2 um |
 | setup WNS / TNS, SS | +37.5 ps / 0 | +55.8 ps / 0 |
@@ -125,8 +127,10 @@ runs/signoff/lane_w4.txt and prescreen_w4.txt):
 | static drop (limit) | 0.90% (1.0%) | 0.93% (2.0%) |
 | cycles a block, latency (limits 96, 356) | 96.00, 353 | 96.00, 353 |
 | coverage, mutants, control mutants | 100%, 27 of 30, 20 of 20 | 100%, 29 of 30, 19 of 20 |
+| SLVT share (limit 32%), banned cells | 6.7%, 0 | 6.7%, 0 |
+| spare cells | 270 in 3 groups | 300 in 10 groups |
 
-Own checks on the pair (`make checks-w4`, same build): flat timing of the
+Own checks on the pair (`make checks-w4`, in run 3): flat timing of the
 hierarchy +37.5 ps setup and +10.9 ps hold, scan shift through all 40
 chains, SLVT share and banned cells, the four-state reset check, the
 floorplan checks of both levels, and equivalence of both final netlists
