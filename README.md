@@ -229,17 +229,17 @@ Closed:
   2, 225 on lane 3; `make budget-probe`).
 * Hand-off views of release 1.0, release 1.1 and revision 2 with their
   checks (`make handoff`).
-* The landing checks (`make ci`): 32 passed, 0 failed, 3 listed (the
-  router markers of the three tops, found again in this run) in a clean
-  clone of commit `531780e` with an empty HOME, in 26 minutes on an
-  otherwise idle machine (runs/release-1.2.rst). They include revision 2's
-  function checks (the patched bench with coverage and mutants at both
-  levels, the patched bench on release 1.1's RTL, and the lane's unit bench
-  with each class rule) and revision 2's change itself (`make rev2` after
-  the grade's flows, about 2 minutes), besides release 1.0's and 1.1's
-  steps. The run's first step checks for 16 GB free under build/ (the run
-  left 11 GB there): the landing run of `f38a44e` stopped with a full disk
-  in its layout steps, beside build folders of earlier runs.
+* The landing checks (`make ci`): 52 passed, 0 failed, 4 listed (the
+  router markers of the four tops) in a clean clone of commit `dd09d8a`
+  with an empty HOME, in 26 minutes on an otherwise idle machine. Besides
+  release 1.0's and 1.1's steps and revision 2's function checks and
+  change, they run the W = 4 derivative: its bench with coverage and
+  mutants at both levels, its probes, lane unit and mutant cases, bounded
+  proofs and bad-input checks, and both levels through detailed routing
+  with their router DRC counts and floorplan checks. The derivative's whole
+  sign-off and own checks (`make signoff-w4`) run outside CI (32 minutes).
+  The run's first step checks for 20 GB free under build/ (this run left 16
+  GB there).
 
 Open:
 
