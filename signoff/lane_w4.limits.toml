@@ -26,3 +26,8 @@ macro_mw = { fakeregfile_64x64 = 1.5, fakeregfile_128x64 = 2.0 }   # at 1.4 GHz,
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# OUTLINE AT THE DERIVATIVE'S RTL FREEZE
+[[goal]]
+figure = "die_area_um2"            # 124.686 x 83.7 um: 62% utilization from the first synthesis, near 1.5:1
+max = 10437

@@ -72,7 +72,3 @@ output_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# OUTLINE AT THE DERIVATIVE'S RTL FREEZE
-[[goal]]
-figure = "die_area_um2"            # 124.686 x 83.7 um, 62% of the core from the first synthesis
-max = 10437

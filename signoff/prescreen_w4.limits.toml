@@ -90,3 +90,8 @@ max = 96.0
 [[goal]]
 figure = "bench_verdict_latency_cycles"    # after a block's last intake beat, without contention
 max = 356
+
+# OUTLINE AT THE DERIVATIVE'S RTL FREEZE
+[[goal]]
+figure = "die_area_um2"            # bounding box of the L, 370 x 296 um, 1.25:1
+max = 109520

@@ -125,7 +125,3 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[7]", "ahb_hwdata[15]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "AHB-Lite tells NONSEQ from SEQ by htrans[0], which a subordinate without wait states does not need, and no register has a field at write data bits 7, 15 or 27 to 31"
 
-# OUTLINE AT THE DERIVATIVE'S RTL FREEZE
-[[goal]]
-figure = "die_area_um2"            # bounding box of the L, 370 x 296 um, notch 148 x 133.2 um
-max = 109520
