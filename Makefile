@@ -66,11 +66,13 @@ signoff-prescreen_1500: prescreen_1500-final
 
 # The whole sign-off: both frozen levels, the kit update's ECO at both
 # levels with its own configurations, both levels of the 1.5 GHz grade and
-# both of its revision 2, then the project's own checks on the four pairs,
-# the replacement table and the ECO's seeded test.
+# both of its revision 2, both levels of the W = 4 derivative, then the
+# project's own checks on the five pairs, the replacement table and the ECO's
+# seeded test.
 signoff: signoff-lane signoff-prescreen signoff-lane-eco signoff-prescreen-eco \
-    signoff-lane_1500 signoff-prescreen_1500 signoff-lane_1500_rev2 signoff-prescreen_1500_rev2 .WAIT \
-    checks checks-eco checks-rev2 eco-table-check eco-test eco-test-signoff
+    signoff-lane_1500 signoff-prescreen_1500 signoff-lane_1500_rev2 signoff-prescreen_1500_rev2 \
+    signoff-lane_w4 signoff-prescreen_w4 .WAIT \
+    checks checks-eco checks-rev2 checks-w4 eco-table-check eco-test eco-test-signoff
 
 early: lane-place prescreen-place
 	signoff run signoff/lane.toml --early build/lane/lane_placed.def --out build/signoff/lane.early
