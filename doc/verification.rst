@@ -536,8 +536,10 @@ Weaknesses
 * The derivative's lane equivalence job lets the reference's x take any
   value, so the input buffer's outputs at pointer values 24 to 31 go
   uncompared. The job stops if the reference holds any other x (seen to
-  stop on the top's reference, whose x are elsewhere). That the pointers
-  never reach 24 rests on the RTL.
+  stop on the top's reference, whose x are elsewhere). The pointers never
+  reach 24: ``make proofs-w4`` proves by induction that both pointers of the
+  patched buffer stay below 24 from reset (w4/proofs, section Buffer
+  pointers), and the same proof fails on a copy that wraps write_ptr at 24.
 * In the derivative, the holding word's rule (no read data arrives while the
   holding word is full and the shift register is busy) rests on the
   two-cycle read and W <= 8, and is checked by the gap probe alone.

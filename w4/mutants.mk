@@ -68,13 +68,17 @@ lane-unit-w4-mutants: w4-src
 # on mutated copies of the derivative's own RTL. Each run is
 # proof:task:expected status, and an error, a time-out or an undecided bound
 # fails the target. The tasks expected to fail give each proof a bad input
-# that it must reject.
+# that it must reject. buffer_pointers proves by induction that the lane
+# buffer's pointers stay below its depth of 24.
 W4_PROOFS := $(W4_MUTANTS)/proofs
-W4_PROOF_MUTANTS = $(addprefix $(W4_PROOFS)/mutants/,buffer_first.sv feed_ce.sv feed_we.sv thresh_acked.sv)
+W4_PROOF_MUTANTS = $(addprefix $(W4_PROOFS)/mutants/,buffer_first.sv feed_ce.sv feed_we.sv thresh_acked.sv \
+    buffer_wrap24.sv)
 W4_PROOF_RUNS = buffer_first:mutant:PASS buffer_first:any_first:FAIL \
     feed_ce:mutant:PASS feed_ce:write_reset:FAIL \
-    thresh_acked:mutant:PASS thresh_acked:condition:PASS thresh_acked:echo_cut:FAIL
-W4_PROOF_COVERS = buffer_first:reached:PASS feed_ce:reached:PASS thresh_acked:reached:PASS
+    thresh_acked:mutant:PASS thresh_acked:condition:PASS thresh_acked:echo_cut:FAIL \
+    buffer_pointers:bound:PASS buffer_pointers:wrap24:FAIL
+W4_PROOF_COVERS = buffer_first:reached:PASS feed_ce:reached:PASS thresh_acked:reached:PASS \
+    buffer_pointers:reached:PASS
 
 w4_proof_runs = failed=0; \
 	for run in $(1); do \
@@ -121,6 +125,14 @@ $(W4_PROOFS)/mutants/thresh_acked.sv: $(W4_SRC)/applied
 	perl -0pe 's/^module ahb_regs #\(/module ahb_regs_mutant #(/m or die; \
 	    s/^  cdc_req u_thresh \(/  cdc_req_mutant u_thresh (/m or die' \
 	    $(W4_SRC)/rtl/ahb_regs.sv >> $@.tmp
+	mv $@.tmp $@
+
+# The pointer proof's bad input lets write_ptr reach 24 before it wraps. The
+# copy keeps the module's name because it replaces the buffer in its task.
+$(W4_PROOFS)/mutants/buffer_wrap24.sv: $(W4_SRC)/applied
+	mkdir -p $(dir $@)
+	perl -0pe 's/write_ptr <= \(write_ptr == POINTER_BITS'"'"'\(DEPTH - 1\)\)/write_ptr <= (write_ptr == POINTER_BITS'"'"'(DEPTH))/ or die' \
+	    $(W4_SRC)/rtl/lane_buffer.sv > $@.tmp
 	mv $@.tmp $@
 
 proofs-w4: w4-src $(W4_PROOF_MUTANTS)

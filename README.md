@@ -246,9 +246,6 @@ Open:
 * Release 1.3 is not released: its closure, hand-off views and release run
   follow. Its top keeps the router's 60 notch markers (listed in
   signoff/pending as for the other tops).
-* The lane's equivalence leaves the input buffer's outputs at pointer
-  values 24 to 31 uncompared; that they are never reached rests on the RTL
-  (both pointers reset to 0 and wrap at 23), not on a proof.
 * The lane's hold at the fast corner is +10.9 ps alone and in flat timing;
   the machine's notes warn of 4 to 6 ps lost in a hierarchy, which this
   pass did not show.
