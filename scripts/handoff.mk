@@ -310,3 +310,46 @@ spares-check-rev2: $(REV2_LANE)/lane.def $(REV2_TOP)/prescreen.def
 	diff -u doc/spares_lane_1500_rev2.rst $(HANDOFF_REV2)/spares_lane.rst
 	diff -u doc/spares_prescreen_1500_rev2.rst $(HANDOFF_REV2)/spares_prescreen.rst
 	@echo "PASS spares: the integration notes list revision 2's spare cells, those in use among them"
+
+# W = 4 DERIVATIVE
+# The same views and checks from the derivative's final layouts, in their own
+# folder, at its period and on the updated kit with all three thresholds.
+# The lane's abstract is checked against the pin placement of the
+# derivative's own floorplan.
+HANDOFF_W4 = build/handoff_w4
+HANDOFF_W4_LANE = $(HANDOFF_W4)/stage/lane
+HANDOFF_W4_TOP = $(HANDOFF_W4)/stage/prescreen
+HANDOFF_W4_PINS = $(LANE_W4_RESULTS)/3_2_place_iop.tcl
+HANDOFF_W4_STAGED = $(HANDOFF_W4_LANE)/lane.odb $(HANDOFF_W4_LANE)/lane.gds $(HANDOFF_W4_LANE)/lane.spef \
+    $(HANDOFF_W4_TOP)/prescreen.odb $(HANDOFF_W4_TOP)/prescreen.gds $(HANDOFF_W4_TOP)/prescreen.spef \
+    $(HANDOFF_W4_PINS) $(ECO_BANNED)
+
+.PHONY: handoff-w4
+ifndef HANDOFF_GRADE
+handoff: handoff-w4
+endif
+
+handoff-w4: $(HANDOFF_W4_STAGED) spares-check-w4
+	CLK_CORE_PERIOD=$(LANE_W4_PERIOD) $(MAKE) $(addprefix -o ,$(HANDOFF_W4_STAGED)) handoff handoff-test \
+	    HANDOFF_GRADE=w4 HANDOFF=$(HANDOFF_W4) LANE_ECO=$(HANDOFF_W4_LANE) PRESCREEN_ECO=$(HANDOFF_W4_TOP) \
+	    LANE_ECO_VTS="RVT LVT SLVT" HANDOFF_LANE_PINS=$(HANDOFF_W4_PINS)
+
+$(HANDOFF_W4_LANE)/lane.odb: build/lane_w4/lane_final.gds
+	@mkdir -p $(@D)
+	cp $(LANE_W4_RESULTS)/6_final.odb $@
+
+$(HANDOFF_W4_LANE)/lane.gds: build/lane_w4/lane_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_W4_TOP)/prescreen.odb: build/prescreen_w4/final.gds
+	@mkdir -p $(@D)
+	cp $(PRESCREEN_W4_RESULTS)/6_final.odb $@
+
+# The top's stream holds the lanes', which its flow merges.
+$(HANDOFF_W4_TOP)/prescreen.gds: build/prescreen_w4/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_W4)/stage/%.spef: $(HANDOFF_W4)/stage/%.odb $(ECO_RCX_RULES)
+	$(call eco_extract,$<,$(ECO_RCX_RULES),$@)
