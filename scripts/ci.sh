@@ -87,6 +87,7 @@ w4_layout() {
   step router-drc-prescreen_w4 python3 -B scripts/router_drc.py build/prescreen_w4/reports/asap7/prescreen/base/5_route_drc.rpt
   step floorplan-prescreen_w4 make check-floorplan-prescreen_w4
   step floorplan-w4-test make check-floorplan-w4-test
+  step handoff-w4 make handoff-w4
 }
 w4_layout > build/ci/w4_layout.result &
 
