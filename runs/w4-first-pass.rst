@@ -36,10 +36,34 @@ Lane
      - 0
    * - l2
      - patched RTL, 124.686 x 83.7 um from its first synthesis
-     - -26.1 in the stage report (3.7% of the period), +58.3 by the repair hook's own estimate
+     - +58.3 after the repair hook (-26.1 in the stage report, written before the hook)
      - +33.9
      - +37.5 / +10.9, drop 0.90%
      - 0
+
+Placed timing of l2
+~~~~~~~~~~~~~~~~~~~
+
+The placement stage report gave -26.1 ps (TNS -136 ps) and the repair hook
++58.3 ps on what looked like one placed database. Both come from the same
+timer with the same libraries, corners and wire estimate, but they time two
+netlists. The flow writes its stage report after legalisation and only then
+sources the hook (POST_DETAIL_PLACE_TCL), whose timing repair resized 4,712
+cells (3,784 of them to another threshold), added 56 buffers and removed
+67. The hook's figure is that of the saved placed database, which the clock
+tree step starts from. Rebuilt in one scratch session from the resized
+placement (build/w4/finding2), the two figures came out again as -26.14 and
++58.30 ps. The other suspects were changed one at a time on the placed
+database and moved it by less than a picosecond: slow corner alone 0 ps,
+the platform's wire values -0.1 ps, reloading the written database +0.3 ps.
+Clocks are ideal at placement in both.
+
+The hook's figure matches sign-off. After the tree, with propagated clocks
+and no further setup repair, the database reads +37.5 ps, which is the
+lane's sign-off figure (+37.5 ps at SS), and the tree cost the 16 to 21 ps
+that the hook's margin allows for. The judgment that l2's placement was
+close enough to go on to the tree and routing rests on +58.3 ps, and the
+stage report is not used as a placed figure in these records.
 
 The stand-in told us the floorplan works before the RTL patch existed: the
 lane's ports are release 1.0's apart from smp_data, and its four bank columns
@@ -83,6 +107,65 @@ overflow on 7 edges (M3 and M6, none above 100% of the die), the tightest at
 the east pin face of sample buffer 1. Detailed routing left only the router's
 60 markers between the verdict pins and the notch, as on every top before
 (listed in signoff/pending).
+
+Congestion at sample buffer 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We read t2's congestion report at the end of global routing and the cells
+around the tightest area, (73.0, 130.0) to (75.2, 132.2) um at 105% of what
+detailed routing can fill. Sample buffer 1 spans x 39.0 to 72.2 and y 112.1
+to 158.9, mirrored, so all its pins are on the east face, one on every M4
+track: read data over y 112.2 to 124.4 and write data over y 131.7 to 143.9.
+The 7 edges lie in the 15 um channel between that face and lane 1, at the
+lower end of the write data pins: 4 on M3, where feed 1's nets run along the
+face, and 3 on M6, the lowest free horizontal layer over the buffer, which
+blocks M1 to M4. The channel's cells fill 48% of it beside buffer 1 against
+19% beside buffer 0, and 3,288 cells stand west of buffer 1 (the intake and
+sampler, 301 input buffers and 832 hold buffers), whose data cross the
+buffer to feed 1's write registers.
+
+Two floorplan changes were tried from t2's netlist, each in a scratch run
+to the end of global routing with an uncommitted edit of the floorplan
+scripts (build/w4/trial_gap, since removed; trial b's logs are kept in
+build/w4/finding3), and a third could not run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - edges after the first routes' iterations
+     - edges at the end of global routing
+     - tightest area
+   * - t2
+     - as built
+     - 7
+     - 7
+     - (73.0, 130.0), 105%
+   * - a
+     - 20 um between the buffers' pins and the lanes, in place of 15
+     - 24 (20 on M6)
+     - 41
+     - (67.3, 131.1), 108%, the same face moved west
+   * - b
+     - intake pins on the north 55% of the west edge, so that the intake
+       sits in the 46 um gap between buffers 1 and 0
+     - 6
+     - 103
+     - (74.1, 139.1), 106%, the same face
+   * - c
+     - placement blockage west of buffer 1
+     - 
+     - 
+     - stopped in detailed placement, since the blockage covers the fixed
+       taps and row-end cells
+
+The hot spot follows the buffer's pin face, not the strip's width or the
+intake's place. It comes from 512 data pins packed on one face of the
+macro, which the sample buffers' model has, with feed 1's registers wired
+into it from both sides. Neither change helped, so t2's floorplan stays.
+Detailed routing clears all 7 edges with no marker near the buffer, and
+sign-off's routing and drc checks pass on the layout.
 
 Sign-off
 --------
