@@ -382,3 +382,47 @@ The gap case (G1) was found later, by the derivative's testbench.
        limit of 356 holds with them.
      - derivative bench ``random``; ``make gap-probe-w4`` (worst 352) and
        ``make gap-probe-w4-bad`` (357 to 361 without the holding word)
+
+Findings after the derivative's first full pass
+-----------------------------------------------
+
+A reading of the derivative's first-pass records and reports, before its
+release run, found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The lane's equivalence leaves the input buffer's outputs at pointer
+       values 24 to 31 uncompared, and that the pointers never reach 24
+       rested on reading the RTL.
+     - minor
+     - An induction proof that both pointers of the patched buffer stay
+       below 24 from reset. The buffer has no scan or test input, so the
+       property holds on the module as it stands.
+     - ``make proofs-w4`` (``buffer_pointers``: holds; fails at step 26 on a
+       copy that wraps write_ptr at 24; cover reaches 23)
+   * - F2
+     - Run l2's placed timing read -26.1 ps in the stage report and +58.3 ps
+       in the repair hook, and the judgment to go on rested on the first.
+     - minor
+     - The stage report is written before the hook repairs the placement;
+       the hook's figure is that of the saved database and matches sign-off
+       after the tree (+37.5 ps). The record now uses it.
+     - runs/w4-first-pass.rst (Placed timing of l2), both figures rebuilt in
+       one session
+   * - F3
+     - The top's global route leaves 7 edges over capacity at sample buffer
+       1's east pin face.
+     - minor
+     - The crowding follows the buffer's 512 data pins on one face. A wider
+       channel (41 edges) and intake pins moved north (103 edges) made it
+       worse, so the floorplan stays; detailed routing clears every edge.
+     - runs/w4-first-pass.rst (Congestion at sample buffer 1); sign-off's
+       routing and drc checks on prescreen_w4

@@ -501,37 +501,64 @@ no spare flop is in use.
 Release 1.3: the W = 4 derivative
 ---------------------------------
 
-The derivative (levels ``lane_w4`` and ``prescreen_w4``) has its own
-outline, so it needs a place of its own in the chip floorplan. Its ports,
+The derivative (levels ``lane_w4`` and ``prescreen_w4``) is release 1.0's
+block with W = 4 lanes, on the updated kit at 1.4 GHz, with an outline of
+its own, so it needs a place of its own in the chip floorplan. Its ports,
 port names, clocks, resets, scan scheme and register map are release 1.0's,
-with ID 0x50530204 and revision 2's thresholds. It has reached its first
-full pass and its RTL freeze; no hand-off views are written for it yet, and
-``make handoff`` covers releases 1.0 to 1.2 alone.
+with ID 0x50530204 and revision 2's thresholds.
 
-* Lane: 124.686 x 83.7 um, 108 signal pins on the west short edge, supply
-  pins on M6, signals on M2 to M6.
+``make handoff`` builds its views beside the earlier releases' into
+``build/handoff_w4/``, with the same names and the same checks, from the
+derivative's final layouts and one extraction of each level by the updated
+rules. The lane's LEF is checked against the pin placement of the
+derivative's own floorplan, and the spare lists below against both final
+layouts.
+
+Outline and pins:
+
+* Lane: 124.686 x 83.7 um, supply pins on M6, signals on M2 to M6. Its 108
+  signal pins are on M4 on the west edge between y = 20.06 and 61.92 um, in
+  the order that its floorplan's pin placement wrote. The configuration and
+  result pins lie at y = 20.1 to 25.3 um, the feed port (smp_data,
+  smp_valid, smp_first, smp_ready) at y = 23.5 to 28.9 um, clk_core at
+  y = 39.65 um, and the eight scan chains' ends between y = 25.6 and
+  61.9 um. The LEF in the hand-off is the reference for every pin.
 * Top: an L in a 370 x 296 um box with the northeast notch of 148 x 133.2
-  um (from x = 222 and y = 162.8). Intake pins on the west edge, the 30
-  verdict pins on the notch's south inner edge, AHB-Lite, irq, clk_fabric,
-  resets and scan on the south edge. Signals on M2 to M7, M8 and M9 for
-  power.
+  um (from x = 222 and y = 162.8). Intake pins are on the west edge, the 30
+  verdict pins on the notch's south inner edge, and AHB-Lite, irq,
+  clk_fabric, resets and scan on the south edge. Signals use M2 to M7, and
+  M8 and M9 carry power.
 * Lanes, all R0: u_lane0 at (87.264, 201.840), u_lane1 at (87.264,
   106.176), u_lane2 at (87.264, 10.512), u_lane3 at (223.938, 10.512).
+
+Timing and cells:
+
 * clk_core at 0.714 ns with port budgets of 321 ps (intake), 250 ps
   (verdict) and 688 ps (AHB-Lite and irq), clk_fabric at 800 MHz. The
-  committed constraints give these when ``CLK_CORE_PERIOD`` is 714.
-* Cells: as the 1.5 GHz grade, no cell that the kit update bans, and the
-  update's extraction rules from placement on.
-* Throughput one block per 96 cycles, latency at most 356 cycles after a
-  block's last beat without contention.
-* Firmware writes h0_bypass = 0 with rep_fast = 2,047 to bypass every good
-  block, a setting that holds at every W, and reads ID[7:0] for anything
-  else that depends on W.
+  committed constraints give these when ``CLK_CORE_PERIOD`` is 714, and the
+  hand-off SDC holds them as numbers.
+* Cells: as the 1.5 GHz grade, with no cell that the kit update bans, and
+  the update's extraction rules from placement on.
+* Throughput is one block per 96 cycles, and latency is at most 356 cycles
+  after a block's last beat without contention.
 
-Spare cells, listed by ``make spares-lists-w4`` from the first pass's final
-layouts and checked against them by ``make spares-check-w4``: three groups
-of 90 in each lane's middle band and ten groups of 30 over the top's own
-rows, none in use.
+Firmware and behaviour:
+
+* ID[7:0] reads W (4 here, 8 in releases 1.0 to 1.2). Firmware reads it for
+  anything that depends on W.
+* To bypass every good block, firmware writes h0_bypass = 0 with rep_fast =
+  2,047. This setting holds at every W. R counts up to 1,020 at W = 4, and
+  random data gives R of 90 to 120 there (40 to 70 at W = 8), so a rep_fast
+  tuned for W = 8 must not be reused unread (Interface note, Release 1.3).
+* Each feed holds one 256-bit holding word beside its shift register, so a
+  sample buffer read can go out early. A lane therefore sees no bubble when
+  the source pauses for 10 to 20% of its beats, and the worst latency stays
+  at 352 cycles (Specification, Release 1.3).
+
+Spare cells, listed by ``make spares-lists-w4`` from the final layouts and
+checked against them by ``make handoff``: three groups of 90 in each lane's
+middle band (at x = 40, 70 and 100 um, y = 39 um) and ten groups of 30 over
+the top's own rows, none in use.
 
 .. include:: spares_lane_w4.rst
 
