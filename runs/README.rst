@@ -3,9 +3,9 @@ Runs
 
 Every layout run that decided something, failed ones too. Each release run,
 which rebuilt and signed off every level, has its own record,
-release-1.0.rst, release-1.1.rst and release-1.2.rst. Slacks are in ps
-at the slow corner (setup) and the fast corner (hold), with scan flops, clock
-gates, 5% derates and the clock uncertainty in. Placed and clock-tree figures
+release-1.0.rst, release-1.1.rst, release-1.2.rst and release-1.3.rst.
+Slacks are in ps at the slow corner (setup) and the fast corner (hold), with
+scan flops, clock gates, 5% derates and the clock uncertainty in. Placed and clock-tree figures
 come from estimated parasitics, routed figures from extraction with the kit's
 rules. Area is the standard-cell area without fill. The records beside this
 table give the paths, the causes and the fixes.
@@ -373,4 +373,25 @@ from the netlist to GDS; each took 2 minutes (lane, 8 threads) or about 10
      - +17.8
      - 7
      - 60 (notch, listed)
+   * - a (t2 with 20 um from the sample buffers' pins to the lanes)
+     - global route
+     -
+     -
+     -
+     - 41
+     -
+   * - b (t2 with the intake pins on the north 55% of the west edge)
+     - global route
+     -
+     -
+     -
+     - 103
+     -
+   * - c (t2 with a placement blockage west of sample buffer 1)
+     - stopped in detailed placement
+     -
+     -
+     -
+     -
+     -
 
