@@ -10,10 +10,9 @@ RTL: release 1.0 at 1.4 GHz, and release 1.1, a 1.5 GHz grade on the kit as
 its late update left it, in the same outlines and with the same pins.
 Release 1.2 is revision 2 of that grade: a new class rule and ID.version 2,
 made by wiring alone on release 1.1's base layers with the spare cells that
-release 1.1 placed. Release 1.3, in progress, is a W = 4 derivative of
-revision 2 at 1.4 GHz on the updated kit, with half the histogram banks a lane
-and its own smaller outline (37 macros): it has passed its first full
-sign-off and its RTL is frozen; its closure and release come later.
+release 1.1 placed. Release 1.3 adds a W = 4 derivative of revision 2 at
+1.4 GHz on the updated kit, with half the histogram banks a lane and its own
+smaller outline (37 macros).
 
 ![The 1.5 GHz grade's routed top: lanes 0 to 2 beside the sampler strip, lane 3 under the notch, the memories and pin groups, and the top's own signal wiring on M2 to M7 (supply grid not drawn)](doc/images/prescreen_1500.png)
 
@@ -22,44 +21,46 @@ The pictures are drawn by `make pictures` and `make pictures-1500`
 and lane.png show release 1.0 after the kit update's ECO, prescreen_1500.png
 and lane_1500.png the grade. `make pictures-rev2` draws revision 2's change
 over the grade's lane and top (lane_1500_rev2.png, prescreen_1500_rev2.png),
-from the development build's layouts of commit `d31ab66`, which the release
-run rebuilt from the same files.
+from the development build's layouts of commit `d31ab66`, which release
+1.2's run rebuilt from the same files. `make pictures-w4` draws the
+derivative (prescreen_w4.png, lane_w4.png) from the development build's
+layouts, which release 1.3's run rebuilt byte for byte.
 
-## Status: release 1.2
+## Status: release 1.3
 
-This is release 1.2. Its figures come from `make -j2 signoff
-SIGNOFF_FLAGS=--release` in a clean clone of commit `d31ab66`, with build/
-linked to an empty folder, which rebuilt every layout of both grades from the
-RTL, ran release 1.0's ECO and revision 2's metal-only change, and signs off
-all eight configurations with the release bars, then runs the own checks and
-the hand-off (record: runs/release-1.2.rst, report excerpts in
-runs/signoff/). The run ended with exit 0 after 202 minutes: all eight
-gave SIGNOFF PASS and the own checks of all four pairs passed, and `make
--j4 handoff handoff-test` then passed in the same clone for release 1.0,
-release 1.1 and revision 2.
+This is release 1.3. Its figures come from `make -j2 signoff
+SIGNOFF_FLAGS=--release` in a clean clone of commit `424947f`, with build/
+linked to an empty folder, which rebuilt every layout of both grades and of
+the W = 4 derivative from the RTL, ran release 1.0's ECO and revision 2's
+metal-only change, and signed off all ten configurations with the release
+bars, then ran the own checks and the hand-off (record: runs/release-1.3.rst,
+report excerpts in runs/signoff/). The run ended with exit 0 after 250
+minutes: all ten gave SIGNOFF PASS and the own checks of all five pairs
+passed, and `make -j4 handoff handoff-test` then passed in the same clone
+for release 1.0, release 1.1, revision 2 and the derivative.
 
-* **lane_1500_rev2**: SIGNOFF PASS; **prescreen_1500_rev2**: SIGNOFF PASS.
-  Revision 2 of the grade at 0.666 ns: release 1.1's cells, places, fill,
-  taps, clock wires and M8/M9 supply wiring, with 39 spare gates in each
-  lane and 3 in the top wired in (runs/revision-2.rst).
+* **lane_w4**, **prescreen_w4**: SIGNOFF PASS. Release 1.3, the W = 4
+  derivative at 0.714 ns on the updated kit, in its own outline (section
+  below).
+* **lane_1500_rev2**, **prescreen_1500_rev2**: SIGNOFF PASS. Release 1.2,
+  revision 2 of the grade at 0.666 ns (runs/revision-2.rst).
 * **lane_1500**, **prescreen_1500**: SIGNOFF PASS. Release 1.1, the 1.5 GHz
-  grade, unchanged.
+  grade.
 * **lane**, **prescreen**, **lane_eco**, **prescreen_eco**: SIGNOFF PASS.
   Release 1.0 at 1.4 GHz, before and after the kit update's ECO.
-* The own checks on all four pairs (`make checks`, `make checks-eco`,
-  `make checks-rev2`), the replacement table check and the seeded ECO test
-  passed in the same run (revision 2's flat timing +17.5 ps setup, +12.7 ps
-  hold; equivalence of both final netlists with the patched RTL), and `make
-  handoff` built and checked the views of release 1.0, release 1.1 and
-  revision 2 in the same clone (revision 2's lane LEF equal to release
-  1.1's).
-* Three items stand in signoff/pending: the router's 60 DRC markers between
-  the verdict pins and the notch, on release 1.0's top, release 1.1's and
-  revision 2's (a fault of the router; sign-off's routing and drc checks
-  pass).
+* Every figure of releases 1.0 to 1.2 repeats release 1.2's run, and the
+  derivative's layouts equal its development build's byte for byte.
+* The own checks on all five pairs (`make checks`, `make checks-eco`, `make
+  checks-rev2`, `make checks-w4`), the replacement table check and the
+  seeded ECO test passed in the same run, and `make handoff` built and
+  checked the views of all four hand-offs in the same clone.
+* Four items stand in signoff/pending: the router's 60 DRC markers between
+  the verdict pins and the notch, on the tops of releases 1.0, 1.1, 1.2 and
+  1.3 (a fault of the router; sign-off's routing and drc checks pass).
 
 Revision 2, before and after (sign-off's worst slack in ps, functional mode;
-before is release 1.1, after is revision 2, both in the release run; every
+before is release 1.1, after is revision 2, both in release 1.2's run and
+the same in release 1.3's; every
 slack is positive, so no path adds to a total negative slack, and the
 change's own timer reads 0.0 ps of it at both corners before and after):
 
@@ -72,33 +73,35 @@ change's own timer reads 0.0 ps of it at both corners before and after):
 
 Sign-off is the installed `signoff` command, and only SIGNOFF PASS counts.
 
-| target | limit | lane 1.0 | top 1.0 | lane_1500 | prescreen_1500 | lane_1500_rev2 | prescreen_1500_rev2 |
-|---|---|---|---|---|---|---|---|
-| core clock at the slow corner (0.63 V, 100 C), 21 ps setup and 8 ps hold uncertainty | 1.4 GHz (1.0), 1.5 GHz (grade) | setup +36.1 ps, hold +12.1 ps (fast corner); after the ECO +21.4 ps, +12.2 ps | setup +53.6 ps, hold +17.3 ps; after the ECO +32.9 ps, +17.8 ps | setup +31.2 ps, hold +12.7 ps | setup +29.6 ps, hold +17.3 ps | setup +32.4 ps, hold +12.7 ps | setup +29.5 ps, hold +17.3 ps |
-| fabric clock | 800 MHz, 38 ps setup uncertainty | | met | | met | | met |
-| scan shift, both clocks | 100 MHz | setup +3.75 ns | setup +6.55 ns | setup +3.76 ns | setup +6.55 ns | setup +3.77 ns | setup +6.55 ns |
-| throughput at full intake rate | 64.0 cycles per block | 64.00 | 64.00 | 64.00 | 64.00 | 64.00 | 64.00 |
-| verdict latency after the last beat | 228 cycles (1,024/W + 100) | | 225 (223 on lanes 0 to 2) | | 225 (223 on lanes 0 to 2) | | 225 (223 on lanes 0 to 2) |
-| port budgets | intake, verdict, AHB-Lite | | 321, 250, 688 ps | | 300, 233, 688 ps | | 300, 233, 688 ps |
-| static drop per rail | 1.0% lane, 2.0% top | 0.85% | 1.29% | 0.91% | 1.38% | 0.91% | 1.38% |
-| SLVT share of cells | 32% per level | 0.0% | 7.7% | 7.1% | 9.1% | 7.1% | 9.1% |
-| outline (die area) | lane 17,160 um2, top 186,250 um2 | 17,151 um2 (160.0 x 107.2 um, ports west) | 186,245 um2 (L in 482.5 x 386 um, notch 193 x 173.7 um) | the same, same pins | the same, same pins and lane places | release 1.1's | release 1.1's |
-| channels between lanes | 12 um at most | | 11.99 um | | 11.99 um | | 11.99 um |
-| signal layers | lane M1-M6, top M1-M7, M8-M9 power | M2-M6 | M2-M7 | M2-M6 | M2-M7 | M2-M6 | M2-M7 |
-| router and deck DRC | none | 0 and 0 | 60 router markers at the notch (listed) and 0 | 0 and 0 | 60 router markers at the notch (listed) and 0 | 0 and 0 | 60 router markers at the notch (listed) and 0 |
-| banned cells in the final netlists | none | 0 after the ECO | 0 after the ECO (70 SLVT scan flops swapped to LVT) | 0 | 0 | 0 | 0 |
-| spare cells | about 1% of each level's cells | none | none | 450 in 5 groups | 300 in 10 groups | 39 in use (group 0) | 3 in use (group 4) |
-| flat timing of the hierarchy | met | | setup +32.9 ps, hold +12.2 ps after the ECO | | setup +17.6 ps, hold +12.7 ps | | setup +17.5 ps, hold +12.7 ps |
-| function | bench, coverage, mutants | mutants 30 of 30, control 18 of 20 | lines and branches 100%, mutants 29 of 30, control 18 of 20 | as 1.0 (same RTL) | as 1.0 (same RTL) | patched bench: mutants 30 of 30, control 19 of 20 | patched bench: lines and branches 100%, mutants 29 of 30, control 19 of 20 |
+| target | limit | lane 1.0 | top 1.0 | lane_1500 | prescreen_1500 | lane_1500_rev2 | prescreen_1500_rev2 | lane_w4 | prescreen_w4 |
+|---|---|---|---|---|---|---|---| --- | --- |
+| core clock at the slow corner (0.63 V, 100 C), 21 ps setup and 8 ps hold uncertainty | 1.4 GHz (1.0, W = 4), 1.5 GHz (grade) | setup +36.1 ps, hold +12.1 ps (fast corner); after the ECO +21.4 ps, +12.2 ps | setup +53.6 ps, hold +17.3 ps; after the ECO +32.9 ps, +17.8 ps | setup +31.2 ps, hold +12.7 ps | setup +29.6 ps, hold +17.3 ps | setup +32.4 ps, hold +12.7 ps | setup +29.5 ps, hold +17.3 ps | setup +37.5 ps, hold +10.9 ps | setup +55.8 ps, hold +17.8 ps |
+| fabric clock | 800 MHz, 38 ps setup uncertainty | | met | | met | | met |  | met |
+| scan shift, both clocks | 100 MHz | setup +3.75 ns | setup +6.55 ns | setup +3.76 ns | setup +6.55 ns | setup +3.77 ns | setup +6.55 ns | setup +3.77 ns | setup +6.56 ns |
+| throughput at full intake rate | 64.0 cycles per block (96.0 at W = 4) | 64.00 | 64.00 | 64.00 | 64.00 | 64.00 | 64.00 | 96.00 | 96.00 |
+| verdict latency after the last beat | 1,024/W + 100 cycles: 228 (W = 8), 356 (W = 4) | | 225 (223 on lanes 0 to 2) | | 225 (223 on lanes 0 to 2) | | 225 (223 on lanes 0 to 2) |  | 353 (351 on lanes 0 to 2) |
+| port budgets | intake, verdict, AHB-Lite | | 321, 250, 688 ps | | 300, 233, 688 ps | | 300, 233, 688 ps |  | 321, 250, 688 ps |
+| static drop per rail | 1.0% lane, 2.0% top | 0.85% | 1.29% | 0.91% | 1.38% | 0.91% | 1.38% | 0.90% | 0.93% |
+| SLVT share of cells | 32% per level | 0.0% | 7.7% | 7.1% | 9.1% | 7.1% | 9.1% | 6.7% | 6.7% |
+| outline (die area) | lane 17,160 um2, top 186,250 um2; W = 4: lane 10,437 um2, top 109,520 um2 | 17,151 um2 (160.0 x 107.2 um, ports west) | 186,245 um2 (L in 482.5 x 386 um, notch 193 x 173.7 um) | the same, same pins | the same, same pins and lane places | release 1.1's | release 1.1's | 10,436 um2 (124.686 x 83.7 um, ports west) | 109,520 um2 (L in 370 x 296 um, notch 148 x 133.2 um) |
+| channels between lanes | 12 um at most | | 11.99 um | | 11.99 um | | 11.99 um |  | 11.96 um |
+| signal layers | lane M1-M6, top M1-M7, M8-M9 power | M2-M6 | M2-M7 | M2-M6 | M2-M7 | M2-M6 | M2-M7 | M2-M6 | M2-M7 |
+| router and deck DRC | none | 0 and 0 | 60 router markers at the notch (listed) and 0 | 0 and 0 | 60 router markers at the notch (listed) and 0 | 0 and 0 | 60 router markers at the notch (listed) and 0 | 0 and 0 | 60 router markers at the notch (listed) and 0 |
+| banned cells in the final netlists | none | 0 after the ECO | 0 after the ECO (70 SLVT scan flops swapped to LVT) | 0 | 0 | 0 | 0 | 0 | 0 |
+| spare cells | about 1% of each level's cells | none | none | 450 in 5 groups | 300 in 10 groups | 39 in use (group 0) | 3 in use (group 4) | 270 in 3 groups | 300 in 10 groups |
+| flat timing of the hierarchy | met | | setup +32.9 ps, hold +12.2 ps after the ECO | | setup +17.6 ps, hold +12.7 ps | | setup +17.5 ps, hold +12.7 ps |  | setup +37.5 ps, hold +10.9 ps |
+| function | bench, coverage, mutants | mutants 30 of 30, control 18 of 20 | lines and branches 100%, mutants 29 of 30, control 18 of 20 | as 1.0 (same RTL) | as 1.0 (same RTL) | patched bench: mutants 30 of 30, control 19 of 20 | patched bench: lines and branches 100%, mutants 29 of 30, control 19 of 20 | W = 4 bench: mutants 27 of 30, control 20 of 20 | W = 4 bench: lines and branches 100%, mutants 29 of 30, control 19 of 20 |
 
 Slacks are sign-off's, with extracted wires, 5% OCV and the clock
 uncertainty. Release 1.0's come from its frozen and ECO'd layouts, the
 grade's from its own layouts extracted with the kit update's rules, and
-revision 2's from the grade's layouts after the change, with the same rules. Paths
+revision 2's from the grade's layouts after the change, and the derivative's
+from its own layouts, both with the same rules. All come from release 1.3's
+run. Paths
 into the memories rest on their typical-only views and are estimates. Flat
 timing is the project's own check (runs/flat-timing.rst).
 
-## Release 1.3: the W = 4 derivative, first full pass
+## Release 1.3: the W = 4 derivative
 
 Levels `lane_w4` (hardened, placed four times) and `prescreen_w4`, built
 from revision 2's patched RTL, model and bench with one more patch each
@@ -107,18 +110,14 @@ constant sized at W = 8 follow W: the feed's word cut (eight 32-bit words a
 buffer word), its credits (8 a read) and a holding word so that a read can
 go early, the lane buffer (24 words), the block spacing (96 cycles) and
 ID 0x50530204. RTL freeze: commit `abd58cd` (w4/rtl.patch as of that
-commit). Figures from the whole sign-off of commit `b311b8a` (`make
-signoff-w4 SIGNOFF_FLAGS=--record`, development build, run 2 of the
-derivative), repeated with the same figures by run 3 of commit `4d02c22`
-with the outline as a die-area goal and the record check comparing (lane 29
-checks, top 30; record runs/w4-first-pass.rst, excerpts of run 3 in
-runs/signoff/lane_w4.txt and prescreen_w4.txt):
+commit), unchanged since. Figures from release 1.3's run of `424947f`
+(runs/release-1.3.rst; the first pass is in runs/w4-first-pass.rst):
 
 | figure | lane_w4 | prescreen_w4 |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS (27 checks; 29 in run 3) | SIGNOFF PASS (29 checks; 30 in run 3) |
+| sign-off verdict under `--release` | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) |
 | cells, synthesized / placed logic / all placed | 25,173 / 28,306 / 60,041 | 18,613 / 33,077 / 167,224 |
-| outline at the freeze | 124.686 x 83.7 um, 10,436 um2 (62% from the first synthesis, 65.8% final) | L in 370 x 296 um (109,520 um2), notch 148 x 133.2 um |
+| die area (locked limit) | 10,436 um2, 124.686 x 83.7 um (10,437) | 109,520 um2, L in 370 x 296 um, notch 148 x 133.2 um (109,520) |
 | setup WNS / TNS, SS | +37.5 ps / 0 | +55.8 ps / 0 |
 | setup, FF | +160.5 ps | +176.6 ps |
 | hold, FF / SS | +10.9 ps / +31.9 ps | +17.8 ps / +41.6 ps |
@@ -130,38 +129,60 @@ runs/signoff/lane_w4.txt and prescreen_w4.txt):
 | SLVT share (limit 32%), banned cells | 6.7%, 0 | 6.7%, 0 |
 | spare cells | 270 in 3 groups | 300 in 10 groups |
 
-Own checks on the pair (`make checks-w4`, in run 3): flat timing of the
-hierarchy +37.5 ps setup and +10.9 ps hold, scan shift through all 40
-chains, SLVT share and banned cells, the four-state reset check, the
-floorplan checks of both levels, and equivalence of both final netlists
-with the patched RTL passed. The lane's equivalence first gave no answer
-(exit 2), since the reference reads x past the 24-word buffer's last word;
-its own job lets those x take any value and stops on any other x, and then
-passed (tools/README.rst). The gap probe (10 to 20% source gaps) keeps latency at 352
-at most, and the cycle-budget probe gives 351 cycles on lanes 0 to 2 and
-353 on lane 3 in every block.
+Own checks on the pair (`make checks-w4`, in the same run): flat timing of
+the hierarchy +37.5 ps setup (slow) and +10.9 ps hold (fast), both inside
+lane 1 as in the lane's own sign-off; scan shift through all 40 chains;
+SLVT share and banned cells; the four-state reset check; the floorplan
+checks of both levels; and equivalence of both final netlists with the
+patched RTL. The lane's equivalence job lets the reference's x past the
+24-word buffer take any value and stops on any other x (tools/README.rst);
+an induction proof shows that the buffer's pointers never reach 24 (`make
+proofs-w4`). The gap probe (10 to 20% source gaps) keeps latency at 352 at
+most, and the cycle-budget probe gives 351 cycles on lanes 0 to 2 and 353
+on lane 3 in every block.
+
+Hand-off (`make handoff`, build/handoff_w4/): GDS of both levels, the
+lane's LEF in its floorplan's pin order, its Liberty at three corners,
+netlists, SPEF and each mode's SDC of both levels, and the spare lists,
+all checked (integration notes, section Release 1.3). Read back at the slow
+corner, the lane gives +33.9 ps setup and +31.9 ps hold, and the top,
+timed through the lane's Liberty, +52.3 ps and +42.2 ps on its own paths.
+Flat timing of the same layouts reads +37.5 ps and +31.9 ps at the slow
+corner, inside lane 1. On the paths through the 356 lane pins, the lane's
+views read at most 5.4 ps above the lane's netlist at the slow corner and
+2.9 ps at the fast one.
 
 ![The W = 4 derivative's routed top: lanes 0 to 2 east of the sampler strip, lane 3 under the notch, sample buffers 2 and 3 stacked into the channel between lanes 1 and 2](doc/images/prescreen_w4.png)
 
 ![The W = 4 lane: four pair banks along the north edge, four byte banks along the south edge, 108 pins on the west edge](doc/images/lane_w4.png)
 
 The pictures are drawn by `make pictures-w4` from the development build's
-layouts of the run above.
+layouts of run 3 of the derivative, which release 1.3's run rebuilt byte for
+byte.
 
 ## Closed and open
 
-Closed:
+Closed (figures from release 1.3's run of `424947f` unless named):
 
-* Release 1.3, the W = 4 derivative, first full pass: both levels through
-  GDS and a whole sign-off, SIGNOFF PASS at both (figures above); RTL
-  frozen at `abd58cd`; outline stated in the specification (section
-  Release 1.3) and held as a die-area goal in the derivative's
-  configurations; the specification, interface and integration notes
+* Release 1.3, the W = 4 derivative: both levels rebuilt from the patched
+  RTL and SIGNOFF PASS under `--release` in the release run, its own checks
+  and its hand-off views with their checks in the same clone (figures
+  above); RTL frozen at `abd58cd`; outline stated in the specification
+  (section Release 1.3) and held by the locked die-area limits; the
+  specification, interface and integration notes
   carry the derivative's sections (cycles and latency budget at W = 4, R's
   bound of 1,024 - W and the bypass-all setting h0_bypass = 0 with rep_fast
   = 2,047 that holds at every W, the reach at W = 4, memories, sizes and
-  the floorplan's derivation), and the design review carries D1 to D4 and
-  the gap case G1, each with what covers it.
+  the floorplan's derivation, the lane's pin order and the hand-off), and
+  the design review carries D1 to D4, the gap case G1 and the first pass's
+  findings F1 to F3, each with what covers it.
+* The first pass's findings: the lane equivalence's uncompared buffer
+  outputs at pointer values 24 to 31 rest on an induction proof (`make
+  proofs-w4`, seen to fail on a copy that wraps at 24); run l2's two placed
+  figures are explained (the stage report is written before the repair
+  hook, whose figure matches sign-off); the top's global-route overflow at
+  sample buffer 1 is traced to the buffer's pin face, and two floorplan
+  changes that made it worse are recorded (runs/w4-first-pass.rst).
 * The derivative's function: the patched bench against the model at W = 4
   (12 runs, 96.00 cycles a block, latency 353 of 356), with `stream` (65
   blocks at full rate, each verdict once and in order) and `reach` (R's
@@ -182,9 +203,9 @@ Closed:
   and the testbench as released (tb/prescreen_tb.sv), both unchanged by
   revision 2.
 * Release 1.0: both frozen levels and both ECO'd levels, SIGNOFF PASS under
-  `--release`, again in release 1.2's run with the same figures.
+  `--release`, again in release 1.3's run with the same figures.
 * Release 1.1, the 1.5 GHz grade: both levels SIGNOFF PASS under
-  `--release` at 0.666 ns, again in release 1.2's run (runs/lane-1500.rst,
+  `--release` at 0.666 ns, again in release 1.3's run (runs/lane-1500.rst,
   runs/prescreen-1500.rst).
 * Release 1.2, revision 2 of the grade: class rule with the repeat test
   first and ID 0x50530208, as patches to copies of the RTL, model and bench
@@ -227,30 +248,30 @@ Closed:
   (runs/flat-timing.rst).
 * The specification's cycle budget matches the RTL (223 cycles on lanes 0 to
   2, 225 on lane 3; `make budget-probe`).
-* Hand-off views of release 1.0, release 1.1 and revision 2 with their
-  checks (`make handoff`).
-* The landing checks (`make ci`): 52 passed, 0 failed, 4 listed (the
-  router markers of the four tops) in a clean clone of commit `dd09d8a`
-  with an empty HOME, in 26 minutes on an otherwise idle machine. Besides
-  release 1.0's and 1.1's steps and revision 2's function checks and
-  change, they run the W = 4 derivative: its bench with coverage and
-  mutants at both levels, its probes, lane unit and mutant cases, bounded
-  proofs and bad-input checks, and both levels through detailed routing
-  with their router DRC counts and floorplan checks. The derivative's whole
-  sign-off and own checks (`make signoff-w4`) run outside CI (32 minutes).
-  The run's first step checks for 20 GB free under build/ (this run left 16
-  GB there).
+* Hand-off views of release 1.0, release 1.1, revision 2 and the W = 4
+  derivative with their checks (`make handoff`).
+* The landing checks (`make ci`): 53 passed, 0 failed, 4 listed (the
+  router markers of the four tops) in a clean clone of commit `424947f`
+  with an empty HOME, in 37 minutes at low priority beside the release run
+  (runs/release-1.3.rst). Besides release 1.0's and 1.1's steps and
+  revision 2's function checks and change, they run the W = 4 derivative:
+  its bench with coverage and mutants at both levels, its probes, lane unit
+  and mutant cases, proofs and bad-input checks, both levels through
+  detailed routing with their router DRC counts and floorplan checks, and
+  its hand-off views. The derivative's whole sign-off and own checks (`make
+  signoff-w4`) run outside CI. The run's first step checks for 20 GB free
+  under build/.
 
 Open:
 
-* Release 1.3 is not released: its closure, hand-off views and release run
-  follow. Its top keeps the router's 60 notch markers (listed in
-  signoff/pending as for the other tops).
-* The lane's hold at the fast corner is +10.9 ps alone and in flat timing;
-  the machine's notes warn of 4 to 6 ps lost in a hierarchy, which this
-  pass did not show.
-* The router reports 60 DRC markers on each top of the 1.5 GHz grade and on
-  release 1.0's top, between the 30 verdict pins on the notch's inner edges
+* The derivative's lane keeps +10.9 ps of hold at the fast corner, alone and
+  in flat timing; the machine's notes warn of 4 to 6 ps lost in a
+  hierarchy, which flat timing did not show here.
+* The derivative's top leaves 7 global-route edges over the router's
+  derated capacity at sample buffer 1's pin face; detailed routing clears
+  them and sign-off's routing and drc checks pass (runs/w4-first-pass.rst).
+* The router reports 60 DRC markers on the top of every release (1.0, 1.1,
+  1.2 and 1.3), between the 30 verdict pins on the notch's inner edges
   and the notch, which it takes as an obstruction. Revision 2's routing did
   not change them: its round on the top reports the same 60 markers on the
   same pins. Sign-off's routing and drc checks pass. Listed in
@@ -265,7 +286,8 @@ Open:
   bench catch it.
 * Behind a short block that arrives slowly, the next blocks on that lane
   take up to 277 cycles to their verdict; the Interface note promises 228
-  only without contention, and no bench checks latency in that case.
+  only without contention, and no bench checks latency in that case, at
+  either W.
 * The ECO's split path has run only on seeded copies, and nine SLVT
   multi-bit flops that need a two-row site cannot be seeded (eco/README.rst).
 
@@ -281,13 +303,13 @@ equivalence tools, listed with their versions and steps in tools/README.rst.
 | `make ci` | the test command: testbench with coverage and mutants at both levels for release 1.x, for revision 2 and for the W = 4 derivative, the derivative's probes, bad-input checks and both levels through detailed routing with their floorplan checks, revision 2's change after the grade's flows, the cycle-budget probe, the mutant cases and proofs, both levels of both grades through detailed routing, the router's DRC count, the early and layout sign-off groups, the floorplan checks and the equivalence proofs of release 1.0 |
 | `make lane-final`, `make prescreen-final` | one level of release 1.0 from RTL to GDS into build/ |
 | `make lane_1500-final lane_1500-views`, `make prescreen_1500-final` | one level of the 1.5 GHz grade from RTL to GDS |
-| `make -j2 signoff` | every level of both grades to GDS, the kit update's ECO, revision 2's change, the whole sign-off of all eight configurations (one at a time; `SIGNOFF_FLAGS=--release` for the release bars), the own checks on the four pairs, the replacement table check and the seeded ECO test |
+| `make -j2 signoff` | every level of both grades and of the W = 4 derivative to GDS, the kit update's ECO, revision 2's change, the whole sign-off of all ten configurations (one at a time; `SIGNOFF_FLAGS=--release` for the release bars), the own checks on the five pairs, the replacement table check and the seeded ECO test |
 | `make rev2` | revision 2: patched sources, their synthesis, the base-layer check, the change lists written again and compared, the metal-only round at both levels, views, GDS, clock-wire and change-list checks |
 | `make checks-rev2`, `make rev2-checks-test`, `make rev2-bench-bad` | the own checks on revision 2's pair, the base-layer and clock-wire checks on bad inputs, and the patched bench on release 1.1's RTL |
-| `make checks`, `make checks-eco`, `make checks-1500` | the own checks: floorplan and scan structure, scan shift, SLVT share, banned cells, flat timing, equivalence, and the four-state reset check; `checks` takes the frozen pair and the grade's pair |
+| `make checks`, `make checks-eco`, `make checks-1500`, `make checks-w4` | the own checks: floorplan and scan structure, scan shift, SLVT share, banned cells, flat timing, equivalence, and the four-state reset check; `checks` takes the frozen pair and the grade's pair |
 | `make kit-update`, `make lane-eco`, `make prescreen-eco` | the late kit update's views and its ECO at each level of release 1.0 |
 | `make eco-test`, `make eco-table-check` | the ECO on copies seeded with banned masters, and the replacement table against the kit |
-| `make handoff`, `make handoff-test` | the hand-off views of release 1.0 after the ECO (build/handoff/), of the grade (build/handoff_1500/) and of revision 2 (build/handoff_rev2/) with their checks, and each check seen to fail on a bad input |
+| `make handoff`, `make handoff-test` | the hand-off views of release 1.0 after the ECO (build/handoff/), of the grade (build/handoff_1500/), of revision 2 (build/handoff_rev2/) and of the W = 4 derivative (build/handoff_w4/; `make handoff-w4` alone) with their checks, and each check seen to fail on a bad input |
 | `make spares-lists`, `make spares-lists-rev2` | the spare cell lists of release 1.1 and revision 2 for the integration notes, from their final layouts |
 | `make lane-unit-rev2`, `make lane-unit-rev2-bad` | the lane's unit test with revision 2's class rule on the patched RTL, and each rule on the other revision's lane, which must fail |
 | `make lane-unit`, `make lane-unit-mutants`, `make top-credit-mutant`, `make proofs` | the lane's unit test on three seeds, the same on a copy with mutant 110, the top's credit case on the RTL and on a copy with mutant 104, and the bounded equivalence proofs |
@@ -295,7 +317,7 @@ equivalence tools, listed with their versions and steps in tools/README.rst.
 | `make lane_w4-final lane_w4-views`, `make prescreen_w4-final` | one level of the W = 4 derivative from its patched RTL to GDS |
 | `make signoff-w4` | the whole sign-off of both derivative levels, one at a time, then their own checks (`make checks-w4`); not in `make ci` |
 | `make w4-bench`, `make w4-bench-bad`, `make w4-stream-bad`, `make w4-reach-bad`, `make w4-credit-mutant` | the derivative's bench, and its checks on bad inputs |
-| `make budget-probe-w4`, `make gap-probe-w4`, `make gap-probe-w4-bad`, `make lane-unit-w4`, `make lane-unit-w4-mutants`, `make proofs-w4` | the derivative's probes, lane unit bench, mutant cases and bounded equivalence proofs |
+| `make budget-probe-w4`, `make gap-probe-w4`, `make gap-probe-w4-bad`, `make lane-unit-w4`, `make lane-unit-w4-mutants`, `make proofs-w4` | the derivative's probes, lane unit bench, mutant cases, bounded equivalence proofs and the buffer pointer proof |
 | `make pictures-w4`, `make spares-lists-w4`, `make spares-check-w4` | the derivative's pictures and spare cell lists |
 | `make pictures`, `make pictures-1500` | the README's pictures |
 
