@@ -528,8 +528,10 @@ RTL freeze and outline
 The derivative's RTL is frozen at commit ``abd58cd``: released rtl/ with
 revision 2's RTL patch and the derivative's (w4/rtl.patch as of that
 commit). Its first full pass, a whole sign-off of both levels from that RTL,
-passed (runs/w4-first-pass.rst). The outline at the freeze, which the
-derivative's configurations hold as die-area goals:
+passed (runs/w4-first-pass.rst), and so did release 1.3's run
+(runs/release-1.3.rst). The outline at the freeze, which the locked
+sign-off limits of both levels hold as their largest die area (10,437 and
+109,520 um2):
 
 .. list-table::
    :header-rows: 1
