@@ -238,6 +238,9 @@ and HOME empty:
   4 listed (the router markers of the four tops), 37 minutes. The router's
   count on the four tops was taken again from their new routes: 60 markers
   on each, on the same verdict pins.
+* ``b03d38b``, which adds the release's sign-off excerpts and the run
+  table's rows, on an otherwise idle machine: 53 passed, 0 failed, 4
+  listed, 33 minutes, the derivative's hand-off step among them (80 s).
 
 Findings of the first pass
 --------------------------

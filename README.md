@@ -251,9 +251,10 @@ Closed (figures from release 1.3's run of `424947f` unless named):
 * Hand-off views of release 1.0, release 1.1, revision 2 and the W = 4
   derivative with their checks (`make handoff`).
 * The landing checks (`make ci`): 53 passed, 0 failed, 4 listed (the
-  router markers of the four tops) in a clean clone of commit `424947f`
-  with an empty HOME, in 37 minutes at low priority beside the release run
-  (runs/release-1.3.rst). Besides release 1.0's and 1.1's steps and
+  router markers of the four tops) in a clean clone of commit `b03d38b`
+  with an empty HOME, in 33 minutes on an otherwise idle machine, and the
+  same in 37 minutes on the release commit at low priority beside the
+  release run (runs/release-1.3.rst). Besides release 1.0's and 1.1's steps and
   revision 2's function checks and change, they run the W = 4 derivative:
   its bench with coverage and mutants at both levels, its probes, lane unit
   and mutant cases, proofs and bad-input checks, both levels through
