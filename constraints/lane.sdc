@@ -31,8 +31,8 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-  # Shift mode: chains shift and every clock gate is held open.
-  set_case_analysis 1 [get_ports scan_en]
+  # Shift mode: every clock gate is held open. scan_en stays free, so its
+  # tree to every SE pin and the capture paths are timed at the shift period.
   set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -65,9 +65,9 @@ set_output_delay {*}$outside -min 0.0 [all_outputs]
 
 # TEST CONTROLS IN THE FLOW
 if {$mode eq "flow"} {
-  # scan_en and test_mode are held constant in both sign-off modes and only
-  # switch between modes, at the shift clock, so their setup gets the shift
-  # period (14 functional cycles).
+  # scan_en and test_mode only switch in test, and sign-off times scan_en's
+  # setup in shift mode at the shift period, so the flow gives them 14
+  # functional cycles, the shift period.
   set_multicycle_path -setup 14 -from [get_ports {scan_en test_mode}]
   set_multicycle_path -hold 13 -from [get_ports {scan_en test_mode}]
 }

@@ -34,11 +34,14 @@ set_clock_uncertainty -hold 8 [get_clocks clk_fabric]
 # Sign-off holds the test inputs per mode. The flow leaves them free, so that
 # it repairs hold on the shift paths and times the functional paths in one run.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-    set test_value [expr {$mode eq "shift" ? 1 : 0}]
-    # Functional operation has scan shift off and the test bypasses closed;
-    # shift has both on.
-    set_case_analysis $test_value [get_ports scan_en]
-    set_case_analysis $test_value [get_ports test_mode]
+    if {$mode eq "func"} {
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 0 [get_ports test_mode]
+    } else {
+        # Shift holds only test_mode. scan_en switches between shift and
+        # capture, so its tree to every SE pin is timed at the shift period.
+        set_case_analysis 1 [get_ports test_mode]
+    }
 }
 
 # DRIVERS AND LOADS
@@ -112,16 +115,16 @@ port_budget $core $core_scan_budget $scan_core_in $scan_core_out
 port_budget $fabric $fabric_scan_budget $scan_fabric_in $scan_fabric_out
 
 # scan_en and test_mode reach flops of both clocks. In func mode they are
-# constants at sign-off, so the flow times them from the clock edge alone.
+# constants at sign-off, and in shift mode scan_en gets 30% of the period.
 set test_budget [expr {$mode eq "func" ? 0 : 0.30 * $core_period}]
 set test_inputs [get_ports {scan_en test_mode}]
 port_budget $core $test_budget $test_inputs {}
 set_input_delay {*}$fabric -add_delay -max $test_budget $test_inputs
 set_input_delay {*}$fabric -add_delay -min 0 $test_inputs
 if {![info exists ::env(SIGNOFF_MODE)]} {
-    # In the flow the test inputs are free, but they only change in test at
-    # the shift period. Their setup at the functional period would cost a
-    # buffer tree built for speed, so only their hold is timed.
+    # The test inputs only change in test, and sign-off times their setup in
+    # shift mode at the shift period. Their setup at the functional period
+    # would cost a buffer tree built for speed, so the flow times their hold.
     set_false_path -setup -from $test_inputs
 }
 
