@@ -15,11 +15,22 @@ HANDOFF_NETLISTS = $(foreach level,lane prescreen,$(HANDOFF)/$(level).v $(HANDOF
 HANDOFF_SPEF = $(foreach level,lane prescreen,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).spef))
 HANDOFF_SDC = $(foreach level,lane prescreen,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc))
 HANDOFF_VIEWS = $(HANDOFF)/lane.gds $(HANDOFF)/prescreen.gds $(HANDOFF)/lane.lef $(HANDOFF_LIBERTY) \
-    $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) $(HANDOFF_SDC)
+    $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_TOP_VIEWS)
 HANDOFF_READBACK = $(foreach sdc,$(HANDOFF_SDC),$(HANDOFF_WORK)/$(basename $(notdir $(sdc))).readback.log)
 
-# The pin placement that the lane's floorplan wrote, which the ECO keeps.
-HANDOFF_LANE_PINS ?= $(LANE_RESULTS)/3_2_place_iop.tcl
+# FINAL LAYOUTS AND PIN CONTRACT
+# Each hand-off names the final DEF of both levels and the committed pin
+# tables that its pins must match.
+HANDOFF_DEF_lane ?= $(LANE_ECO)/lane.def
+HANDOFF_DEF_prescreen ?= $(PRESCREEN_ECO)/prescreen.def
+HANDOFF_PIN_TABLE_lane ?= doc/pins/lane.csv
+HANDOFF_PIN_TABLE_prescreen ?= doc/pins/prescreen.csv
+
+# VIEWS OF THE TOP
+HANDOFF_TOP_VIEWS =
+include scripts/handoff_abstract.mk
+include scripts/handoff_top_timing.mk
+include scripts/handoff_pins.mk
 
 # TIMING LIBRARIES
 # The constraints are written at the slow corner, where the port budgets and
@@ -51,14 +62,13 @@ define handoff_readback
 endef
 
 # CHECKS
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_READBACK) $(ECO_BANNED)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_READBACK) $(ECO_BANNED) handoff-abstract handoff-top-timing handoff-pins
 	failed=0; \
 	$(HANDOFF_PYTHON) scripts/handoff_check.py files $(HANDOFF) $(notdir $(HANDOFF_VIEWS)) || failed=1; \
 	for netlist in $(HANDOFF_NETLISTS); do \
 	    level=$$(basename $$netlist .v); level=$${level%_physical}; \
 	    $(HANDOFF_PYTHON) scripts/banned_cells.py $$netlist --level $$level --banned $(ECO_BANNED) || failed=1; \
 	done; \
-	$(HANDOFF_PYTHON) scripts/handoff_check.py pins --lef $(HANDOFF)/lane.lef --placement $(HANDOFF_LANE_PINS) || failed=1; \
 	$(HANDOFF_PYTHON) scripts/handoff_check.py sdc $(HANDOFF_SDC) || failed=1; \
 	for sdc in $(basename $(notdir $(HANDOFF_SDC))); do \
 	    $(HANDOFF_PYTHON) scripts/handoff_check.py readback --original $(HANDOFF_WORK)/$$sdc.sdc.log \
@@ -147,7 +157,7 @@ $(HANDOFF_WORK)/prescreen_%.readback.log: $(HANDOFF)/prescreen_%.sdc scripts/han
 # BAD INPUTS
 # Each check runs once on a copy spoilt by a generator in tests/cases/ and
 # must fail there, with its own message.
-handoff-test: $(HANDOFF_VIEWS) $(ECO_BANNED)
+handoff-test: $(HANDOFF_VIEWS) $(ECO_BANNED) handoff-abstract-test handoff-top-timing-test handoff-pins-test
 	@mkdir -p $(HANDOFF_TEST)
 	$(HANDOFF_PYTHON) tests/cases/handoff_missing_view.py $(HANDOFF) $(HANDOFF_TEST)/views \
 	    --empty lane_typical.lib --missing prescreen_shift.sdc $(notdir $(HANDOFF_VIEWS))
@@ -162,11 +172,6 @@ handoff-test: $(HANDOFF_VIEWS) $(ECO_BANNED)
 	! $(HANDOFF_PYTHON) scripts/banned_cells.py $(HANDOFF_TEST)/lane_banned.v --level lane --banned $(ECO_BANNED) \
 	    > $(HANDOFF_TEST)/banned.log 2>&1
 	grep '^FAIL banned_cells:lane 1 ' $(HANDOFF_TEST)/banned.log
-
-	$(HANDOFF_PYTHON) tests/cases/handoff_pin_swap.py $(HANDOFF)/lane.lef $(HANDOFF_TEST)/lane_swapped.lef
-	! $(HANDOFF_PYTHON) scripts/handoff_check.py pins --lef $(HANDOFF_TEST)/lane_swapped.lef \
-	    --placement $(HANDOFF_LANE_PINS) > $(HANDOFF_TEST)/pins.log 2>&1
-	grep '^FAIL handoff_pins 2 of' $(HANDOFF_TEST)/pins.log
 
 	$(HANDOFF_PYTHON) tests/cases/handoff_sdc_outside.py $(HANDOFF)/lane_func.sdc $(HANDOFF_TEST)/lane_outside.sdc
 	! $(HANDOFF_PYTHON) scripts/handoff_check.py sdc $(HANDOFF_TEST)/lane_outside.sdc > $(HANDOFF_TEST)/sdc.log 2>&1
@@ -192,15 +197,15 @@ handoff-test: $(HANDOFF_VIEWS) $(ECO_BANNED)
 # The same views and checks for the grade, from its final layouts, in their
 # own folder. Each level's database, GDS and one extraction by the updated
 # rules are staged where the rules above look for the ECO's, and a sub-make
-# runs the rules with the grade's period and thresholds. The lane's LEF is
-# checked against release 1.0's pin placement, so that both grades keep one
-# pin order.
+# runs the rules with the grade's period and thresholds. Its pins are held
+# to release 1.0's pin tables, so that both grades keep one pin contract.
 HANDOFF_1500 = build/handoff_1500
 HANDOFF_1500_LANE = $(HANDOFF_1500)/stage/lane
 HANDOFF_1500_TOP = $(HANDOFF_1500)/stage/prescreen
 HANDOFF_1500_STAGED = $(HANDOFF_1500_LANE)/lane.odb $(HANDOFF_1500_LANE)/lane.gds $(HANDOFF_1500_LANE)/lane.spef \
     $(HANDOFF_1500_TOP)/prescreen.odb $(HANDOFF_1500_TOP)/prescreen.gds $(HANDOFF_1500_TOP)/prescreen.spef \
-    $(LANE_RESULTS)/3_2_place_iop.tcl $(ECO_BANNED)
+    $(ECO_BANNED) \
+    $(LANE_1500_BUILD)/lane_final.def $(PRESCREEN_1500_BUILD)/final.def
 
 .PHONY: handoff-1500
 ifndef HANDOFF_GRADE
@@ -210,7 +215,8 @@ endif
 handoff-1500: $(HANDOFF_1500_STAGED) spares-check
 	CLK_CORE_PERIOD=$(LANE_1500_PERIOD) $(MAKE) $(addprefix -o ,$(HANDOFF_1500_STAGED)) handoff handoff-test \
 	    HANDOFF_GRADE=1500 HANDOFF=$(HANDOFF_1500) LANE_ECO=$(HANDOFF_1500_LANE) PRESCREEN_ECO=$(HANDOFF_1500_TOP) \
-	    LANE_ECO_VTS="RVT LVT SLVT" HANDOFF_LANE_PINS=$(LANE_RESULTS)/3_2_place_iop.tcl
+	    LANE_ECO_VTS="RVT LVT SLVT" \
+	    HANDOFF_DEF_lane=$(LANE_1500_BUILD)/lane_final.def HANDOFF_DEF_prescreen=$(PRESCREEN_1500_BUILD)/final.def
 
 $(HANDOFF_1500_LANE)/lane.odb: $(LANE_1500_BUILD)/lane_final.gds
 	@mkdir -p $(@D)
@@ -264,7 +270,8 @@ HANDOFF_REV2_LANE = $(HANDOFF_REV2)/stage/lane
 HANDOFF_REV2_TOP = $(HANDOFF_REV2)/stage/prescreen
 HANDOFF_REV2_STAGED = $(HANDOFF_REV2_LANE)/lane.odb $(HANDOFF_REV2_LANE)/lane.gds $(HANDOFF_REV2_LANE)/lane.spef \
     $(HANDOFF_REV2_TOP)/prescreen.odb $(HANDOFF_REV2_TOP)/prescreen.gds $(HANDOFF_REV2_TOP)/prescreen.spef \
-    $(LANE_RESULTS)/3_2_place_iop.tcl $(ECO_BANNED)
+    $(ECO_BANNED) \
+    $(REV2_LANE)/lane.def $(REV2_TOP)/prescreen.def
 
 .PHONY: handoff-rev2 spares-lists-rev2 spares-check-rev2
 ifndef HANDOFF_GRADE
@@ -274,7 +281,8 @@ endif
 handoff-rev2: $(HANDOFF_REV2_STAGED) $(LANE_1500_BUILD)/lane.lef spares-check-rev2
 	CLK_CORE_PERIOD=$(LANE_1500_PERIOD) $(MAKE) $(addprefix -o ,$(HANDOFF_REV2_STAGED)) handoff handoff-test \
 	    HANDOFF_GRADE=rev2 HANDOFF=$(HANDOFF_REV2) LANE_ECO=$(HANDOFF_REV2_LANE) PRESCREEN_ECO=$(HANDOFF_REV2_TOP) \
-	    LANE_ECO_VTS="RVT LVT SLVT" HANDOFF_LANE_PINS=$(LANE_RESULTS)/3_2_place_iop.tcl
+	    LANE_ECO_VTS="RVT LVT SLVT" \
+	    HANDOFF_DEF_lane=$(REV2_LANE)/lane.def HANDOFF_DEF_prescreen=$(REV2_TOP)/prescreen.def
 	cmp $(HANDOFF_REV2)/lane.lef $(LANE_1500_BUILD)/lane.lef
 	@echo "PASS handoff-rev2: the lane's abstract equals release 1.1's"
 
@@ -314,15 +322,14 @@ spares-check-rev2: $(REV2_LANE)/lane.def $(REV2_TOP)/prescreen.def
 # W = 4 DERIVATIVE
 # The same views and checks from the derivative's final layouts, in their own
 # folder, at its period and on the updated kit with all three thresholds.
-# The lane's abstract is checked against the pin placement of the
-# derivative's own floorplan.
+# Its pins are held to the derivative's own pin tables.
 HANDOFF_W4 = build/handoff_w4
 HANDOFF_W4_LANE = $(HANDOFF_W4)/stage/lane
 HANDOFF_W4_TOP = $(HANDOFF_W4)/stage/prescreen
-HANDOFF_W4_PINS = $(LANE_W4_RESULTS)/3_2_place_iop.tcl
 HANDOFF_W4_STAGED = $(HANDOFF_W4_LANE)/lane.odb $(HANDOFF_W4_LANE)/lane.gds $(HANDOFF_W4_LANE)/lane.spef \
     $(HANDOFF_W4_TOP)/prescreen.odb $(HANDOFF_W4_TOP)/prescreen.gds $(HANDOFF_W4_TOP)/prescreen.spef \
-    $(HANDOFF_W4_PINS) $(ECO_BANNED)
+    $(ECO_BANNED) \
+    build/lane_w4/lane_final.def build/prescreen_w4/final.def
 
 .PHONY: handoff-w4
 ifndef HANDOFF_GRADE
@@ -332,7 +339,9 @@ endif
 handoff-w4: $(HANDOFF_W4_STAGED) spares-check-w4
 	CLK_CORE_PERIOD=$(LANE_W4_PERIOD) $(MAKE) $(addprefix -o ,$(HANDOFF_W4_STAGED)) handoff handoff-test \
 	    HANDOFF_GRADE=w4 HANDOFF=$(HANDOFF_W4) LANE_ECO=$(HANDOFF_W4_LANE) PRESCREEN_ECO=$(HANDOFF_W4_TOP) \
-	    LANE_ECO_VTS="RVT LVT SLVT" HANDOFF_LANE_PINS=$(HANDOFF_W4_PINS)
+	    LANE_ECO_VTS="RVT LVT SLVT" \
+	    HANDOFF_DEF_lane=build/lane_w4/lane_final.def HANDOFF_DEF_prescreen=build/prescreen_w4/final.def \
+	    HANDOFF_PIN_TABLE_lane=doc/pins/lane_w4.csv HANDOFF_PIN_TABLE_prescreen=doc/pins/prescreen_w4.csv
 
 $(HANDOFF_W4_LANE)/lane.odb: build/lane_w4/lane_final.gds
 	@mkdir -p $(@D)

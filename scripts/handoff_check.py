@@ -44,82 +44,6 @@ def check_files(args):
     return report(not bad, "handoff_files", f"{len(bad)} of {len(args.names)} views missing or empty in {args.folder}")
 
 
-# PIN ORDER
-def edge_and_offset(x, y, width, height):
-    distances = {"west": x, "south": y, "east": width - x, "north": height - y}
-    edge = min(distances, key=lambda side: (distances[side], side))
-    return edge, (y if edge in ("west", "east") else x)
-
-
-def pin_order(pins, width, height):
-    sides = ["west", "south", "east", "north"]
-    placed = []
-    for name, (x, y) in pins.items():
-        edge, offset = edge_and_offset(x, y, width, height)
-        placed.append((sides.index(edge), round(offset, 4), name, edge))
-    return [(edge, name) for _, _, name, edge in sorted(placed)]
-
-
-def read_lef_pins(path):
-    with open(path) as handle:
-        text = handle.read()
-    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.M)
-    if not size:
-        raise ValueError(f"{path}: no SIZE")
-    pins = {}
-    for match in re.finditer(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
-        name, body = match.groups()
-        use = re.search(r"^\s*USE\s+(\w+)", body, re.M)
-        if use and use.group(1) in ("POWER", "GROUND"):
-            continue
-        rect = re.search(r"^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", body, re.M)
-        if not rect:
-            raise ValueError(f"{path}: pin {name} has no RECT")
-        x0, y0, x1, y1 = (float(value) for value in rect.groups())
-        pins[name] = ((x0 + x1) / 2, (y0 + y1) / 2)
-    return float(size.group(1)), float(size.group(2)), pins
-
-
-def read_placement(path):
-    pins = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            if not line.strip() or line.lstrip().startswith("#"):
-                continue
-            match = re.match(r"^\s*place_pin\s+.*-pin_name\s+(\{[^}]*\}|\S+)\s.*-location\s+\{\s*(\S+)\s+(\S+)\s*\}", line)
-            if not match:
-                raise ValueError(f"{path}:{number}: cannot read {line.strip()[:60]!r}")
-            name = match.group(1).strip("{}").replace("\\", "")
-            pins[name] = (float(match.group(2)), float(match.group(3)))
-    return pins
-
-
-def check_pins(args):
-    try:
-        width, height, lef_pins = read_lef_pins(args.lef)
-        placed_pins = read_placement(args.placement)
-    except (OSError, ValueError) as error:
-        return report(False, "handoff_pins", f"cannot read: {error}")
-    if not lef_pins or not placed_pins:
-        return report(False, "handoff_pins", f"no signal pins ({len(lef_pins)} in the LEF, {len(placed_pins)} placed)")
-
-    only_lef = sorted(set(lef_pins) - set(placed_pins))
-    only_placed = sorted(set(placed_pins) - set(lef_pins))
-    for name in only_lef[:5]:
-        print(f"     {name} is in the LEF only")
-    for name in only_placed[:5]:
-        print(f"     {name} is placed but not in the LEF")
-
-    lef_order = pin_order(lef_pins, width, height)
-    placed_order = pin_order(placed_pins, width, height)
-    moved = [(index, lef, placed) for index, (lef, placed) in enumerate(zip(lef_order, placed_order)) if lef != placed]
-    for index, lef, placed in moved[:5]:
-        print(f"     position {index}: LEF {lef[1]} ({lef[0]}), floorplan {placed[1]} ({placed[0]})")
-    ok = not only_lef and not only_placed and not moved
-    return report(ok, "handoff_pins", f"{len(moved)} of {len(lef_order)} pins out of the floorplan's order "
-                  f"({args.lef} against {args.placement})")
-
-
 # STAND-ALONE CONSTRAINTS
 def sdc_lines(text):
     line = ""
@@ -240,11 +164,6 @@ def main():
     files.add_argument("folder")
     files.add_argument("names", nargs="*")
     files.set_defaults(run=check_files)
-
-    pins = commands.add_parser("pins", help="LEF pin order against the floorplan's pin placement")
-    pins.add_argument("--lef", required=True)
-    pins.add_argument("--placement", required=True, help="place_pin script written at pin placement")
-    pins.set_defaults(run=check_pins)
 
     sdc = commands.add_parser("sdc", help="constraints that stand alone")
     sdc.add_argument("files", nargs="*")
