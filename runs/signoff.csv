@@ -5,13 +5,13 @@ lane,cell_area_um2,7304.84
 lane,core_area_um2,17064.2
 lane,die_area_um2,17150.6
 lane,excepted_endpoints,0
-lane,exceptions,4
+lane,exceptions,3
 lane,hold_slack_ns,0.012062
 lane,period_ns,0.714
 lane,power_mw,170.931
 lane,setup_slack_ns,0.036108
 lane,synth_cells,39873
-lane,timed_endpoints,47950
+lane,timed_endpoints,58743
 lane,wire_length_um,217661
 lane_1500,bench_cycles_per_block,64
 lane_1500,bench_verdict_latency_cycles,225
@@ -19,13 +19,13 @@ lane_1500,cell_area_um2,7263.52
 lane_1500,core_area_um2,17064.2
 lane_1500,die_area_um2,17150.6
 lane_1500,excepted_endpoints,0
-lane_1500,exceptions,4
+lane_1500,exceptions,3
 lane_1500,hold_slack_ns,0.012742
 lane_1500,period_ns,0.666
 lane_1500,power_mw,182.936
 lane_1500,setup_slack_ns,0.031203
 lane_1500,synth_cells,39595
-lane_1500,timed_endpoints,47950
+lane_1500,timed_endpoints,58743
 lane_1500,wire_length_um,215525
 lane_1500_rev2,bench_cycles_per_block,64
 lane_1500_rev2,bench_verdict_latency_cycles,225
@@ -33,13 +33,13 @@ lane_1500_rev2,cell_area_um2,7263.52
 lane_1500_rev2,core_area_um2,17064.2
 lane_1500_rev2,die_area_um2,17150.6
 lane_1500_rev2,excepted_endpoints,0
-lane_1500_rev2,exceptions,4
+lane_1500_rev2,exceptions,3
 lane_1500_rev2,hold_slack_ns,0.012742
 lane_1500_rev2,period_ns,0.666
 lane_1500_rev2,power_mw,182.937
 lane_1500_rev2,setup_slack_ns,0.03241
 lane_1500_rev2,synth_cells,39586
-lane_1500_rev2,timed_endpoints,47950
+lane_1500_rev2,timed_endpoints,58743
 lane_1500_rev2,wire_length_um,216905
 lane_eco,bench_cycles_per_block,64
 lane_eco,bench_verdict_latency_cycles,225
@@ -47,13 +47,13 @@ lane_eco,cell_area_um2,7304.84
 lane_eco,core_area_um2,17064.2
 lane_eco,die_area_um2,17150.6
 lane_eco,excepted_endpoints,0
-lane_eco,exceptions,4
+lane_eco,exceptions,3
 lane_eco,hold_slack_ns,0.012173
 lane_eco,period_ns,0.714
 lane_eco,power_mw,171.082
 lane_eco,setup_slack_ns,0.021421
 lane_eco,synth_cells,39873
-lane_eco,timed_endpoints,47950
+lane_eco,timed_endpoints,58743
 lane_eco,wire_length_um,217661
 lane_w4,bench_cycles_per_block,96
 lane_w4,bench_reach_random_h0_max,126
@@ -74,73 +74,73 @@ lane_w4,cell_area_um2,4698.2
 lane_w4,core_area_um2,10368.9
 lane_w4,die_area_um2,10436.2
 lane_w4,excepted_endpoints,0
-lane_w4,exceptions,4
+lane_w4,exceptions,3
 lane_w4,hold_slack_ns,0.010907
 lane_w4,period_ns,0.714
 lane_w4,power_mw,89.6648
 lane_w4,setup_slack_ns,0.037529
 lane_w4,synth_cells,25173
-lane_w4,timed_endpoints,30092
+lane_w4,timed_endpoints,37009
 lane_w4,wire_length_um,127424
 prescreen,bench_cycles_per_block,64
 prescreen,bench_verdict_latency_cycles,225
 prescreen,cell_area_um2,3634.05
 prescreen,core_area_um2,184288
 prescreen,die_area_um2,186245
-prescreen,excepted_endpoints,1605
-prescreen,exceptions,8
+prescreen,excepted_endpoints,11127
+prescreen,exceptions,9
 prescreen,hold_slack_ns,0.017287
 prescreen,max_delays_ns,40.2758
 prescreen,period_ns,0.714
 prescreen,power_mw,740.15
 prescreen,setup_slack_ns,0.053591
 prescreen,synth_cells,15490
-prescreen,timed_endpoints,22222
+prescreen,timed_endpoints,26983
 prescreen,wire_length_um,328699
 prescreen_1500,bench_cycles_per_block,64
 prescreen_1500,bench_verdict_latency_cycles,225
 prescreen_1500,cell_area_um2,3561.33
 prescreen_1500,core_area_um2,184288
 prescreen_1500,die_area_um2,186245
-prescreen_1500,excepted_endpoints,1605
-prescreen_1500,exceptions,8
+prescreen_1500,excepted_endpoints,11127
+prescreen_1500,exceptions,9
 prescreen_1500,hold_slack_ns,0.017321
 prescreen_1500,max_delays_ns,40.1384
 prescreen_1500,period_ns,0.666
 prescreen_1500,power_mw,792.37
 prescreen_1500,setup_slack_ns,0.029558
 prescreen_1500,synth_cells,15548
-prescreen_1500,timed_endpoints,22222
+prescreen_1500,timed_endpoints,26983
 prescreen_1500,wire_length_um,327195
 prescreen_1500_rev2,bench_cycles_per_block,64
 prescreen_1500_rev2,bench_verdict_latency_cycles,225
 prescreen_1500_rev2,cell_area_um2,3561.33
 prescreen_1500_rev2,core_area_um2,184288
 prescreen_1500_rev2,die_area_um2,186245
-prescreen_1500_rev2,excepted_endpoints,1605
-prescreen_1500_rev2,exceptions,8
+prescreen_1500_rev2,excepted_endpoints,11127
+prescreen_1500_rev2,exceptions,9
 prescreen_1500_rev2,hold_slack_ns,0.017321
 prescreen_1500_rev2,max_delays_ns,40.1384
 prescreen_1500_rev2,period_ns,0.666
 prescreen_1500_rev2,power_mw,792.376
 prescreen_1500_rev2,setup_slack_ns,0.029544
 prescreen_1500_rev2,synth_cells,15484
-prescreen_1500_rev2,timed_endpoints,22222
+prescreen_1500_rev2,timed_endpoints,26983
 prescreen_1500_rev2,wire_length_um,327241
 prescreen_eco,bench_cycles_per_block,64
 prescreen_eco,bench_verdict_latency_cycles,225
 prescreen_eco,cell_area_um2,3634.05
 prescreen_eco,core_area_um2,184288
 prescreen_eco,die_area_um2,186245
-prescreen_eco,excepted_endpoints,1605
-prescreen_eco,exceptions,8
+prescreen_eco,excepted_endpoints,11127
+prescreen_eco,exceptions,9
 prescreen_eco,hold_slack_ns,0.017813
 prescreen_eco,max_delays_ns,40.3166
 prescreen_eco,period_ns,0.714
 prescreen_eco,power_mw,741.2
 prescreen_eco,setup_slack_ns,0.032896
 prescreen_eco,synth_cells,15490
-prescreen_eco,timed_endpoints,22222
+prescreen_eco,timed_endpoints,26983
 prescreen_eco,wire_length_um,328701
 prescreen_w4,bench_cycles_per_block,96
 prescreen_w4,bench_reach_random_h0_max,126
@@ -160,13 +160,13 @@ prescreen_w4,bench_verdict_latency_cycles,353
 prescreen_w4,cell_area_um2,4522.22
 prescreen_w4,core_area_um2,108043
 prescreen_w4,die_area_um2,109520
-prescreen_w4,excepted_endpoints,1605
-prescreen_w4,exceptions,8
+prescreen_w4,excepted_endpoints,13071
+prescreen_w4,exceptions,9
 prescreen_w4,hold_slack_ns,0.017831
 prescreen_w4,max_delays_ns,40.2379
 prescreen_w4,period_ns,0.714
 prescreen_w4,power_mw,415.674
 prescreen_w4,setup_slack_ns,0.055821
 prescreen_w4,synth_cells,18613
-prescreen_w4,timed_endpoints,25854
+prescreen_w4,timed_endpoints,31587
 prescreen_w4,wire_length_um,303404
