@@ -79,7 +79,7 @@ early: lane-place prescreen-place
 	signoff run signoff/prescreen.toml --early build/prescreen/placed.def --out build/signoff/prescreen.early
 
 # PICTURES
-# The README's pictures of the ECO'd layouts. PICTURE_TOP_GDS and
+# Pictures of release 1.0's ECO'd layouts, the small one for the README. PICTURE_TOP_GDS and
 # PICTURE_LANE_GDS draw them from other copies of the same layouts.
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3) -B
 PICTURE_TOP_GDS ?= build/eco/prescreen/prescreen.gds
@@ -88,6 +88,7 @@ PICTURE_LANE_GDS ?= build/eco/lane/lane.gds
 pictures: $(PICTURE_TOP_GDS) $(PICTURE_LANE_GDS)
 	$(PICTURE_PYTHON) scripts/picture.py top $(PICTURE_TOP_GDS) doc/images/prescreen.png --width 900
 	$(PICTURE_PYTHON) scripts/picture.py lane $(PICTURE_LANE_GDS) doc/images/lane.png --width 640
+	$(PICTURE_PYTHON) scripts/picture.py top $(PICTURE_TOP_GDS) doc/images/prescreen_small.png --width 560
 
 # The 1.5 GHz grade's layouts.
 pictures-1500: build/prescreen_1500/final.gds build/lane_1500/lane_final.gds
