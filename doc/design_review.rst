@@ -426,3 +426,86 @@ release run, found the cases below.
        worse, so the floorplan stays; detailed routing clears every edge.
      - runs/w4-first-pass.rst (Congestion at sample buffer 1); sign-off's
        routing and drc checks on prescreen_w4
+
+Hand-off review of release 1.3
+------------------------------
+
+A reading of release 1.3 as the chip team that receives the block would read
+it (constraints, flow scripts, run records, sign-off excerpts, integration
+notes, hand-off scripts, README and pictures) found the cases below. No flow
+was run for the reading. Release 1.3.1 answers them without changing a
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The top was delivered as GDS, netlists, SPEF and SDC only. The chip
+       team could not place the L beside the dispatcher, keep the notch for
+       it, or time the block's ports without the flat netlist and GDS.
+     - serious
+     - A LEF abstract of the top with the L as obstructions and the notch
+       free, and Liberty views of the top at three corners with the lanes
+       timed through their own views, for every hand-off, each read back
+       against the layout and the top's own timing.
+     - ``make handoff`` (top abstract: read-back, pins, notch, cover; top
+       Liberty: constraints, arcs, read-back), each check seen to fail in
+       ``make handoff-test``
+   * - H2
+     - Pin orders lived only in the layouts, and the lane's pin-order check
+       compared the LEF with the same build's pin placement, so a rebuild
+       that moved a pin passed.
+     - serious
+     - Committed pin tables (doc/pins/) written once from the final layouts,
+       compared with every delivered LEF and DEF at 1 nm. The integration
+       notes give each interface's edge, layer, range, pitch and bit order,
+       and list as open that the pin placer chose every order but the
+       verdict's.
+     - ``make handoff`` (pin contract), failing on a pin moved by one track,
+       dropped, added, put on another layer or swapped
+   * - H3
+     - scan_en was never timed for setup. Functional mode held it at 0,
+       shift mode at 1, and the flow's exceptions kept it out of setup, so
+       a slow scan-enable tree at the switch between shift and capture
+       passed every check.
+     - serious
+     - Shift mode holds only test_mode. scan_en is free with the shift
+       budget outside at both levels, so its tree to every SE pin and the
+       capture paths are timed at 100 MHz. The flow's exceptions stay, with
+       that reason.
+     - sign-off's shift mode on all ten configurations in release 1.3.1's
+       run, and the shift figures per level in runs/release-1.3.1.rst
+   * - H4
+     - Deck DRC was quoted as 0 without saying that the deck samples a die
+       of more than 36 windows, and the derivative's notch row cited a run
+       that stopped at the lane.
+     - minor
+     - Every place that quotes deck DRC states the windows checked. The row
+       cites release 1.3's run. Four more draws of the drc check on
+       prescreen_eco, each listed with the windows along the notch's inner
+       edges that it covered.
+     - runs/release-1.3.1.rst (DRC draws), signoff/pending
+   * - H5
+     - The chip team's read-back of the top after the ECO gave +20.4 ps of
+       setup where the README quoted sign-off's +32.9 ps.
+     - minor
+     - The README gives both. The same timing session on sign-off's
+       parasitics reads +32.9 ps, so the difference is the extraction, and
+       the delivered SPEF is the more pessimistic.
+     - doc/integration.rst (Hand-off views), a scratch session of commit
+       ``89a49e5``
+   * - H6
+     - The README was 338 lines with four pictures, led with the grade, had
+       ten columns of targets, lacked the ECO's TNS and hold, and quoted an
+       SLVT share that no run record held.
+     - serious
+     - A one-page README on release 1.0 after the ECO, one line a release,
+       and release detail in doc/releases.rst and runs/. Every figure names
+       its run, the SLVT shares among them.
+     - README, runs/release-1.3.1.rst

@@ -11,11 +11,13 @@ power and test.
 Hand-off views
 --------------
 
-``make -j4 handoff`` builds every view from the layouts after the late kit
-update's ECO and writes them to ``build/handoff/``. Nothing there is
-committed. The top is delivered as a block through its GDS, netlists,
-parasitics and constraints. We build no abstract or Liberty view of the top
-itself.
+``make -j4 handoff`` builds every view of four hand-offs from their final
+layouts and checks them: release 1.0 after the late kit update's ECO in
+``build/handoff/``, the 1.5 GHz grade in ``build/handoff_1500/``, revision 2
+in ``build/handoff_rev2/`` and the W = 4 derivative in ``build/handoff_w4/``.
+Nothing there is committed except the pin tables in ``doc/pins/``, which are
+the contract the views are checked against. Both levels are delivered as hard
+blocks, each with its abstract and its Liberty views.
 
 .. list-table::
    :header-rows: 1
@@ -27,10 +29,10 @@ itself.
      - prescreen.gds, with the lanes' own streams merged
      - lane.gds
    * - LEF abstract
-     -
+     - prescreen.lef
      - lane.lef
    * - Liberty, slow, typical and fast
-     -
+     - prescreen_slow.lib, prescreen_typical.lib, prescreen_fast.lib
      - lane_slow.lib, lane_typical.lib, lane_fast.lib
    * - netlist for timing and simulation
      - prescreen.v, the lanes as instances of ``lane``
@@ -44,6 +46,9 @@ itself.
    * - constraints
      - prescreen_func.sdc, prescreen_shift.sdc
      - lane_func.sdc, lane_shift.sdc
+   * - pin table (committed)
+     - doc/pins/prescreen.csv, prescreen_w4.csv for the derivative
+     - doc/pins/lane.csv, lane_w4.csv for the derivative
 
 ``work/`` beside the views holds the logs of the sessions that wrote them, and
 ``test/`` the spoilt copies of ``make handoff-test``. Neither is part of the
@@ -57,20 +62,170 @@ extracts its slow, typical and fast corners with it. Each level is therefore
 extracted once, and its three SPEF files are the same extraction under three
 names. The rules hold 12% more wire capacitance on M1 to M7 than the kit's own.
 
-Liberty and abstract
-~~~~~~~~~~~~~~~~~~~~
+Abstracts
+~~~~~~~~~
+
+The lane's abstract is written by the router's abstract writer with every
+occupied layer obstructed over the whole lane, M1 to M6 and the implant
+layers. It has 140 signal pins (108 in the derivative), all on M4 at the
+west edge, and its supply pins on M6 (see Power).
+
+The top is an L, which the writer cannot draw, so ``scripts/top_abstract.tcl``
+writes it from the final database. The macro is ``CLASS BLOCK`` with ``ORIGIN
+0 0`` and a ``SIZE`` equal to the bounding box. The kit's technology LEF has
+no overlap layer, so the outline is given by the obstructions:
+
+* M1 to M7, the top's signal layers, are obstructed over the L as two
+  rectangles a layer (the band below the notch and the column west of it).
+  Nothing is obstructed in the notch, so the dispatcher and its wiring may
+  use it. A comment after ``SIZE`` gives the notch's corners, which no tool
+  reads. Place the dispatcher by coordinates.
+* The M8 supply straps are obstructions as drawn, one rectangle each, so a
+  router that crosses the top on M8 sees them.
+* VDD and VSS are pins with their M9 straps as shapes.
+* The 730 signal pins have their layer and shape as placed: 528 on M4 at the
+  west edge, 172 on M5 at the south edge and the 30 verdict pins on M5 at
+  the notch's south edge, whose shapes touch the notch but do not enter it.
+
+As in the lane's abstract, the obstructions on M4 and M5 cover the pins on
+those layers. Pin access through them has been shown by routing for the lane
+only. No placement or routing of a chip has been tried with the top's
+abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hand-off
+     - size, um
+     - notch, um
+     - supply straps on M9, VDD / VSS
+     - obstructions
+   * - release 1.0, the grade, revision 2
+     - 482.5 x 386
+     - x 289.5 to 482.5, y 212.3 to 386
+     - 44 / 45
+     - 14 on M1 to M7, 317 on M8
+   * - W = 4 derivative
+     - 370 x 296
+     - x 222 to 370, y 162.8 to 296
+     - 34 / 35
+     - 14 on M1 to M7, 254 on M8
+
+The abstracts of release 1.0, the grade and revision 2 are the same apart
+from their header line.
+
+Liberty views
+~~~~~~~~~~~~~
 
 Each Liberty view is written in a session that holds only its own corner's
 cell libraries, because with a second corner loaded every view got the slow
 clock-to-output, which hides hold misses at the top. The views are written
-from the lane constraints without set_driving_cell, since the timing model
-would otherwise count the driving cell into every arc. scan_en and test_mode
-are left free there, so the views carry the arcs of both modes. These are the
-same views that the top's ECO was timed with.
+from the committed constraints in their flow form (``SIGNOFF_MODE`` unset)
+without set_driving_cell, since the timing model would otherwise count the
+driving cell into every arc. scan_en and test_mode are free there, so the
+views carry the arcs of both modes. The derates are already inside the arcs
+and must not be applied again.
 
-The abstract keeps the lane's pins where its floorplan placed them, and
-``make handoff`` checks their order. The lane has 140 signal pins, all on M4 at the west edge between y = 30.06 and
-71.92 um, and two supply pins (see Power).
+The lane's views are the ones the top's ECO was timed with. The top's views
+are written from its final database, that corner's SPEF and the kit's
+libraries of that corner, with the lanes timed through this hand-off's lane
+view of the same corner. One more line is dropped from the top's copy of the
+constraints: the flow's setup false path on scan_en and test_mode, which
+would leave the model with their hold arcs alone. Both clocks are defined in
+the top's views with their insertion delays on the clock pins.
+
+.. list-table:: Arcs of the top's views, the same at every corner and in every hand-off
+   :header-rows: 1
+
+   * - port group
+     - ports
+     - arcs
+   * - intake (with rst_core_n)
+     - 528
+     - 1,058
+   * - verdict
+     - 30
+     - 60
+   * - AHB-Lite (with rst_fabric_n)
+     - 87
+     - 160
+   * - irq
+     - 1
+     - 2
+   * - scan
+     - 80
+     - 160
+   * - test (scan_en, test_mode)
+     - 2
+     - 8
+   * - clocks
+     - 2
+     - 8
+
+Eight AHB-Lite inputs have no arcs, because the netlist leaves them
+unconnected: ahb_htrans[0], ahb_hwdata[7], ahb_hwdata[15] and
+ahb_hwdata[31:27]. No register has a field at those bits.
+
+The top's views are read back against the top's own timing. Every port path
+is timed at each corner on the final layout (netlist, SPEF, lane views and
+the committed constraints in functional mode) and again on a wrapper that
+holds ``prescreen`` as one cell of its view, and the slack is compared port
+by port. The committed port budgets count from a register clock pin inside
+the top, so the layout session writes the wrapper's constraints with that
+pin's clock arrival folded into each number. scan_en and test_mode are held
+in functional mode and are not compared. The figures below are from the
+development build's hand-off of commit ``89a49e5``, on the layouts that
+release 1.3's run built (worst port slack in ps; the difference is the view's
+slack minus the layout's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - hand-off
+     - corner
+     - setup, layout / view
+     - hold, layout / view
+     - largest difference
+   * - release 1.0
+     - slow
+     - 53.0 / 52.4
+     - 64.0 / 64.0
+     - +22.4 setup, scan_out[23]
+   * - release 1.0
+     - fast
+     - 181.2 / 181.2
+     - 18.1 / 19.0
+     - +11.9 setup, scan_out[6]
+   * - 1.5 GHz grade
+     - slow
+     - 21.5 / 29.1
+     - 58.3 / 58.7
+     - +28.0 setup, scan_out[6]
+   * - revision 2
+     - slow
+     - 21.1 / 29.6
+     - 58.3 / 58.7
+     - +28.0 setup, scan_out[6]
+   * - W = 4 derivative
+     - slow
+     - 52.3 / 55.9
+     - 61.9 / 61.7
+     - +22.6 hold, scan_out[36]
+   * - W = 4 derivative
+     - fast
+     - 180.9 / 183.9
+     - 22.9 / 22.6
+     - +13.6 hold, scan_out[36]
+
+The worst setup and hold through the view agree with the layout within 1 ps
+in release 1.0 and within 4 ps in the derivative. The scan and verdict
+outputs read up to 28 ps optimistic through the view. Their budgets count
+from a register deep in the clk_core tree whose early and late arrivals lie
+about 60 ps apart at the slow corner, and the wrapper can fold only one of
+them into each number. The check allows 30 ps, half that spread. On the
+grade this hides 8 ps of the worst port setup (21.5 ps on the layout, 29.1 ps
+through the view, at scan_out[6]), so keep that margin on outputs launched
+on clk_core. The cause has not been traced further.
 
 Constraints
 ~~~~~~~~~~~
@@ -86,12 +241,18 @@ its clock (``-reference_pin``). The reset bounds include the mean arrival at
 the slow corner as a fixed number. The header names the libraries that were
 read.
 
+Functional mode holds scan_en and test_mode at 0. Shift mode holds only
+test_mode, at 1. scan_en is free there with the shift budget outside (30% of
+the period at the top, 60% at the lane, whose other ports have that share),
+so the timer checks its tree to every scan flop's SE pin and every capture
+path at 100 MHz.
+
 Checks
 ~~~~~~
 
 ``make handoff`` fails unless every check passes. ``make handoff-test`` runs
 each check once on a copy spoilt by a generator in ``tests/cases/`` and
-expects it to fail.
+expects it to fail with its own message.
 
 .. list-table::
    :header-rows: 1
@@ -106,24 +267,56 @@ expects it to fail.
      - no netlist, with or without physical cells, holds a cell that the kit
        update bans
      - one inverter of the lane netlist made ``INVxp33``
-   * - pin order
-     - the LEF's signal pins, taken edge by edge, stand in the order of the
-       lane's pin placement (``3_2_place_iop.tcl`` of the lane flow)
-     - two pins' shapes swapped
+   * - pin contract
+     - the lane's LEF and final DEF and the top's LEF and final DEF hold
+       exactly the pins of their committed tables: name, direction, layer,
+       shape and place, at 1 nm
+     - a pin moved by one routing track (lane LEF, top DEF, top LEF), a pin
+       dropped, a pin added, a pin on another layer, two pins swapped, a
+       missing file
+   * - top abstract, read-back
+     - the router's LEF reader reads the abstract after the technology LEF
+       with no warning or error, and holds the class, size, pins and
+       obstructions that the file has
+     - a pin shape without its semicolon
+   * - top abstract, pins
+     - every pin's direction, use, layer and shapes equal the final DEF's
+     - one pin moved and another dropped
+   * - top abstract, notch
+     - no obstruction and no pin shape overlaps the notch, taken from the
+       DEF's outline, or lies beyond the die
+     - an M3 obstruction stretched over the notch
+   * - top abstract, cover
+     - the obstructions on each of M1 to M7 cover the whole L, and size,
+       origin and class match the die
+     - 10 um taken off an M6 obstruction and a size 1 um too narrow
+   * - top Liberty, constraints
+     - the views' copy of the constraints differs from the committed file
+       only by the lines dropped on purpose
+     - a copy that keeps the test inputs' false path
+   * - top Liberty, arcs
+     - every connected port has its arcs at every corner
+     - m_verdict_ready's arcs removed
+   * - top Liberty, read-back
+     - at each corner no port reads more than 30 ps above the layout through
+       the view, and every connected port has a path on both sides
+     - ahb_hrdata[3]'s clock-to-output made 100 ps faster, and a session
+       log cut off
    * - stand-alone SDC
      - every line is an SDC command on object queries, with no Tcl variable,
        and every port delay is a number
      - a ``source`` of the sign-off command's file and a delay from its
        procedures
-   * - read-back
+   * - SDC read-back
      - the written SDC reads into the timer with no warning or error, and
        gives the same worst setup and hold slack, within 0.01 ps, as the
        committed constraints on the same layout
      - a set_load on a missing port, and the clock 10% faster
 
-Read-back figures at the slow corner, from ``make handoff`` in the clean clone
-of the release run, on its ECO'd layouts (worst slack in ps, equal with both
-sets of constraints):
+Read-back figures at the slow corner of release 1.0 after the ECO, from the
+development build's hand-off of commit ``89a49e5`` on the layouts that
+release 1.3's run built (worst slack in ps, equal with both sets of
+constraints):
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +331,7 @@ sets of constraints):
      - 34.7
    * - lane
      - shift
-     - 3734.6
+     - 2435.7
      - 34.7
    * - prescreen
      - func
@@ -146,11 +339,21 @@ sets of constraints):
      - 42.2
    * - prescreen
      - shift
-     - 6543.2
+     - 3416.2
      - 42.2
 
-These figures repeat the router's own timing of the same layouts. Sign-off's
-extraction gives the top 32.9 ps of setup after the ECO.
+Shift setup is lower than in release 1.3's hand-off (3734.6 and 6543.2 ps),
+because scan_en is now timed. The lane's worst shift path ends on a scan
+flop's SE pin, and the top's on u_lane0/scan_en.
+
+These figures repeat the router's own timing of the same layouts. Sign-off
+gives the top 32.9 ps of setup after the ECO. The difference is the
+extraction alone: the hand-off's SPEF is the ECO's own extraction with the
+kit update's rules, and sign-off extracts the layout itself. The same timing
+session on sign-off's slow-corner SPEF reads 32.9 ps of setup and 42.1 ps of
+hold, with the committed constraints and with the hand-off file alike (a
+scratch session of commit ``89a49e5``). The delivered SPEF is the more
+pessimistic of the two.
 
 Outline and pins
 ----------------
@@ -173,8 +376,354 @@ is drawn as that polygon, so the notch holds no cell, wire or pin of ours.
    * - clocks and resets
      - west (clk_core) and south (clk_fabric, rst_core_n, rst_fabric_n)
 
-The top's pin placement is set by its floorplan scripts and kept by the ECO,
-as is the lane's.
+Pin tables
+~~~~~~~~~~
+
+Every delivered level has its signal pins in a committed table in
+``doc/pins``, and that table is the pin contract with chip integration. A row
+gives the pin, its interface, direction, edge and layer, the centre of its
+shape (x and y in um) and the shape's width and height. Rows run edge by edge
+(west, south, east, north, then the notch edges) and along each edge from the
+low coordinate to the high one. Supply pins are not in the tables (see Power).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - table
+     - signal pins
+     - outline, um
+   * - lane, release 1.0
+     - ``lane.csv``
+     - 140
+     - 160.002 x 107.19
+   * - top, release 1.0
+     - ``prescreen.csv``
+     - 730
+     - L, 482.5 x 386, notch x 289.5 to 482.5, y 212.3 to 386
+   * - lane, W = 4 derivative
+     - ``lane_w4.csv``
+     - 108
+     - 124.686 x 83.7
+   * - top, W = 4 derivative
+     - ``prescreen_w4.csv``
+     - 730
+     - L, 370 x 296, notch x 222 to 370, y 162.8 to 296
+
+The tables were written once from the final layouts of release 1.0 (after the
+kit update's ECO) and of the derivative. The 1.5 GHz grade and its revision 2
+have exactly release 1.0's pins at both levels, in the final DEFs and in the
+lane's LEF, so they are held to release 1.0's tables.
+
+Every hand-off compares the lane's LEF, the lane's final DEF and the top's
+final DEF with the tables, and the top's LEF as well once it is delivered.
+Positions are compared exactly at the database resolution of 1000 units per
+um. A moved, missing or extra pin, or a pin on another layer, fails the
+hand-off and is named in its log.
+
+Edges of the L
+^^^^^^^^^^^^^^
+
+The top has two edges more than a rectangle, the inner sides of the notch.
+The notch south edge is the die edge at y = 212.3 um (162.8 um in the
+derivative) from the notch corner to the east edge. The notch west edge is
+the die edge at x = 289.5 um (222 um) from the notch corner to the north edge.
+Pins on them are reached from inside the notch, so a notch south edge pin
+faces north and a notch west edge pin faces east. Only the verdict pins use
+the notch, all on its south edge.
+
+Positions along an edge are y on the west and east edges and x on the south,
+north and notch south edges. Every pin shape touches its edge. On the outer
+edges the shapes are 0.084 um deep, so their centres lie 0.042 um inside the
+die. The verdict shapes are 0.024 x 0.5 um with their centres 0.25 um south of
+the notch south edge.
+
+Release 1.0 lane
+^^^^^^^^^^^^^^^^
+
+All 140 pins are on M4 at the west edge, between y = 30.06 and 71.916 um. The
+pitch is the smallest spacing of neighbouring pins of one interface. Lane
+pins share two M4 tracks at least (0.096 um), but the interfaces interleave
+and most spacings are uneven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - edge, layer
+     - range, um
+     - pitch, um
+     - bit order
+   * - sample (smp_*)
+     - 67
+     - west, M4
+     - 30.06 to 41.292
+     - 0.096
+     - none, smp_data[0] at 31.788 and [63] at 33.996
+   * - configuration (cfg_*)
+     - 25
+     - west, M4
+     - 66.924 to 71.82
+     - 0.096
+     - none, interleaved with the result pins
+   * - result (res_*)
+     - 28
+     - west, M4
+     - 67.02 to 71.916
+     - 0.096
+     - none, res_valid at the north end
+   * - scan (scan_in, scan_out)
+     - 16
+     - west, M4
+     - 31.02 to 66.828
+     - 0.096
+     - bit 0 at the south end, ascending to the north for both buses
+   * - reset (rst_core_n)
+     - 1
+     - west, M4
+     - 39.084
+     -
+     -
+   * - clock (clk_core)
+     - 1
+     - west, M4
+     - 50.124
+     -
+     -
+   * - test (scan_en, test_mode)
+     - 2
+     - west, M4
+     - 52.428 (scan_en), 57.324 (test_mode)
+     -
+     -
+
+Release 1.0 top
+^^^^^^^^^^^^^^^
+
+The outer pins stand 4 tracks apart at least (0.192 um on M4 and M5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - edge, layer
+     - range, um
+     - pitch, um
+     - bit order
+   * - intake (s_axis_*)
+     - 527
+     - west, M4
+     - 85.02 to 186.012
+     - 0.192, without gaps
+     - none, s_axis_tdata[0] at 140.316 and [511] at 184.668
+   * - clock
+     - 2
+     - west, M4 (clk_core); south, M5 (clk_fabric)
+     - 218.844 (clk_core), 84.444 (clk_fabric)
+     -
+     -
+   * - AHB-Lite (ahb_*)
+     - 86
+     - south, M5
+     - 2.076 to 99.996
+     - 0.192
+     - none; ahb_htrans[0] stands alone at 2.076, the rest from 75.996
+   * - irq
+     - 1
+     - south, M5
+     - 86.172
+     -
+     -
+   * - reset
+     - 2
+     - south, M5
+     - 86.364 (rst_core_n), 86.556 (rst_fabric_n)
+     - 0.192
+     -
+   * - scan (scan_in, scan_out)
+     - 80
+     - south, M5
+     - 100.188 to 282.012
+     - 0.192
+     - none; three groups, at 100.188 to 113.244, 141.468 to 142.044 and
+       279.132 to 282.012 (lane 3's chains)
+   * - test
+     - 2
+     - south, M5
+     - 126.492 (test_mode), 282.204 (scan_en)
+     -
+     -
+   * - verdict (m_verdict_*)
+     - 30
+     - notch south edge, M5
+     - 301.5 to 357.18
+     - 1.92, uniform
+     - m_verdict_valid, m_verdict_ready, then m_verdict_data[0] to [27]
+       from west to east
+
+W = 4 derivative lane
+^^^^^^^^^^^^^^^^^^^^^
+
+All 108 pins are on M4 at the west edge, between y = 20.076 and 61.932 um,
+with 0.096 um between neighbours at least.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - edge, layer
+     - range, um
+     - pitch, um
+     - bit order
+   * - configuration (cfg_*)
+     - 25
+     - west, M4
+     - 20.076 to 25.356
+     - 0.096
+     - none
+   * - result (res_*)
+     - 28
+     - west, M4
+     - 20.172 to 24.972
+     - 0.096
+     - none, res_valid at the south end
+   * - sample (smp_*)
+     - 35
+     - west, M4
+     - 23.532 to 28.908
+     - 0.096
+     - none, smp_data[0] at 26.028 and [31] at 26.22
+   * - scan (scan_in, scan_out)
+     - 16
+     - west, M4
+     - 25.644 to 61.932
+     - 0.096
+     - bit 0 at the south end, ascending to the north for both buses
+   * - reset (rst_core_n)
+     - 1
+     - west, M4
+     - 23.148
+     -
+     -
+   * - clock (clk_core)
+     - 1
+     - west, M4
+     - 39.66
+     -
+     -
+   * - test (scan_en, test_mode)
+     - 2
+     - west, M4
+     - 40.428 (scan_en), 42.636 (test_mode)
+     -
+     -
+
+W = 4 derivative top
+^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - edge, layer
+     - range, um
+     - pitch, um
+     - bit order
+   * - intake (s_axis_*)
+     - 527
+     - west, M4
+     - 66.204 to 167.196
+     - 0.192, without gaps
+     - none, s_axis_tdata[0] at 104.22 and [511] at 167.004
+   * - clock
+     - 2
+     - west, M4 (clk_core); south, M5 (clk_fabric)
+     - 167.388 (clk_core), 58.908 (clk_fabric)
+     -
+     -
+   * - AHB-Lite (ahb_*)
+     - 86
+     - south, M5
+     - 2.076 to 73.884
+     - 0.192
+     - none
+   * - irq
+     - 1
+     - south, M5
+     - 58.716
+     -
+     -
+   * - reset
+     - 2
+     - south, M5
+     - 58.332 (rst_fabric_n), 58.524 (rst_core_n)
+     - 0.192
+     -
+   * - scan (scan_in, scan_out)
+     - 80
+     - south, M5
+     - 74.076 to 221.916
+     - 0.192
+     - none
+   * - test
+     - 2
+     - south, M5
+     - 82.524 (scan_en), 108.828 (test_mode)
+     -
+     -
+   * - verdict (m_verdict_*)
+     - 30
+     - notch south edge, M5
+     - 234.012 to 289.692
+     - 1.92, uniform
+     - m_verdict_valid, m_verdict_ready, then m_verdict_data[0] to [27]
+       from west to east
+
+Open item: pin order chosen by the pin placer
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The floorplan fixes less than the tables suggest. For each level we write
+down:
+
+- the edge of each interface and the layers its pins may use. The top puts
+  the intake on the west edge, the verdict on the notch, AHB-Lite, irq, scan
+  and test on the south edge, and the clocks and resets on the west or south
+  edge. The lane puts every pin on the west edge, facing the sampler strip
+  or, for lane 3, the channel that its feed crosses.
+- the stretch of the edge for each group. In release 1.0 the intake may use
+  y = 20 to 376 um of the top's west edge and clk_core y = 150 to 230, and the
+  south edge holds AHB-Lite, irq, clk_fabric and the resets at x = 2 to 100
+  and scan and test at x = 100 to 290. The lane's pins are held to the middle
+  band of its west edge (y = 30 to 72 um, 20 to 62 in the derivative), away
+  from the bank rows.
+- the verdict pins alone, pin by pin. They start 12 um east of the notch
+  corner and step 1.92 um in the order of the table.
+
+Within each stretch the pin placer chose the order and the exact track, from
+the first global placement. That holds for all 512 intake data bits, the
+AHB-Lite buses, the scan buses and every lane pin. The grade and revision 2
+replay release 1.0's positions pin by pin, but those positions are still the
+pin placer's. Only the verdict data is in bit order by design. The lane's
+scan buses happen to be in bit order, which nothing holds.
+
+A written order (for example every bus in bit order from a fixed end) would
+cost, for each level that takes it:
+
+- a rerun from pin placement onward (placement, clock tree, routing, the
+  ECO and sign-off), because the pins are placed ahead of the final global
+  placement and every net to them moves.
+- for the lane, a new abstract and new timing views. Every top that holds the
+  lane must then be placed and routed again, including the channels between
+  the stacked lanes and the feed wiring from the sampler strip.
+- for the top, rerouting of the intake and bus wiring at the edges and new
+  tables, which chip integration must take in place of release 1.0's.
+
+Until that is decided, the tables fix the placer's order as the contract,
+and no rebuild may move a pin without a new table.
 
 Lane placement
 ~~~~~~~~~~~~~~
@@ -347,7 +896,8 @@ Test
 40 scan chains: 0 to 31 inside the lanes (8 a lane), 32 to 38 on the top's
 clk_core flops, 39 on its clk_fabric flops. Chains invert, because the kit's
 scan flops have only an inverted output. scan_en and test_mode are held low
-in functional use.
+in functional use. In shift, test_mode is held high and scan_en switches
+between shift and capture, and sign-off times it at the shift clock.
 
 1.5 GHz grade
 -------------
@@ -363,8 +913,8 @@ Same as release 1.0:
   notch), layers (lane M1 to M6, top M1 to M7, M8 and M9 for power), grid
   and supply pins.
 * Every pin of both levels in the same place, layer and shape. The grade's
-  lane LEF passes the pin order check against release 1.0's lane pin
-  placement, and the top places its 732 pins where release 1.0 has them.
+  lane LEF and DEF and its top's DEF and LEF are held to release 1.0's pin
+  tables (doc/pins/lane.csv and prescreen.csv).
 * Lane placements and orientations, memory places, scan chains (40), reset
   scheme and clk_fabric at 800 MHz.
 
@@ -412,6 +962,10 @@ equal with both sets of constraints):
      - shift
      - 6547.1
      - 41.0
+
+The shift figures above hold scan_en at 1, as the constraints did before
+release 1.3.1. With scan_en timed, the grade's shift setup comes from its
+paths to the SE pins (runs/release-1.3.1.rst).
 
 Spare cells
 ~~~~~~~~~~~
@@ -510,19 +1064,19 @@ with ID 0x50530204 and revision 2's thresholds.
 ``make handoff`` builds its views beside the earlier releases' into
 ``build/handoff_w4/``, with the same names and the same checks, from the
 derivative's final layouts and one extraction of each level by the updated
-rules. The lane's LEF is checked against the pin placement of the
-derivative's own floorplan, and the spare lists below against both final
+rules. Its pins are held to its own pin tables (doc/pins/lane_w4.csv and
+prescreen_w4.csv), and the spare lists below are checked against both final
 layouts.
 
 Outline and pins:
 
 * Lane: 124.686 x 83.7 um, supply pins on M6, signals on M2 to M6. Its 108
   signal pins are on M4 on the west edge between y = 20.06 and 61.92 um, in
-  the order that its floorplan's pin placement wrote. The configuration and
+  the order that the pin placer chose (Pin tables). The configuration and
   result pins lie at y = 20.1 to 25.3 um, the feed port (smp_data,
   smp_valid, smp_first, smp_ready) at y = 23.5 to 28.9 um, clk_core at
   y = 39.65 um, and the eight scan chains' ends between y = 25.6 and
-  61.9 um. The LEF in the hand-off is the reference for every pin.
+  61.9 um. The pin table is the reference for every pin.
 * Top: an L in a 370 x 296 um box with the northeast notch of 148 x 133.2
   um (from x = 222 and y = 162.8). Intake pins are on the west edge, the 30
   verdict pins on the notch's south inner edge, and AHB-Lite, irq,

@@ -277,7 +277,11 @@ its port budgets keep their shares of the period (intake 300 ps, verdict
 The clocks are asynchronous. Flops use synchronous reset, since the kit's scan
 flops have none. Each reset is used directly in its own domain and is
 synchronized into the other. test_mode opens every clock gate and bypasses the
-reset synchronizers. Modes are ``func`` and ``shift``.
+reset synchronizers. Modes are ``func`` and ``shift``. In ``func``,
+scan_en and test_mode are held at 0. In ``shift``, test_mode is held at 1
+and scan_en switches between shift and capture, so it is timed at the shift
+clock to every scan flop's SE pin with 30% of the period outside the top (60%
+outside a lane, as for every lane port).
 
 Scan
 ----

@@ -173,6 +173,10 @@ and no net was stripped, and the repair then had nothing to mend.
 Sign-off reports no TNS; with every endpoint met it is 0. Neither level
 held an xp33 cell, so the report has no xp33 rows.
 
+The shift rows below hold scan_en at 1, as the constraints did until
+release 1.3.1. Since then shift mode times scan_en to every SE pin, and
+runs/release-1.3.1.rst gives the shift figures of both levels after the ECO.
+
 lane (build/eco/lane)
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -3,12 +3,16 @@ Runs
 
 Every layout run that decided something, failed ones too. Each release run,
 which rebuilt and signed off every level, has its own record,
-release-1.0.rst, release-1.1.rst, release-1.2.rst and release-1.3.rst.
+release-1.0.rst, release-1.1.rst, release-1.2.rst, release-1.3.rst and
+release-1.3.1.rst.
 Slacks are in ps at the slow corner (setup) and the fast corner (hold), with
 scan flops, clock gates, 5% derates and the clock uncertainty in. Placed and clock-tree figures
 come from estimated parasitics, routed figures from extraction with the kit's
-rules. Area is the standard-cell area without fill. The records beside this
-table give the paths, the causes and the fixes.
+rules. Area is the standard-cell area without fill. DRC is the router's
+count unless marked; where sign-off's deck is quoted, it checks a sample of
+windows of 10 um (a fifth of a large die: 38 of the lane's 187, 383 of the
+top's 1,911). The records beside this table give the paths, the causes and
+the fixes.
 
 Lane
 ----

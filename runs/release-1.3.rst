@@ -161,7 +161,7 @@ The derivative under the release bars
    * - cells, synthesized / all placed
      - 25,173 / 60,041
      - 18,613 / 167,224
-   * - router DRC / deck DRC
+   * - router DRC / deck DRC (deck on 36 of 117 and 222 of 1,110 windows)
      - 0 / 0
      - 60 router markers at the notch (listed) / 0
 
