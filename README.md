@@ -93,10 +93,15 @@ Closed:
   1.3's run (doc/releases.rst).
 - The design review's findings, H1 to H6 among them, each with what covers
   it (doc/design_review.rst).
-- The landing checks (`make ci`): 53 passed, 0 failed, 4 listed on commit
-  `b03d38b` in 33 minutes (runs/release-1.3.rst).
 
 Open:
+
+- The landing checks (`make ci`) on release 1.3.1's commit `f208c63` ran
+  beside its release run and gave 52 passed, 1 failed, 4 listed in 55
+  minutes: the thresh_acked proof of proofs-w4 ran out of its time-out under
+  the load. They passed on release 1.3 (53 passed in 33 minutes,
+  runs/release-1.3.rst), and have not yet run on a quiet machine for 1.3.1
+  (runs/release-1.3.1.rst).
 
 - The router reports 60 DRC markers on every top, between the verdict pins
   and the notch (tool rows in signoff/pending). Sign-off's routing and drc
