@@ -107,6 +107,12 @@ modes = ["func"]
 reason = "rst_core_n enters clk_fabric only through its two-flop synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so in shift mode each reset reaches the other domain's flops directly; the tester holds both resets steady through shift and capture"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.u_event.ack", "u_ahb.u_snap.req", "u_ahb.u_snap_data.ack", "u_ahb.u_thresh.req",
         "u_cdc_core.u_event.req", "u_cdc_core.u_snap.ack", "u_cdc_core.u_snap_data.req", "u_cdc_core.u_thresh.ack",
