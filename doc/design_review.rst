@@ -479,8 +479,10 @@ layout.
        budget outside at both levels, so its tree to every SE pin and the
        capture paths are timed at 100 MHz. The flow's exceptions stay, with
        that reason.
-     - sign-off's shift mode on all ten configurations in release 1.3.1's
-       run, and the shift figures per level in runs/release-1.3.1.rst
+     - sign-off's shift mode: the five lanes in release 1.3.1's stopped
+       run, the tops' timing and crossings groups on the development build,
+       and the shift figures per level in runs/release-1.3.1.rst; the whole
+       release run is still to come
    * - H4
      - Deck DRC was quoted as 0 without saying that the deck samples a die
        of more than 36 windows, and the derivative's notch row cited a run

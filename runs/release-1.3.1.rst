@@ -23,9 +23,9 @@ counts moved) and started the run again from a new clone.
 Result
 ------
 
-The run started at 04:45. By 07:25 five configurations had given SIGNOFF
-PASS under the release bars, each with its record check passing on the
-renewed figures::
+The run started at 04:45 from a clean clone of ``f208c63``. By 07:25 the
+five lanes had given SIGNOFF PASS under the release bars, each with its
+record check passing on the renewed figures::
 
   SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS lane_1500: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -33,8 +33,35 @@ renewed figures::
   SIGNOFF PASS lane_1500_rev2: 30 passed; not applicable: antenna, rebuilt, levels, faults
   SIGNOFF PASS lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The five tops, the own checks and the hand-off were still running when this
-record was written.
+At 07:48 the first top failed one check::
+
+  FAIL  crossings    9 of 10 items passed, 413 s
+          fail unlisted/shift: 395 crossings with no [[crossing]] entry: rst_core_n (asynchronous)
+          to u_sync_core_reset.sync_meta (clk_fabric), rst_fabric_n (asynchronous) to
+          u_sync_fabric_reset.sync_meta (clk_core).
+  SIGNOFF FAIL prescreen (not signed off): 29 passed; failed: crossings; not applicable: frozen, antenna, rebuilt, faults
+
+While shift mode held scan_en at 1, every scan flop took its scan input and
+no reset reached a flop's data input in that mode. With scan_en free, the
+capture paths exist, and test_mode's bypass of the reset synchronizers
+carries each reset straight to the other domain's flops. The reset entries
+of the top configurations are for func only. We had run sign-off's timing
+group on the development build before the release run, but not the
+crossings check, which is where the change showed.
+
+We stopped the run and listed the crossing for shift mode in all five top
+configurations (scheme other, shift mode only, with the reason that the
+tester holds both resets steady through shift and capture; commit
+``a92f1c3``). Sign-off's crossings check alone then passed on the five tops
+of the development build (11 of 11 items in about 70 s each), printing
+rst_core_n as listed and not verified. The own flat timing of release 1.0's
+pair after the ECO also passed on the development build in both modes
+(shift setup +3,428.8 ps at the slow corner, from scan_en to an SE pin in
+lane 0).
+
+The release run has to be repeated from a clean clone of ``a92f1c3`` or
+later. Here it takes about five hours, more than was left in this working
+session, so release 1.3.1 is not yet signed off.
 
 Shift mode with scan_en timed
 -----------------------------

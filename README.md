@@ -68,24 +68,27 @@ Notes on the table:
 | 1.1 | 1.5 GHz grade, same outlines and pins, spare cells | lane_1500, prescreen_1500 | SIGNOFF PASS | runs/release-1.1.rst |
 | 1.2 | revision 2 of the grade: new class rule by metal-only change | lane_1500_rev2, prescreen_1500_rev2 | SIGNOFF PASS | runs/release-1.2.rst |
 | 1.3 | W = 4 derivative at 1.4 GHz in its own outline | lane_w4, prescreen_w4 | SIGNOFF PASS | runs/release-1.3.rst |
-| 1.3.1 | chip hand-off: the top's abstract and Liberty, the pin contract, scan_en timed in shift mode | all ten | run in progress | runs/release-1.3.1.rst |
+| 1.3.1 | chip hand-off: the top's abstract and Liberty, the pin contract, scan_en timed in shift mode | all ten | lanes SIGNOFF PASS, tops to be run again | runs/release-1.3.1.rst |
 
-## Status: release 1.3.1 in progress
+## Status: release 1.3.1 not yet signed off
 
 The figures above come from release 1.3's run of commit `424947f` and from
 the development build of the same layouts. Release 1.3.1's changes are in
-from commit `f208c63`: the top's views and the pin contract in every
-hand-off (`make handoff` passed on the development build) and scan_en timed
-in shift mode (sign-off's timing group passed on all ten configurations of
-the development build). Its clean-clone release run is under way.
+from commit `a92f1c3`: the top's views and the pin contract in every
+hand-off (`make handoff` passed on the development build), scan_en timed in
+shift mode, and the resets' shift-mode crossing listed for the tops. Its
+release run from a clean clone of `f208c63` signed off the five lanes and
+stopped at the first top, whose crossings check found that crossing
+unlisted (runs/release-1.3.1.rst). The crossings check now passes on every
+top of the development build, and the release run is to be repeated.
 
 ## Closed and open
 
 Closed:
 
-- Release 1.3.1, in the development build: the top's abstract with the
-  notch free and its Liberty views at three corners in every hand-off, read back against the layout and
-  the top's own timing; the pin contract in doc/pins/, held against every
+- Release 1.3.1's design work, shown on the development build: the top's
+  abstract with the notch free and its Liberty views at three corners in
+  every hand-off, read back against the layout and the top's own timing; the pin contract in doc/pins/, held against every
   delivered LEF and DEF; scan_en timed in shift mode at every level; each
   new check seen to fail on a spoilt copy (doc/integration.rst, Hand-off
   views and Pin tables).
@@ -96,6 +99,8 @@ Closed:
 
 Open:
 
+- Release 1.3.1's release run, to be repeated from a clean clone of
+  `a92f1c3` or later.
 - The landing checks (`make ci`) on release 1.3.1's commit `f208c63` ran
   beside its release run and gave 52 passed, 1 failed, 4 listed in 55
   minutes: the thresh_acked proof of proofs-w4 ran out of its time-out under
