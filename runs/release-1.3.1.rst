@@ -288,11 +288,16 @@ both beside the release run:
   proofs-w4 failed on the same time-out of the thresh_acked proof, which
   ``make proofs`` passed in the same run.
 
-Both failures are time-outs of proofs that pass on a quiet machine (release
-1.3's landing runs, 33 and 37 minutes), and a time-out is a failure. The
-proofs of ``make proofs`` and ``make proofs-w4`` run side by side in CI and
-repeat the thresh_acked and feed_ce proofs, so they contend for the same
-cores. CI has not yet passed on this release on a quiet machine.
+Both failures are time-outs, and a time-out is a failure. The proofs of
+``make proofs`` and ``make proofs-w4`` run side by side in CI and repeat the
+thresh_acked and feed_ce proofs, so under load they contend for the same
+cores and run past their limits.
+
+A third run, on a clean clone of ``a92f1c3`` with an empty HOME on an
+otherwise quiet machine, gave 53 passed, 0 failed and 4 listed (the router
+markers of the four tops) in 37 minutes 25 seconds. It builds and checks the
+derivative's hand-off with the top's new views and pin tables. The proofs
+stay load-sensitive, which is listed below.
 
 Not run and weaknesses
 ----------------------
@@ -310,3 +315,8 @@ Not run and weaknesses
   place.
 * The shift figures before and after are from our own sessions, whose hold
   at the slow corner reads up to 4 ps from sign-off's.
+* The proofs in ``make ci`` run out of their time-outs when the machine is
+  loaded, as two landing runs beside the release run showed.
+* The five tops have not passed a whole sign-off with the shift-mode
+  change; only their timing and crossings groups have, on the development
+  build.

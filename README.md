@@ -43,22 +43,16 @@ are estimates.
 | flat timing of the hierarchy | met | | setup +32.9 ps, hold +12.2 ps |
 | function | bench, coverage, mutants | mutants 30 of 30 | lines and branches 100%, mutants 29 of 30 |
 
-Notes on the table:
-
-- Before the ECO is the frozen layout extracted with the kit's own rules,
-  after is the ECO's layout with the kit update's rules. TNS is 0 wherever
-  every endpoint is met.
+- The ECO's before is the frozen layout with the kit's own extraction rules,
+  after is the ECO's layout with the update's. TNS is 0 where all is met.
 - Sign-off's DRC deck checks a sample of windows of 10 um: 38 of the lane's
-  187 and 383 of the top's 1,911. Further draws on the top are listed in
-  runs/release-1.3.1.rst. The router's 60 markers lie between the verdict
-  pins and the notch, which the router takes as an obstruction.
-- The hand-off's own views read the top at +20.4 ps of setup where sign-off
-  reads +32.9 ps. The difference is the extraction alone: the same timing
-  session reads +32.9 ps on sign-off's parasitics (doc/integration.rst,
-  Hand-off views). The delivered SPEF is the more pessimistic.
-- The shift row is from the project's own timing sessions of the same
-  layouts with scan_en timed (runs/release-1.3.1.rst), and the SLVT share
-  from the own checks of release 1.3's run.
+  187, 383 of the top's 1,911 (three draws on the top in
+  runs/release-1.3.1.rst).
+- The hand-off's views read the top at +20.4 ps of setup where sign-off
+  reads +32.9 ps. The difference is the extraction alone, and the delivered
+  SPEF is the more pessimistic (doc/integration.rst, Hand-off views).
+- The shift row is from our own timing sessions of the same layouts, and
+  the SLVT share from release 1.3's own checks.
 
 ## Releases
 
@@ -72,78 +66,62 @@ Notes on the table:
 
 ## Status: release 1.3.1 not yet signed off
 
-The figures above come from release 1.3's run of commit `424947f` and from
-the development build of the same layouts. Release 1.3.1's changes are in
-from commit `a92f1c3`: the top's views and the pin contract in every
-hand-off (`make handoff` passed on the development build), scan_en timed in
-shift mode, and the resets' shift-mode crossing listed for the tops. Its
-release run from a clean clone of `f208c63` signed off the five lanes and
-stopped at the first top, whose crossings check found that crossing
-unlisted (runs/release-1.3.1.rst). The crossings check now passes on every
-top of the development build, and the release run is to be repeated.
+The figures above come from release 1.3's run of `424947f` and the
+development build of the same layouts. This README's own commit holds
+release 1.3.1's changes (from `a92f1c3`). Its release run, from a clean
+clone of `f208c63`, signed off the five lanes and stopped at the first top,
+whose crossings check found the resets' shift-mode crossing unlisted. That
+crossing is now listed and the check passes on every top of the
+development build (runs/release-1.3.1.rst). The release run is to be
+repeated.
 
 ## Closed and open
 
 Closed:
 
-- Release 1.3.1's design work, shown on the development build: the top's
-  abstract with the notch free and its Liberty views at three corners in
-  every hand-off, read back against the layout and the top's own timing; the pin contract in doc/pins/, held against every
-  delivered LEF and DEF; scan_en timed in shift mode at every level; each
-  new check seen to fail on a spoilt copy (doc/integration.rst, Hand-off
-  views and Pin tables).
+- Release 1.3.1's design work, on the development build: the top's abstract
+  and Liberty views in every hand-off, read back against the layout; the
+  pin contract in doc/pins/; scan_en timed in shift mode; each new check
+  seen to fail on a spoilt copy (doc/integration.rst).
 - Releases 1.0 to 1.3, each SIGNOFF PASS under `--release` in release
   1.3's run (doc/releases.rst).
 - The design review's findings, H1 to H6 among them, each with what covers
   it (doc/design_review.rst).
+- The landing checks (`make ci`): 53 passed, 0 failed, 4 listed in 37
+  minutes on a clean clone of `a92f1c3` with an empty HOME.
 
 Open:
 
 - Release 1.3.1's release run, to be repeated from a clean clone of
   `a92f1c3` or later.
-- The landing checks (`make ci`) on release 1.3.1's commit `f208c63` ran
-  beside its release run and gave 52 passed, 1 failed, 4 listed in 55
-  minutes: the thresh_acked proof of proofs-w4 ran out of its time-out under
-  the load. They passed on release 1.3 (53 passed in 33 minutes,
-  runs/release-1.3.rst), and have not yet run on a quiet machine for 1.3.1
-  (runs/release-1.3.1.rst).
-
-- The router reports 60 DRC markers on every top, between the verdict pins
-  and the notch (tool rows in signoff/pending). Sign-off's routing and drc
-  checks pass, on a sample of windows.
+- The router's 60 DRC markers at the notch on every top (tool rows in
+  signoff/pending); sign-off's routing and sampled drc checks pass.
 - The top's Liberty reads the scan and verdict outputs up to 28 ps
   optimistic against the layout at the slow corner; the read-back allows
   30 ps, and the cause is not traced (doc/integration.rst).
 - Every pin order but the verdict's was chosen by the pin placer; the pin
   tables fix it as the contract (doc/integration.rst, Pin tables).
-- The derivative's lane keeps +10.9 ps of hold at the fast corner, and its
-  top 7 global-route edges over capacity at sample buffer 1, which
-  detailed routing clears.
-- Behind a short block that arrives slowly, the next blocks on that lane
-  take up to 277 cycles to their verdict; no bench checks latency with
-  contention.
-- The ECO's split path has run only on seeded copies (eco/README.rst), and
-  the locked testbench keeps top mutant 104 in release 1.0's and 1.1's
-  counts.
 - `make handoff` calls the stock flow's finish step, which merges the top's
-  GDS again on every call, so the ECO of release 1.0's top runs again after
-  sign-off; its inputs are unchanged, but the hand-off is not read from the
-  signed-off files themselves.
+  GDS again, so the ECO of release 1.0's top runs again after sign-off with
+  the same inputs.
+- The proofs in `make ci` run out of their time-outs on a loaded machine,
+  as two landing runs beside the release run showed.
+- Older items: the derivative's lane hold of +10.9 ps and its top's 7
+  global-route edges, latency behind a slow short block (up to 277 cycles,
+  unchecked), the ECO's split path run only on seeded copies, and top
+  mutant 104 in the locked bench's counts (doc/releases.rst).
 
 ## Commands
 
-The project needs the machine's `signoff` command, which is the project's
-sign-off (only SIGNOFF PASS counts), the ORFS flow with OpenROAD, KLayout,
-Verilator, SymbiYosys with Yosys, and the team's synthesis, layout,
-simulation and equivalence tools. tools/README.rst names them with their
-versions and the step each runs.
+The project needs the machine's `signoff` command, which is its sign-off
+(only SIGNOFF PASS counts), the ORFS flow, KLayout, Verilator, SymbiYosys
+and the team's own tools, which tools/README.rst names with their versions.
 
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks: benches, mutants, probes, proofs, every level through routing, early and layout sign-off groups, floorplan checks, the derivative's hand-off |
 | `make -j2 signoff SIGNOFF_FLAGS=--release` | every level to GDS, the ECO, revision 2's change, and the whole sign-off of all ten configurations with the own checks |
 | `make -j4 handoff handoff-test` | the four hand-offs' views with their checks, and each check on a bad input |
-| `make lane-final`, `make prescreen-final` | one level of release 1.0 from RTL to GDS |
 | `make checks`, `make checks-eco` | the own checks: scan, SLVT share, banned cells, flat timing, equivalence, four-state reset |
 
 doc/commands.rst lists every command and the repository's folders.
