@@ -59,6 +59,20 @@ pair after the ECO also passed on the development build in both modes
 (shift setup +3,428.8 ps at the slow corner, from scan_en to an SE pin in
 lane 0).
 
+A whole sign-off of prescreen_eco, the hand-off top, under the release bars
+on the development build at ``a92f1c3`` (``signoff run
+signoff/prescreen_eco.toml --release -j 14``, 08:38 to 09:06) then passed::
+
+  PASS  record       17 of 17 items passed, 0 s
+  figures: ... period_ns=0.714 setup_slack_ns=0.032896 hold_slack_ns=0.017813 timed_endpoints=26983
+  exceptions=9 excepted_endpoints=11127 max_delays_ns=40.317
+  SIGNOFF PASS prescreen_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its shift-mode slack is +3,457.7 ps of setup at SS (release 1.3's run:
++6,548.7 ps with scan_en held) and +17.8 ps of hold at FF (unchanged), and
+every functional figure equals release 1.3's. This is no release run: the
+layouts are the development build's, which release 1.3's run built.
+
 The release run has to be repeated from a clean clone of ``a92f1c3`` or
 later. Here it takes about five hours, more than was left in this working
 session, so release 1.3.1 is not yet signed off.
@@ -317,6 +331,6 @@ Not run and weaknesses
   at the slow corner reads up to 4 ps from sign-off's.
 * The proofs in ``make ci`` run out of their time-outs when the machine is
   loaded, as two landing runs beside the release run showed.
-* The five tops have not passed a whole sign-off with the shift-mode
-  change; only their timing and crossings groups have, on the development
-  build.
+* Of the five tops only prescreen_eco has passed a whole sign-off with the
+  shift-mode change, on the development build; the other four have passed
+  their timing and crossings groups there.

@@ -25,7 +25,7 @@ are estimates.
 |---|---|---|---|
 | core clock, 21 ps setup and 8 ps hold uncertainty | 1.4 GHz at SS, 0.63 V, 100 C | setup +21.4 ps (SS), hold +12.2 ps (FF) | setup +32.9 ps, hold +17.8 ps |
 | fabric clock, 38 ps setup uncertainty | 800 MHz, asynchronous | | met, within the top's slack |
-| scan shift, scan_en timed to every SE pin | 100 MHz | setup +2.46 ns (SE pins), hold +12.2 ps | setup +3.46 ns (a lane's scan_en), hold +17.8 ps |
+| scan shift, scan_en timed to every SE pin | 100 MHz | setup +2.46 ns (SE pins), hold +12.2 ps | setup +3.46 ns (a lane's scan_en), hold +17.8 ps (sign-off, development build) |
 | port budgets | intake 321 ps, verdict 250 ps, AHB-Lite 688 ps | | met at both corners |
 | throughput at full intake rate | 64 cycles per block | 64.00 | 64.00 |
 | verdict latency after the last beat | 228 cycles | | 225 (223 on lanes 0 to 2) |
@@ -71,9 +71,9 @@ development build of the same layouts. This README's own commit holds
 release 1.3.1's changes (from `a92f1c3`). Its release run, from a clean
 clone of `f208c63`, signed off the five lanes and stopped at the first top,
 whose crossings check found the resets' shift-mode crossing unlisted. That
-crossing is now listed and the check passes on every top of the
-development build (runs/release-1.3.1.rst). The release run is to be
-repeated.
+crossing is now listed. The check passes on every top of the development
+build, and the hand-off top, prescreen_eco, gave SIGNOFF PASS there under
+`--release` (runs/release-1.3.1.rst). The release run is to be repeated.
 
 ## Closed and open
 
