@@ -22,7 +22,8 @@ module feed #(
   input  logic         smp_ready,
   output logic [6:0]   lane_h0_bypass,
   output logic [6:0]   lane_h1_strong,
-  output logic [10:0]  lane_rep_fast
+  output logic [10:0]  lane_rep_fast,
+  output logic         lane_free       // the lane can take a block that starts now
 );
 
   // SLOT STATE
@@ -99,6 +100,33 @@ module feed #(
         pace <= 2'd3;
       else if (pace != 2'd0)
         pace <= pace - 2'd1;
+    end
+  end
+
+  // LANE FREE
+
+  // A block taken before its lane is free starts late and passes the delay
+  // on to every later block of the lane, so the intake holds its first beat
+  // until lane_free. The count starts once the lane holds no word and has
+  // none to read, and ends when a block taken now would reach the lane just
+  // as it finishes its estimator pass. The channel stages delay both the
+  // credit and the data, so they count twice. At full rate the next first
+  // beat comes exactly as the count ends.
+  localparam int REST_CYCLES = 116 - 2 * EXTRA_STAGES;
+
+  logic [6:0] rest_cycles;             // cycles with the lane empty, to REST_CYCLES
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      rest_cycles <= 7'(REST_CYCLES);
+      lane_free   <= 1'b1;
+    end else begin
+      if ((slot_active != 2'b00) || (credit != 5'd16))
+        rest_cycles <= 7'd0;
+      else if (rest_cycles != 7'(REST_CYCLES))
+        rest_cycles <= rest_cycles + 7'd1;
+
+      lane_free <= (rest_cycles == 7'(REST_CYCLES));
     end
   end
 

@@ -26,7 +26,8 @@ module intake (
   output logic [11:0]  frame_tag,
   input  logic         frame_taken,
 
-  input  logic         slot_free
+  input  logic         slot_free,
+  input  logic [3:0]   lane_free
 );
 
   // REGISTERED BEAT
@@ -142,12 +143,31 @@ module intake (
     end
   end
 
+  // LANE OF THE NEXT BLOCK
+
+  // A first beat waits until its lane has caught up, so that a lane slowed
+  // by a short block's late end or by a pause in its sample starts the next
+  // block on time.
+  logic [3:0] lane_next;               // one-hot lane of the next first beat
+  logic       lane_wait;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      lane_next <= 4'b0001;
+      lane_wait <= 1'b0;
+    end else begin
+      if (accept && first_now)
+        lane_next <= {lane_next[2:0], lane_next[3]};
+      lane_wait <= |(lane_next & ~lane_free);
+    end
+  end
+
   // TREADY
 
   // The next beat starts a block when the beat taken now has tlast, or when
   // none is taken and the last one closed a block. tready is then held low
-  // until 64 cycles have passed since the last first beat and a queue slot
-  // is free. A block started in the last two cycles is not yet counted in
+  // until 64 cycles have passed since the last first beat, a queue slot is
+  // free and the next block's lane can take it. A block started in the last two cycles is not yet counted in
   // reserved, but the spacing holds the next one off anyway. Frees are left
   // out, because they only make room.
   logic spaced_next;
@@ -155,7 +175,7 @@ module intake (
   logic hold_next;
 
   assign spaced_next   = gap_count[6] || (gap_count[5:0] == 6'd63);
-  assign start_ok_next = spaced_next && !reserved[6];
+  assign start_ok_next = spaced_next && !reserved[6] && !lane_wait;
   assign hold_next     = accept ? (s_axis_tlast && (first_now || !start_ok_next)) : (first_now && !start_ok_next);
 
   // The port has a flop of its own, so that the beat register's enables do

@@ -120,6 +120,7 @@ module prescreen (
   logic [5:0]   frame_slot;
   logic [11:0]  frame_tag;
   logic         slot_free;
+  logic [3:0]   lane_free;
   logic [4:0]   entry_valid;
   logic [4:0][5:0]  entry_slot;
   logic [4:0][27:0] entry_data;
@@ -148,7 +149,8 @@ module prescreen (
     .frame_slot    (frame_slot),
     .frame_tag     (frame_tag),
     .frame_taken   (entry_taken[0]),
-    .slot_free     (slot_free)
+    .slot_free     (slot_free),
+    .lane_free     (lane_free)
   );
 
   logic [3:0]   write_low;
@@ -213,7 +215,8 @@ module prescreen (
     .smp_ready       (smp_ready[0]),
     .lane_h0_bypass  (lane_h0_bypass[0]),
     .lane_h1_strong  (lane_h1_strong[0]),
-    .lane_rep_fast   (lane_rep_fast[0])
+    .lane_rep_fast   (lane_rep_fast[0]),
+    .lane_free       (lane_free[0])
   );
 
   feed #(.EXTRA_STAGES(0)) u_feed1 (
@@ -234,7 +237,8 @@ module prescreen (
     .smp_ready       (smp_ready[1]),
     .lane_h0_bypass  (lane_h0_bypass[1]),
     .lane_h1_strong  (lane_h1_strong[1]),
-    .lane_rep_fast   (lane_rep_fast[1])
+    .lane_rep_fast   (lane_rep_fast[1]),
+    .lane_free       (lane_free[1])
   );
 
   feed #(.EXTRA_STAGES(0)) u_feed2 (
@@ -255,7 +259,8 @@ module prescreen (
     .smp_ready       (smp_ready[2]),
     .lane_h0_bypass  (lane_h0_bypass[2]),
     .lane_h1_strong  (lane_h1_strong[2]),
-    .lane_rep_fast   (lane_rep_fast[2])
+    .lane_rep_fast   (lane_rep_fast[2]),
+    .lane_free       (lane_free[2])
   );
 
   // Lane 3 lies beyond the channel between lanes 2 and 3, so its feed has
@@ -278,7 +283,8 @@ module prescreen (
     .smp_ready       (smp_ready[3]),
     .lane_h0_bypass  (lane_h0_bypass[3]),
     .lane_h1_strong  (lane_h1_strong[3]),
-    .lane_rep_fast   (lane_rep_fast[3])
+    .lane_rep_fast   (lane_rep_fast[3]),
+    .lane_free       (lane_free[3])
   );
 
   lane u_lane0 (
