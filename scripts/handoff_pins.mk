@@ -1,4 +1,4 @@
-.PHONY: handoff-pins handoff-pins-test pin-tables
+.PHONY: handoff-pins handoff-pins-test pin-tables pin-places
 
 # PIN TABLES
 # The tables in doc/pins are the pin contract with chip integration. They are
@@ -14,6 +14,12 @@ pin-tables:
 	    --source "the final layout of the W = 4 derivative's lane"
 	$(HANDOFF_PYTHON) scripts/pin_table.py write build/prescreen_w4/final.def doc/pins/prescreen_w4.csv \
 	    --source "the final layout of the W = 4 derivative's top"
+
+# OUTER PIN PLACES
+# The tops' layouts place their west and south pins from the tables.
+pin-places:
+	$(HANDOFF_PYTHON) scripts/pin_places.py doc/pins/prescreen.csv flow/prescreen/outer_pins.tcl
+	$(HANDOFF_PYTHON) scripts/pin_places.py doc/pins/prescreen_w4.csv flow/prescreen_w4/outer_pins.tcl
 
 # PIN CHECK
 # The top's LEF is checked only in a hand-off that delivers it.

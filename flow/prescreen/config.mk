@@ -53,6 +53,9 @@ export POST_FLOORPLAN_TCL = $(PRESCREEN_ROOT)/flow/scripts/scan_swap.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PRESCREEN_ROOT)/flow/scripts/prescreen_scan_stitch.tcl
+# The outer pins keep the places of the pin contract (doc/pins), placed after
+# the first global placement. The pin placer then has none left to place.
+export PRE_IO_PLACEMENT_TCL = $(PRESCREEN_FLOW)/outer_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(PRESCREEN_FLOW)/port_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = $(PRESCREEN_ROOT)/flow/scripts/dont_use.tcl
 export POST_DETAIL_PLACE_TCL = $(PRESCREEN_FLOW)/post_place.tcl

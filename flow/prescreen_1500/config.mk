@@ -60,9 +60,8 @@ export POST_FLOORPLAN_TCL = $(PRESCREEN_ROOT)/flow/scripts/scan_swap.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GRADE_FLOW)/post_global_place.tcl
-# The pin placer would take new places for the outer pins. They keep release
-# 1.0's, so they are placed after the first global placement as there.
-export PRE_IO_PLACEMENT_TCL = $(GRADE_FLOW)/pins.tcl
+# The outer pins keep release 1.0's places, from the pin contract.
+export PRE_IO_PLACEMENT_TCL = $(PRESCREEN_FLOW)/outer_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(PRESCREEN_FLOW)/port_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = $(PRESCREEN_ROOT)/flow/scripts/dont_use.tcl
 export POST_DETAIL_PLACE_TCL = $(PRESCREEN_FLOW)/post_place.tcl

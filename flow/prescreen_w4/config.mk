@@ -68,6 +68,8 @@ export POST_FLOORPLAN_TCL = $(PRESCREEN_ROOT)/flow/scripts/scan_swap.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+# The outer pins keep the places of the derivative's pin contract (doc/pins).
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_FLOW)/outer_pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GRADE_FLOW)/post_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PRESCREEN_FLOW)/port_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = $(PRESCREEN_ROOT)/flow/scripts/dont_use.tcl
