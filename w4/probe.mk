@@ -80,7 +80,8 @@ gap-probe-w4: w4-src
 # FAILURES EXPECTED OF THE FEED WITHOUT A HOLDING WORD
 # The feed as first patched, without its holding word, on a copy of the
 # derivative's RTL. A read put off by intake writes there leaves a bubble in
-# the lane's words. Not every seed puts a block over the limit, so the target
+# the lane's words. Its lane_free is tied high, as the intake's hold would
+# otherwise make up for the bubble. Not every seed puts a block over the limit, so the target
 # succeeds where each gap setting has a run that fails on latency and no run
 # fails on anything else. The hold check has nothing to read in this feed and
 # is left out.
