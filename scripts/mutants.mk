@@ -64,7 +64,8 @@ top_credit_run = $(1)/obj/Vtop_credit_tb +verilator+rand+reset+2 +verilator+seed
 
 # Every gap must pass on the RTL. The mutant copy counts as caught only where
 # a run ends with a failed check of its own, so a crash or a missing log
-# fails the target.
+# fails the target. Since the intake holds a block until its lane is free,
+# the mutant passes every gap, and the target fails (signoff/pending).
 top-credit-mutant:
 	$(call top_credit_build,$(MUTANTS_TOP_BUILD)/design,rtl)
 	for gap in $(MUTANTS_TOP_GAPS); do \
@@ -120,10 +121,9 @@ proof-covers:
 	$(call proof_mutants,$(PROOF_MUTANTS))
 	@$(call proof_runs,$(PROOF_COVERS))
 
-# Top mutant 104 is shown at the ports by top-credit-mutant above, so the
-# state that this check rules out is reachable. The target is kept to
-# repeat the runs in tests/proofs/README.rst, and it fails, because the bound
-# does not finish in its time limit.
+# The check asks whether feed 0 can read without credit. The target is kept
+# to repeat the runs in tests/proofs/README.rst, and it fails, because the
+# bound does not finish in its time limit.
 proof-credit:
 	mkdir -p $(PROOFS_BUILD)
 	@$(call proof_runs,feed_credit:mutant:PASS)

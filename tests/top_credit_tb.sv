@@ -8,6 +8,10 @@ module top_credit_tb;
   localparam int BLOCKS = 9;
   localparam logic [11:0] FIRST_TAG = 12'h101;
   localparam int FULL_RATE_BEATS = (BLOCKS - 1) * 64;
+  // Lane 0 updates the short block's two words in 8 cycles and then waits
+  // for the padding, which comes after tlast. It loses the rest of the gap,
+  // and the intake holds block 105, the next on lane 0, by as much.
+  localparam int LANE_SPARE = 8;
   localparam int VERDICT_WAIT = 4000;      // cycles from the first beat to the last verdict
   localparam int QUIET_WAIT = 300;         // cycles after it in which no verdict may come
   localparam int unsigned DATA_SEED = 32'h1D0C_0104;
@@ -181,6 +185,10 @@ module top_credit_tb;
   // short block's last 30 words after its tlast, so lane 0 is still in its
   // estimator phase when block 105 starts, and the feed must then wait for
   // credits with words ready.
+  function automatic int lane_hold(int case_gap);
+    return (case_gap + 1 > LANE_SPARE) ? case_gap + 1 - LANE_SPARE : 0;
+  endfunction
+
   task automatic run_case(int case_gap);
     longint start;
     int errors_before = errors;
@@ -215,9 +223,10 @@ module top_credit_tb;
     else if (accept_cycle[1] - accept_cycle[0] != case_gap + 1)
       fail($sformatf("short block's beats taken %0d cycles apart, expected %0d",
                      accept_cycle[1] - accept_cycle[0], case_gap + 1));
-    else if (accept_cycle[accept_cycle.size() - 1] - accept_cycle[2] != FULL_RATE_BEATS - 1)
-      fail($sformatf("64-beat blocks took %0d cycles, expected %0d at full rate",
-                     accept_cycle[accept_cycle.size() - 1] - accept_cycle[2] + 1, FULL_RATE_BEATS));
+    else if (accept_cycle[accept_cycle.size() - 1] - accept_cycle[2] != FULL_RATE_BEATS - 1 + lane_hold(case_gap))
+      fail($sformatf("64-beat blocks took %0d cycles, expected %0d at full rate with lane 0 held %0d",
+                     accept_cycle[accept_cycle.size() - 1] - accept_cycle[2] + 1, FULL_RATE_BEATS + lane_hold(case_gap),
+                     lane_hold(case_gap)));
 
     if (verdicts < BLOCKS)
       fail($sformatf("no verdict for block %03h within %0d cycles of the first beat",
