@@ -70,7 +70,7 @@
       "+test=workload",
       "+test=backpressure",
       "+test=queue_full",
-      "+test=framing",
+      "+test=framing,slow_start",
       "+test=hard_cases",
       "+test=thresholds",
       "+test=reset_core",

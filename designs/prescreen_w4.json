@@ -70,7 +70,7 @@
       "+test=workload",
       "+test=backpressure",
       "+test=queue_full",
-      "+test=framing,credit_gap",
+      "+test=framing,credit_gap,slow_start",
       "+test=hard_cases",
       "+test=thresholds,class_rule",
       "+test=reset_core",

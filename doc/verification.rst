@@ -29,6 +29,9 @@ Runs
    * - framing
      - short blocks (a one-beat block followed by full blocks at full rate), long blocks, framing interrupt
      - R5, S2, S3
+   * - slow_start
+     - each lane takes a two-beat short block with its beats 101 cycles apart and a good block with a pause of 16 to 32 cycles after beat 0, each followed by eight blocks at full rate with the consumer always ready. Fails on a good block above 228 cycles, or if fewer than all 68 good blocks are checked. Runs after framing (``+test=framing,slow_start``)
+     - latency, S2
    * - hard_cases
      - the repeated 64-byte record (h0 = 96, h1 not 127), the last block of a burst, a short block on lane 3 followed by its next block, blocks that pause before their unsampled last beats, blocks at entropy steps, fill blocks with one pair bin above 512, a lane's next sample starting one cycle after its estimator's last read
      - R1, R4, S3

@@ -24,6 +24,9 @@ module prescreen_tb;
   localparam int unsigned FILL_SEEDS [4] = '{32'h0000_0520, 32'h2000_0E96, 32'h4000_08CA, 32'h6000_002A};
   localparam int EARLY_LAST = 191;           // last beat by this cycle after beat 0 keeps the full-rate due time
   localparam int LANE3_SHORT_LENGTHS [4] = '{1, 5, 32, 61};
+  localparam int SLOW_SHORT_PAUSE = 100;     // between the two beats of a slow short block
+  localparam int EARLY_PAUSES [4] = '{24, 32, 16, 28};  // after beat 0 of a good block, one a lane
+  localparam int TRAIL_BLOCKS = 8;           // full-rate blocks behind a slow block, two on its lane
   localparam logic [7:0] TOP_X = 8'hFF;      // hash9(FF, 00) is bin 1FE, counter 2 of pair word 127
   localparam logic [7:0] TOP_Y = 8'h00;
   localparam logic [7:0] TOP_LAST_Y = 8'h20; // hash9(FF, 20) is bin 1FF, counter 3 of the same word
@@ -456,6 +459,7 @@ module prescreen_tb;
   int intake_gap_percent = 0;
   bit abort_on_core_reset = 1'b0;
   int last_beat_pause = 0;                 // cycles with tvalid low before a block's last beat
+  int first_beat_pause = 0;                // cycles with tvalid low after a block's first beat
   int sent_blocks = 0;
   logic [11:0] next_tag = 12'h100;
 
@@ -470,6 +474,10 @@ module prescreen_tb;
       if (beat == beats - 1 && last_beat_pause > 0) begin
         s_axis_tvalid = 1'b0;
         repeat (last_beat_pause) @(negedge clk_core);
+      end
+      if (beat == 1 && first_beat_pause > 0) begin
+        s_axis_tvalid = 1'b0;
+        repeat (first_beat_pause) @(negedge clk_core);
       end
       while (intake_gap_percent > 0 && random_below(100) < intake_gap_percent) begin
         s_axis_tvalid = 1'b0;
@@ -2048,44 +2056,132 @@ module prescreen_tb;
     snapshot_check("random");
   endtask
 
+  // TEST: SLOW START
+  // Each lane takes a short block whose two beats are SLOW_SHORT_PAUSE cycles apart, and a good block
+  // with a pause after beat 0, each followed by TRAIL_BLOCKS blocks at full rate. Both pauses are
+  // gaps in the intake stream, not contention, so every good block must meet LATENCY_LIMIT.
+  task automatic test_slow_start();
+    string run_name = test_name;
+    int good_sent = 0;
+    int checked_before = latency_count;
+    int worst_before = latency_max;
+    int lane;
+    bit short_block;
+    int pause;
+    int spread;
+
+    latency_check = 1'b1;
+    ready_percent = 100;
+    consumer_pause = 1'b0;
+    if (ready_low_cycle > core_cycle - CONTENTION_WINDOW) begin
+      idle_core(int'(ready_low_cycle + CONTENTION_WINDOW - core_cycle) + 1);
+    end
+    latency_max = 0;
+
+    // A case takes nine blocks, so case k starts on lane k mod 4. The shapes alternate so that every
+    // lane gets both and a failure of either shows within the first few errors.
+    for (int k = 0; k < 8; k++) begin
+      lane = k % 4;
+      short_block = (k + k / 4) % 2 == 0;
+      pause = short_block ? SLOW_SHORT_PAUSE : EARLY_PAUSES[lane];
+      test_name = short_block ? $sformatf("%s, slow short block on lane %0d", run_name, lane)
+                  : $sformatf("%s, pause of %0d on lane %0d", run_name, pause, lane);
+      if (blocks_since_reset % 4 != lane) begin
+        fail($sformatf("%0d blocks since the last reset, so the slow block misses lane %0d", blocks_since_reset, lane));
+      end
+
+      // slow block
+      first_beat_pause = pause;
+      send_block(random_kind(), next_random(seed_state), short_block ? 2 : 64);
+      first_beat_pause = 0;
+      spread = short_block ? pause + 1 : pause + 63;
+      if (last_accept_cycle - previous_first_cycle != spread) begin
+        fail($sformatf("slow block's first and last beats taken %0d cycles apart, expected %0d",
+                       last_accept_cycle - previous_first_cycle, spread));
+      end
+      if (!short_block) begin
+        good_sent++;
+      end
+
+      // full rate behind it
+      send_good(TRAIL_BLOCKS);
+      good_sent += TRAIL_BLOCKS;
+      wait_drain();
+    end
+    test_name = run_name;
+
+    $display("slow start: %0d good blocks, %0d latencies checked, worst %0d cycles, limit %0d", good_sent,
+             latency_count - checked_before, latency_max, LATENCY_LIMIT);
+    if (latency_count - checked_before != good_sent) begin
+      fail($sformatf("latency checked on %0d of %0d good blocks", latency_count - checked_before, good_sent));
+    end
+    if (worst_before > latency_max) begin
+      latency_max = worst_before;
+    end
+    snapshot_check("slow start");
+  endtask
+
   // MAIN
+  // +test takes one test or several separated by commas. A test after the first starts from a reset
+  // of both domains, and the watchdog allows each test its own budget.
   initial begin
     int unsigned seed = 1;
-    void'($value$plusargs("test=%s", test_name));
+    string test_list = test_name;
+    string tests [$];
+    int start = 0;
+    void'($value$plusargs("test=%s", test_list));
     void'($value$plusargs("seed=%d", seed));
     seed_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
-    case (test_name)
-      "queue_full": watchdog_cycles = 30000;
-      "reset_sweep", "backpressure", "random": watchdog_cycles = 40000;
-      default: watchdog_cycles = 25000;
-    endcase
-    $display("prescreen_tb: %s, seed %0d, clk_core %.3f ns, clk_fabric %.3f ns", test_name, seed, core_period_ns, fabric_period_ns);
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        tests.push_back(test_list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    watchdog_cycles = 0;
+    foreach (tests[i]) begin
+      case (tests[i])
+        "queue_full": watchdog_cycles += 30000;
+        "reset_sweep", "backpressure", "random": watchdog_cycles += 40000;
+        default: watchdog_cycles += 25000;
+      endcase
+    end
+    test_name = tests[0];
+    $display("prescreen_tb: %s, seed %0d, clk_core %.3f ns, clk_fabric %.3f ns", test_list, seed, core_period_ns, fabric_period_ns);
 
     power_on_reset();
-    case (test_name)
-      "workload": test_workload();
-      "backpressure": test_backpressure();
-      "queue_full": test_queue_full();
-      "framing": test_framing();
-      "hard_cases": test_hard_cases();
-      "thresholds": test_thresholds();
-      "reset_core": test_reset_core();
-      "reset_fabric": test_reset_fabric();
-      "reset_both": test_reset_both();
-      "reset_sweep": test_reset_sweep();
-      "registers": test_registers();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    wait_drain(3000, 100);
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      if (i > 0) begin
+        both_reset(16, 8);
+        wait_core_ready();
+      end
+      case (test_name)
+        "workload": test_workload();
+        "backpressure": test_backpressure();
+        "queue_full": test_queue_full();
+        "framing": test_framing();
+        "hard_cases": test_hard_cases();
+        "thresholds": test_thresholds();
+        "reset_core": test_reset_core();
+        "reset_fabric": test_reset_fabric();
+        "reset_both": test_reset_both();
+        "reset_sweep": test_reset_sweep();
+        "registers": test_registers();
+        "random": test_random();
+        "slow_start": test_slow_start();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      wait_drain(3000, 100);
+    end
 
     $display("%s: %0d blocks, %0d verdicts checked (%0d against two sets), classes %0d/%0d/%0d/%0d, worst latency %0d over %0d blocks",
-             test_name, blocks_started, verdicts_taken, verdicts_two_sets, class_count[0], class_count[1], class_count[2],
+             test_list, blocks_started, verdicts_taken, verdicts_two_sets, class_count[0], class_count[1], class_count[2],
              class_count[3], latency_max, latency_count);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+      $display("BENCH FAIL: %0d errors in %s", errors, test_list);
     end
     $finish;
   end

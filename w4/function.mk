@@ -4,8 +4,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 
 W4_BENCH ?= $(W4)/bench
-W4_BENCH_TESTS = workload backpressure queue_full framing credit_gap hard_cases thresholds class_rule reset_core \
-    reset_fabric reset_both reset_sweep registers random stream reach
+W4_BENCH_TESTS = workload backpressure queue_full framing credit_gap slow_start hard_cases thresholds class_rule \
+    reset_core reset_fabric reset_both reset_sweep registers random stream reach
 W4_BENCH_BAD_TESTS = workload stream class_rule registers
 W4_BENCH_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 W4_BENCH_JOBS ?= 4

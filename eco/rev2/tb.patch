@@ -1,6 +1,6 @@
 --- a/tb/prescreen_tb.sv
 +++ b/tb/prescreen_tb.sv
-@@ -31,6 +31,13 @@
+@@ -34,6 +34,14 @@
    localparam int TOP_STALE = 127;            // bank 0 pairs left in bin 1FE by a KIND_TOP_WORD sample
    localparam int unsigned TOP_HEAD_SEED = 32'h70D0_0001;
    localparam int unsigned LIMIT_SEED = 32'h7E57_0114;
@@ -9,12 +9,13 @@
 +  localparam int unsigned EXTREME_SEED = 32'h7E57_4000;
 +  localparam int unsigned GAP_SEED = 32'h1D0C_0104;
 +  localparam int CREDIT_GAPS [3] = '{30, 40, 61};
++  localparam int SHORT_UPDATE = 8;                        // a lane's update cycles for a short block's two words
 +  localparam int UNIT_BYTES = 2048;
 +  localparam int COPY_DISTANCE = 2112;       // 64 bytes past the unit, off the sampled beats
    localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
  
    // REGISTER MAP
-@@ -45,7 +52,7 @@
+@@ -48,7 +56,7 @@
    localparam logic [11:0] ADDR_STAT_STRONG = 12'h028;
    localparam logic [11:0] ADDR_STAT_FRAMING = 12'h02C;
    localparam logic [11:0] ADDR_STAT_REPEATS = 12'h030;
@@ -23,7 +24,7 @@
    localparam logic [31:0] THRESH_MASK = 32'h07FF_7F7F;
    localparam logic [11:0] UNUSED_ADDRESSES [5] = '{12'h018, 12'h01C, 12'h034, 12'h400, 12'hFFC};
  
-@@ -67,6 +74,10 @@
+@@ -70,6 +78,10 @@
    localparam int KIND_FILL = 9;             // directed only, never drawn by random_kind
    localparam int KIND_TOP_WORD = 10;        // directed only, bank 0's pairs in its last word
    localparam int KIND_TOP_HEAD = 11;        // directed only, random after a first pair in that word
@@ -34,7 +35,7 @@
  
    localparam string TEXT_SOURCE = {
      "the block is read once and its sample is kept in the buffer of its lane while ",
-@@ -230,6 +241,8 @@
+@@ -233,6 +245,8 @@
      int run_left = 0;
      int position;
      int swap;
@@ -43,7 +44,7 @@
  
      // per-block tables
      for (int i = 0; i < 128; i++) begin
-@@ -245,6 +258,11 @@
+@@ -248,6 +262,11 @@
        table_bytes[swap] = value;
      end
      value = 8'(next_random(state));
@@ -55,7 +56,7 @@
  
      for (int beat = 0; beat < beats && beat < MAX_BEATS; beat++) begin
        for (int i = 0; i < BEAT_BYTES; i++) begin
-@@ -286,6 +304,18 @@
+@@ -289,6 +308,18 @@
            KIND_FILL: value = (next_random(state) % 4 == 0) ? 8'(next_random(state)) : 8'(seed >> 24);
            KIND_TOP_WORD: value = (i % W != 0) ? ((beat == LAST_SAMPLED_BEAT && i == BEAT_BYTES - 7) ? TOP_LAST_Y : TOP_Y) : TOP_X;
            KIND_TOP_HEAD: value = (beat == 0 && i < 2) ? (i == 0 ? TOP_X : TOP_Y) : 8'(next_random(state));
@@ -74,7 +75,7 @@
            default: value = 8'h00;
          endcase
          block_beats[beat][i] = value;
-@@ -563,6 +593,7 @@
+@@ -571,6 +602,7 @@
    int verdicts_two_sets = 0;
    int class_count [4] = '{0, 0, 0, 0};
    int unsigned repeat_sum = 0;
@@ -82,7 +83,7 @@
  
    function automatic string verdict_text(logic [27:0] data);
      return $sformatf("%07h (class %0d h0 %0d h1 %0d tag %03h)", data, data[27:26], data[25:19], data[18:12], data[11:0]);
-@@ -613,6 +644,7 @@
+@@ -621,6 +653,7 @@
  
      // statistics as the core counts them
      class_count[got_class]++;
@@ -90,8 +91,8 @@
      if (b.good) begin
        repeat_sum += 32'(b.stats.repeats);
      end
-@@ -2048,46 +2080,320 @@
-     snapshot_check("random");
+@@ -2121,6 +2154,258 @@
+     snapshot_check("slow start");
    endtask
  
 +  // TEST: CLASS RULE
@@ -284,18 +285,20 @@
 +
 +  // TEST: CREDIT GAP
 +  // Lane 0 takes a two-beat short block whose beats are G cycles apart, then blocks 5 and 9 of eight
-+  // full blocks sent at full rate. Feed 0 reads most of the short block after its tlast, so lane 0
-+  // is still estimating when block 5 arrives and the feed must wait for credits with words ready.
++  // full blocks sent at full rate. Lane 0 updates the short block's two words and then waits for
++  // the rest, which feed 0 reads after tlast. The lane loses the gap less SHORT_UPDATE cycles, and
++  // the intake must hold block 5 by as much, so that blocks 5 and 9 still meet the latency limit.
 +  // A sample word lost or taken twice moves the byte counts of the beat-marked blocks.
++  function automatic int short_block_hold(int gap);
++    return (gap + 1 > SHORT_UPDATE) ? gap + 1 - SHORT_UPDATE : 0;
++  endfunction
++
 +  task automatic test_credit_gap();
 +    longint short_first;
 +    longint full_first;
 +    int verdicts_before;
 +    int errors_before;
 +
-+    // Latency is not checked, because the short block is still in lane 0's way when blocks 5 and 9
-+    // arrive, which the Interface note (Latency) counts as contention.
-+    latency_check = 1'b0;
 +    foreach (CREDIT_GAPS[c]) begin
 +      test_name = $sformatf("credit_gap, gap %0d", CREDIT_GAPS[c]);
 +      if (c > 0) begin
@@ -327,8 +330,10 @@
 +      end
 +      wait_drain();
 +
-+      if (last_accept_cycle - full_first != 8 * 64 - 1) begin
-+        fail($sformatf("full blocks took %0d cycles, expected %0d at full rate", last_accept_cycle - full_first + 1, 8 * 64));
++      if (last_accept_cycle - full_first != 8 * 64 - 1 + short_block_hold(CREDIT_GAPS[c])) begin
++        fail($sformatf("full blocks took %0d cycles, expected %0d at full rate with block 5 held %0d",
++                       last_accept_cycle - full_first + 1, 8 * 64 + short_block_hold(CREDIT_GAPS[c]),
++                       short_block_hold(CREDIT_GAPS[c])));
 +      end
 +      if (verdicts_taken - verdicts_before != 9) begin
 +        fail($sformatf("%0d verdicts for 9 blocks", verdicts_taken - verdicts_before));
@@ -340,99 +345,17 @@
 +      snapshot_check(test_name);
 +    end
 +    test_name = "credit_gap";
-+    latency_check = 1'b1;
 +  endtask
 +
    // MAIN
-+  // +test takes one test or several separated by commas. A test after the first starts from a reset
-+  // of both domains, and the watchdog allows each test its own budget.
-   initial begin
-     int unsigned seed = 1;
--    void'($value$plusargs("test=%s", test_name));
-+    string test_list = test_name;
-+    string tests [$];
-+    int start = 0;
-+    void'($value$plusargs("test=%s", test_list));
-     void'($value$plusargs("seed=%d", seed));
-     seed_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
--    case (test_name)
--      "queue_full": watchdog_cycles = 30000;
--      "reset_sweep", "backpressure", "random": watchdog_cycles = 40000;
--      default: watchdog_cycles = 25000;
--    endcase
--    $display("prescreen_tb: %s, seed %0d, clk_core %.3f ns, clk_fabric %.3f ns", test_name, seed, core_period_ns, fabric_period_ns);
-+    for (int i = 0; i <= test_list.len(); i++) begin
-+      if (i == test_list.len() || test_list[i] == ",") begin
-+        tests.push_back(test_list.substr(start, i - 1));
-+        start = i + 1;
-+      end
-+    end
-+    watchdog_cycles = 0;
-+    foreach (tests[i]) begin
-+      case (tests[i])
-+        "queue_full": watchdog_cycles += 30000;
-+        "reset_sweep", "backpressure", "random": watchdog_cycles += 40000;
-+        default: watchdog_cycles += 25000;
-+      endcase
-+    end
-+    test_name = tests[0];
-+    $display("prescreen_tb: %s, seed %0d, clk_core %.3f ns, clk_fabric %.3f ns", test_list, seed, core_period_ns, fabric_period_ns);
- 
-     power_on_reset();
--    case (test_name)
--      "workload": test_workload();
--      "backpressure": test_backpressure();
--      "queue_full": test_queue_full();
--      "framing": test_framing();
--      "hard_cases": test_hard_cases();
--      "thresholds": test_thresholds();
--      "reset_core": test_reset_core();
--      "reset_fabric": test_reset_fabric();
--      "reset_both": test_reset_both();
--      "reset_sweep": test_reset_sweep();
--      "registers": test_registers();
--      "random": test_random();
--      default: fail($sformatf("unknown test %s", test_name));
--    endcase
--    wait_drain(3000, 100);
-+    foreach (tests[i]) begin
-+      test_name = tests[i];
-+      if (i > 0) begin
-+        both_reset(16, 8);
-+        wait_core_ready();
-+      end
-+      case (test_name)
-+        "workload": test_workload();
-+        "backpressure": test_backpressure();
-+        "queue_full": test_queue_full();
-+        "framing": test_framing();
-+        "hard_cases": test_hard_cases();
-+        "thresholds": test_thresholds();
-+        "reset_core": test_reset_core();
-+        "reset_fabric": test_reset_fabric();
-+        "reset_both": test_reset_both();
-+        "reset_sweep": test_reset_sweep();
-+        "registers": test_registers();
-+        "random": test_random();
+   // +test takes one test or several separated by commas. A test after the first starts from a reset
+   // of both domains, and the watchdog allows each test its own budget.
+@@ -2169,6 +2454,8 @@
+         "reset_sweep": test_reset_sweep();
+         "registers": test_registers();
+         "random": test_random();
 +        "class_rule": test_class_rule();
 +        "credit_gap": test_credit_gap();
-+        default: fail($sformatf("unknown test %s", test_name));
-+      endcase
-+      wait_drain(3000, 100);
-+    end
- 
-     $display("%s: %0d blocks, %0d verdicts checked (%0d against two sets), classes %0d/%0d/%0d/%0d, worst latency %0d over %0d blocks",
--             test_name, blocks_started, verdicts_taken, verdicts_two_sets, class_count[0], class_count[1], class_count[2],
-+             test_list, blocks_started, verdicts_taken, verdicts_two_sets, class_count[0], class_count[1], class_count[2],
-              class_count[3], latency_max, latency_count);
-     if (errors == 0) begin
-       $display("BENCH PASS");
-     end else begin
--      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
-+      $display("BENCH FAIL: %0d errors in %s", errors, test_list);
-     end
-     $finish;
-   end
- 
-+
- endmodule
+         "slow_start": test_slow_start();
+         default: fail($sformatf("unknown test %s", test_name));
+       endcase
