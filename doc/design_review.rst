@@ -112,8 +112,9 @@ estimated power, and the cell counts against the sign-off capacity.
      - serious
      - A framing error's verdict goes straight to the queue and its lane result
        is dropped; the next block starts at least 64 cycles after the short
-       block's first beat.
-     - ``framing``
+       block's first beat. A block's first beat also waits until its lane is
+       free, so a short block that arrives slowly delays no later block.
+     - ``framing``, ``slow_start``
    * - S3
      - After a short block on lane 3 the next sample reaches the lane's input
        buffer early; a free-space ready with a 10-cycle round trip overflows it.

@@ -766,8 +766,9 @@ the notch's south edge below the verdict pins.
 Clocks and resets
 -----------------
 
-clk_core and clk_fabric are asynchronous and may start in any order. In scan
-shift both run at 100 MHz and test_mode must be high.
+clk_core and clk_fabric are asynchronous and may start in any order, as long
+as both run through each reset's minimum length (below). In scan shift both
+run at 100 MHz and test_mode must be high.
 
 .. list-table::
    :header-rows: 1
@@ -793,9 +794,11 @@ shorter period, without clock latency, and their hold is not timed. Every
 delay is derated by 0.95 early and 1.05 late, and the memories' cell delays
 by 0.90 and 1.10.
 
-rst_core_n and rst_fabric_n are released on an edge of their own clock. Each
-must be held low for a minimum time that covers the other domain's two-flop
-synchronizer and one clock of margin.
+Each reset is asserted at any time, held low with both clocks running for its
+minimum length, and released on an edge of its own clock. The length counts
+cycles of both clocks, because three cycles of the other clock cover that
+domain's two-flop synchronizer and one clock of margin. At the functional
+clocks the own count already covers the other clock.
 
 .. list-table::
    :header-rows: 1
@@ -805,11 +808,11 @@ synchronizer and one clock of margin.
      - bound into the other clock, func
      - bound, shift
    * - rst_core_n
-     - 8 clk_core cycles
+     - 8 clk_core cycles and at least 3 clk_fabric cycles
      - 1518.1 ps to clk_fabric
      - 13483.1 ps
    * - rst_fabric_n
-     - 4 clk_fabric cycles
+     - 4 clk_fabric cycles and at least 3 clk_core cycles
      - 1491.9 ps to clk_core
      - 13089.9 ps
 
@@ -898,6 +901,8 @@ clk_core flops, 39 on its clk_fabric flops. Chains invert, because the kit's
 scan flops have only an inverted output. scan_en and test_mode are held low
 in functional use. In shift, test_mode is held high and scan_en switches
 between shift and capture, and sign-off times it at the shift clock.
+rst_core_n and rst_fabric_n are held steady through shift and capture,
+because test_mode bypasses the reset synchronizers.
 
 1.5 GHz grade
 -------------

@@ -128,8 +128,8 @@ the first beat accepted starts a block.
 Short and long blocks are framing errors. They get class 3, with h0 and h1 zero,
 and are counted in STAT_FRAMING.
 
-The first beats of two successive blocks are at least 64 cycles apart, so
-every lane keeps its fixed 256-cycle schedule. After a short block,
+The first beats of two successive blocks are at least 64 cycles apart, so a
+lane gets a block at most once in 256 cycles. After a short block,
 s_axis_tready is low until 64 cycles have passed since its first beat was
 accepted. s_axis_tready is also low while:
 
@@ -141,6 +141,7 @@ accepted. s_axis_tready is also low while:
 * a new block would start and all 64 reorder queue slots are reserved (a slot
   is reserved at a block's first beat and freed when its verdict is read from
   the queue);
+* a new block would start and its lane cannot take it yet;
 * the intake register holds a beat that cannot move on, which happens only in
   the cases above.
 
@@ -178,15 +179,16 @@ both high at a clock edge.
      - tag
      - s_axis_tuser of the block's first beat
 
-Latency: without contention (consumer ready, no earlier block still in a
-lane's way) a good block's verdict is valid at most 228 cycles (1,024/W + 100)
-after the clock edge that accepted its last beat, and 356 cycles in release
-1.3. Gaps in the intake stream are not contention. A framing error's verdict
-is written to the reorder queue when the error is seen, and leaves in order.
-At full intake rate and with the consumer always ready, verdicts leave at one
-per 64 cycles on average, and one per 96 cycles in release 1.3, whose intake
-holds s_axis_tready low so that a block's first beat is taken at least 96
-cycles after the previous one's.
+Latency: without contention (the consumer ready from the block's first beat,
+and no earlier verdict waiting in the queue) a good block's verdict is valid at
+most 1,024/W + 100 cycles after the clock edge that accepted its last beat.
+That is 228 cycles at W = 8 and 356 cycles at W = 4 (release 1.3). Gaps in
+the intake stream, a slowly arriving short block's among them, are not
+contention. A framing error's verdict is written to the reorder queue when
+the error is seen, and leaves in order. At full intake rate and with the
+consumer always ready, verdicts leave at one per 64 cycles on average, and one
+per 96 cycles in release 1.3, whose intake holds s_axis_tready low so that a
+block's first beat is taken at least 96 cycles after the previous one's.
 
 Verdicts of blocks that were accepted before a core reset are lost. The first
 block after the reset gets the first verdict after it.
@@ -330,7 +332,7 @@ high. Only word transfers (ahb_hsize = 2) to word addresses are served.
      - THRESH
      - RW
      - 0x01005078
-     - [6:0] h0_bypass (120), [14:8] h1_strong (80), [26:16] rep_fast (256); other bits read 0
+     - [6:0] h0_bypass (120), [14:8] h1_strong (80), [26:16] rep_fast (256)
    * - 0x008
      - STATUS
      - RO
@@ -377,8 +379,8 @@ high. Only word transfers (ahb_hsize = 2) to word addresses are served.
      - 0x0
      - sum of R over the good blocks, at the last snapshot
 
-Other addresses read 0, and writes to them are ignored, with an OKAY
-response.
+Bits that no field names read 0, and writes to them are ignored. Other
+addresses read 0, and writes to them are ignored, with an OKAY response.
 
 ERROR responses
   A transfer of another size or to an address that is not a multiple of 4,
@@ -404,8 +406,10 @@ Statistics
   verdict is written into the reorder queue, which can be earlier. A SNAP
   request makes the core copy all five counters in one cycle and send them to
   the fabric, which updates the STAT registers together and sets snap_done.
-  A SNAP request while one is busy is ignored. The core's counters are
-  cleared only by a core reset; the STAT copies only by a fabric reset.
+  snap_busy is 1 from the SNAP write until the STAT registers change. A SNAP
+  request while one is busy, one right behind another on the bus included, is
+  ignored. The core's counters are cleared only by a core reset; the STAT
+  copies only by a fabric reset.
 
 Interrupt
   IRQ_STATUS.framing is set when the core has counted a framing error. Events
@@ -413,6 +417,63 @@ Interrupt
   one or more have happened. snap_done is set when a snapshot has landed.
   A set and a write-one-to-clear of the same bit in one cycle leave it set.
   irq is high while (IRQ_STATUS AND IRQ_ENABLE) is not zero, one cycle after.
+  A framing error counted while the core sees rst_fabric_n low through its
+  synchronizer, or still on its way to the fabric when it does, sets no bit.
+
+Crossing delays
+---------------
+
+Each bound holds with both clocks running and no reset asserted on the way.
+It counts from the edge named to the edge that ends the address phase of the
+first read that returns the new value, or, for the core's own state and
+s_axis_tready, to the edge that sets it. Every synchronizer is counted at
+three cycles of its own clock, which covers a first stage that resolves late.
+An RTL simulation sees at most two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - at most, crossing idle
+     - at most, behind the transfer before
+   * - edge that ends a THRESH write's data phase
+     - the core holds the set
+     - 4 clk_core and 1 clk_fabric cycles
+     - 12 clk_core and 7 clk_fabric cycles
+   * - edge that ends a THRESH write's data phase
+     - thresh_pending reads 0
+     - 4 clk_core and 5 clk_fabric cycles
+     - 12 clk_core and 11 clk_fabric cycles
+   * - edge that ends a SNAP write's data phase
+     - snap_busy reads 0
+     - 5 clk_core and 5 clk_fabric cycles
+     - 8 clk_core and 9 clk_fabric cycles
+   * - edge at which the consumer takes a class 3 verdict
+     - IRQ_STATUS.framing reads 1
+     - 3 clk_core and 4 clk_fabric cycles
+     - 10 clk_core and 12 clk_fabric cycles
+   * - first clk_core edge that sees rst_core_n high
+     - s_axis_tready high
+     - 134 clk_core cycles, or 6 clk_core and 4 clk_fabric cycles if longer
+     -
+   * - first clk_core edge that sees rst_core_n high
+     - core_active reads 1
+     - 133 clk_core and 4 clk_fabric cycles, or 5 clk_core and 9 clk_fabric cycles if longer
+     -
+   * - first clk_fabric edge that sees rst_fabric_n high
+     - s_axis_tready high
+     - 9 clk_core and 4 clk_fabric cycles
+     -
+   * - first clk_fabric edge that sees rst_fabric_n high
+     - core_active reads 1
+     - 8 clk_core and 9 clk_fabric cycles
+     -
+
+The last column applies when the crossing has not yet returned to idle from
+the transfer before: a THRESH write that waits for a set in flight, a SNAP
+write that follows the previous snapshot's landing, and a framing verdict
+taken while the previous event is still in the crossing.
 
 Where requests meet
 -------------------
@@ -438,6 +499,9 @@ Where requests meet
    * - IRQ_STATUS bit
      - event and write-one-to-clear in one cycle
      - the bit stays set
+   * - IRQ_STATUS bit
+     - AHB read and an event at the edge that ends the read's address phase
+     - the read returns the bit set
    * - thresholds
      - THRESH write while a sample runs
      - the sample keeps the set captured at its start
@@ -448,9 +512,10 @@ Where requests meet
 Resets
 ------
 
-Each reset is asserted at any time and released on an edge of its own clock.
-Each is a synchronous reset in its own domain and is synchronized into the
-other one through two flops.
+Each reset is asserted at any time, held low with both clocks running for its
+minimum length, and released on an edge of its own clock. Each is a
+synchronous reset in its own domain and is synchronized into the other one
+through two flops.
 
 .. list-table::
    :header-rows: 1
@@ -461,15 +526,15 @@ other one through two flops.
      - survives
      - ports during and after
    * - rst_core_n alone
-     - 8 clk_core cycles
+     - 8 clk_core cycles and at least 3 clk_fabric cycles
      - every core register: intake, sampler, lanes, tag FIFOs, reorder queue state, output buffer, statistics counters; the lanes then clear their banks (128 cycles)
      - fabric registers, thresholds and STAT copies; SRAM contents (unread)
-     - s_axis_tready and m_verdict_valid low; verdicts of accepted blocks lost; core_active 0, SNAP gets ERROR; thresholds resent after release
+     - s_axis_tready and m_verdict_valid low; verdicts of accepted blocks lost; core_active 0, SNAP gets ERROR; a snapshot in flight lands or is lost, and snap_busy falls either way; thresholds resent after release
    * - rst_fabric_n alone
-     - 4 clk_fabric cycles
+     - 4 clk_fabric cycles and at least 3 clk_core cycles
      - every fabric register (thresholds to reset values, STAT copies, IRQ state)
      - core counters, blocks in flight and their verdicts
-     - AHB outputs idle (hreadyout 1, OKAY); s_axis_tready low from the synchronized reset until the reset set arrives in the core; blocks already accepted complete with the thresholds the core held
+     - AHB outputs idle (hreadyout 1, OKAY); s_axis_tready low from the synchronized reset until the reset set arrives in the core; blocks already accepted complete, each with the set that its lane captured at its sample's start
    * - both
      - both lengths
      - both lists
@@ -480,8 +545,9 @@ An AHB transfer in the first cycle after rst_fabric_n is released is taken.
 A beat offered in the first cycle after rst_core_n is released is not taken,
 because tready is low while the banks are cleared.
 
-The lengths cover the two-flop synchronizer of the other domain and one clock
-of margin, so a reset is always seen by both ends of every crossing. Both ends
+The three cycles of the other clock cover its two-flop synchronizer and one
+clock of margin, so a reset is always seen by both ends of every crossing. At
+the functional clocks the own count already covers the other clock. Both ends
 of a crossing are held idle while either reset is active.
 
 Lane ports

@@ -498,12 +498,8 @@ Open:
   routing has no marker there (runs/prescreen-1500.rst). Revision 2 did not
   change them: its global route was incremental over its 8 nets, near the
   register block on the south edge, and stored no congestion marker.
-* The released testbench is locked, so sign-off's mutant counts of release
-  1.0 and 1.1 still list top mutant 104; the project's case and revision 2's
-  bench catch it.
-* Behind a short block that arrives slowly, the next blocks on that lane
-  take up to 277 cycles to their verdict; the Interface note promises 228
-  only without contention, and no bench checks latency in that case, at
-  either W.
+* Sign-off's mutant counts list top mutant 104. The project's case and
+  revision 2's bench caught it until the intake began to hold each block
+  until its lane is free; since then no test catches it (doc/verification.rst).
 * The ECO's split path has run only on seeded copies, and nine SLVT
   multi-bit flops that need a two-row site cannot be seeded (eco/README.rst).

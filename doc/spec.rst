@@ -19,7 +19,7 @@ Data flow
 * The sampler keeps beats 0, 4, ..., 60 of each block and writes each kept beat
   as two 256-bit words into the sample buffer of the block's lane
   (fakeram7_64x256, two slots of 32 words). Blocks are dealt to lanes 0 to 3
-  round-robin.
+  round-robin, from lane 0 after a core reset, framing errors included.
 * A feed port per buffer reads one word every four cycles and sends it to its
   lane as four 64-bit words, one a cycle, while it holds credits.
 * Each lane counts a byte histogram, a hashed pair histogram and repeated
@@ -168,6 +168,16 @@ Intake and framing
   and the lane's result is dropped. The intake keeps a block's first beat at
   least 64 cycles after the previous block's, so each lane gets a sample no
   more than once in 256 cycles.
+
+  A block's first beat also waits until its lane is free. Each feed counts
+  the cycles in which its lane holds no word and has none to read, and
+  raises lane_free at 116 less twice its channel stages (116 at lanes 0 to
+  2, 112 at lane 3), when a block taken then reaches the lane just as it
+  finishes its estimator pass. At full rate the next block of a lane comes
+  exactly then, so the intake never waits. A lane that lost cycles, to a
+  short block whose padding is read only after its late tlast or at W = 4
+  to a pause among a block's sampled beats, holds its next block's first
+  beat back by as much, and every later block of the lane starts on time.
 
 Sampler and sample buffers
   Kept beats go to the buffer of the current lane as two words at slot base +
@@ -490,8 +500,9 @@ register has emptied, and its data waits in the holding word until the shift
 register takes it. A read that an intake write pushes back by a cycle or two
 still arrives in time. Credits are taken for every word at the read, the
 holding word included, so the buffer depth rule is unchanged. Without the
-holding word, 10 to 20% source gaps gave latencies of 357 to 361 cycles, and
-with it the worst is 352 (``make gap-probe-w4``).
+holding word, and with lane_free held high so that the intake cannot make up
+for the bubbles, 10 to 20% source gaps gave latencies of 357 to 361 cycles
+(``make gap-probe-w4-bad``). With it the worst is 352 (``make gap-probe-w4``).
 
 Cycle budget at W = 4
 ~~~~~~~~~~~~~~~~~~~~~

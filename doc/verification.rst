@@ -205,22 +205,20 @@ third.
 * ``rtl/feed.sv`` line 48, the credit test of ``u_feed0`` stuck true.
   Sign-off's bench starts blocks for one lane at least 256 cycles apart, and
   the lane takes a word every update cycle, so the credit never fell below
-  10 at lanes 0 to 2 and 6 at lane 3 in any of its runs. The released
-  testbench is locked and still lets 104 survive. A legal stream shows it:
-  a two-beat short block to lane 0 with G idle cycles between its beats,
-  then eight 64-beat blocks at full rate. Feed 0 reads most of the short
-  block after its tlast, lane 0 ends its estimator phase late and holds
-  block 105's first words, and the mutant reads on without credits and
-  overruns the lane's 16-word input buffer. ``make top-credit-mutant`` runs
-  this case (``tests/top_credit_tb.sv``) against the reference model for
-  G = 30, 40 and 61 and catches the mutant at each. The design gives
-  3F0C105 and 3E8C109 at every G. The mutant gives block 105 h0 122 and h1
-  13 against 126 and 12 (G = 30 and 61) and block 109 h0 121 and h1 13
-  against 125 and 12 (G = 30), or no verdict for block 109 within 4,000
-  cycles (G = 40 and 61) (``build/mutants_top``). The bounded check for the
-  state (``make proof-credit``) reached 212 cycles in its 240 s limit and
-  is kept only as a record, as the note Bounded equivalence proofs (section
-  Top mutant 104) describes.
+  10 at lanes 0 to 2 and 6 at lane 3 in any of its runs. The stream of
+  ``tests/top_credit_tb.sv`` (a two-beat short block to lane 0 with G idle
+  cycles between its beats, then eight 64-beat blocks at full rate) made
+  lane 0 hold block 105's first words while it ended the short block late,
+  and the mutant overran the lane's 16-word input buffer. The intake now
+  holds block 105 until lane 0 is free, so feed 0's credit falls no lower
+  than 7 there (a read needs 4), and at G = 30, 40 and 61 the design and the
+  mutant both give the model's nine verdicts, 3F0C105 and 3E8C109 among
+  them. ``make top-credit-mutant`` therefore fails, and is listed in
+  signoff/pending. We know of no legal stream that makes the credit test
+  bind at lane 0. The bounded check for the state (``make
+  proof-credit``) reached 212 cycles in its 240 s limit and is kept only as
+  a record, as the note Bounded equivalence proofs (section Top mutant 104)
+  describes.
 
 Lane, run through the top-level bench as ``dut.u_lane0`` (sign-off's bench and
 mutants checks, runs ``build/signoff/mut29`` and ``build/signoff/lane_mut2``).
@@ -332,7 +330,8 @@ Other checks
   bad input fails.
 * ``make top-credit-mutant`` runs ``tests/top_credit_tb.sv`` on the RTL and
   on a copy with top mutant 104 in ``build/mutants_top/``, and fails unless
-  the RTL passes and the copy fails at every gap.
+  the RTL passes and the copy fails at every gap. The copy now passes, so
+  the target fails and is listed (entry on top mutant 104 above).
 * The scan shift simulation (scripts/scan_shift.py) shifts a pattern through
   every chain of the final netlists.
 
@@ -382,11 +381,12 @@ twice.
 The framing run also carries ``credit_gap`` (``+test=framing,credit_gap``),
 which sends the stream of top mutant 104 above through the bench's driver,
 scoreboard and model for G = 30, 40 and 61, each from a reset of both
-domains, with the latency check off because the short block is still in
-lane 0's way. All 12 runs then pass at the top with cycles per block 64.00
-and latency 225, and the mutants check catches 104 in that run, giving 29 of
-30 and control 19 of 20 with top 16 and 101 left (``build/rev2_h5/bench``
-and ``build/rev2_h5/mutants``). In the release run the same bench also
+domains, with the latency check on. Lane 0 updates the short block's two
+words and then waits for the rest, so the intake holds block 5 by the gap
+less those 8 cycles (23, 33 and 54 cycles), and the test checks exactly
+that. Before the intake held blocks for their lane, the mutants check caught
+104 in this run; it no longer can, as the entry on top mutant 104 above
+explains. In the release run the same bench also
 catches lane mutant 110 at the lane level (lane_1500_rev2: mutants 30 of 30,
 control 19 of 20, with 108 left, which the bounded proof shows
 unobservable).
@@ -511,12 +511,6 @@ as in release 1.x. Every cover is reached (``make proof-covers-w4``).
 Weaknesses
 ----------
 
-* In ``credit_gap`` the blocks queued behind the slow short block on lane 0
-  take 246 to 277 cycles from their last beat to their verdict. The
-  Interface note promises 228 cycles only without contention, so that case
-  does not check latency; no case measures the latency behind a short block
-  in release 1.x's bench either.
-
 * The forwarded whole-word write is met only in pair bank 0, after the
   estimator's last read, with one pair of counters. The other pair banks
   meet it only by chance in random traffic.
@@ -546,6 +540,11 @@ Weaknesses
 * In the derivative, the holding word's rule (no read data arrives while the
   holding word is full and the shift register is busy) rests on the
   two-cycle read and W <= 8, and is checked by the gap probe alone.
+* Feed 0's credit test no longer binds in any stream we know of, at W = 8 or
+  W = 4, since the intake holds each block until its lane is free. Top mutant
+  104 and the derivative's feed 0 without credit (``make top-credit-mutant``,
+  ``make w4-credit-mutant``) are therefore no longer caught, and are listed
+  in signoff/pending.
 * The derivative's buffer depth of 24 keeps the early reads' margin only
   because the rule's 18 words are rounded up; at the bare rule, reads would
   be just in time again.

@@ -128,12 +128,10 @@ w4-reach-bad: w4-src
 
 # FAILURES EXPECTED OF A FEED THAT IGNORES CREDIT
 # The credit_gap test on a copy of the derivative's RTL whose feed 0 reads
-# without credit, and on the design. After the short block, lane 0 takes the
-# first words of blocks 5 and 9 about the gap less 8 cycles after its feed
-# starts them, against 7 cycles at full rate, so from a gap of about 40
-# cycles such a feed overruns the lane's 24-word buffer. The run stops at its
-# fifth error, within the 60-cycle gap, so the target succeeds where block 4
-# gets a wrong verdict at gaps 45 and 60 and the design passes.
+# without credit, and on the design. The target succeeds where block 4 gets a
+# wrong verdict at gaps 45 and 60 and the design passes. Since the intake
+# holds block 5 until lane 0 is free, the copy gives the model's verdicts at
+# every gap, and the target fails (signoff/pending).
 W4_CREDIT_MUTANT ?= $(W4)/credit_mutant
 
 .PHONY: w4-credit-mutant
