@@ -84,64 +84,64 @@ lane_w4,timed_endpoints,37009
 lane_w4,wire_length_um,127424
 prescreen,bench_cycles_per_block,64
 prescreen,bench_verdict_latency_cycles,225
-prescreen,cell_area_um2,3634.05
+prescreen,cell_area_um2,3633.89
 prescreen,core_area_um2,184288
 prescreen,die_area_um2,186245
-prescreen,excepted_endpoints,11127
+prescreen,excepted_endpoints,11201
 prescreen,exceptions,9
-prescreen,hold_slack_ns,0.017287
-prescreen,max_delays_ns,40.2758
+prescreen,hold_slack_ns,0.017163
+prescreen,max_delays_ns,40.1892
 prescreen,period_ns,0.714
 prescreen,power_mw,740.15
-prescreen,setup_slack_ns,0.053591
-prescreen,synth_cells,15490
-prescreen,timed_endpoints,26983
-prescreen,wire_length_um,328699
+prescreen,setup_slack_ns,0.060261
+prescreen,synth_cells,15637
+prescreen,timed_endpoints,27168
+prescreen,wire_length_um,325685
 prescreen_1500,bench_cycles_per_block,64
 prescreen_1500,bench_verdict_latency_cycles,225
-prescreen_1500,cell_area_um2,3561.33
+prescreen_1500,cell_area_um2,3727.39
 prescreen_1500,core_area_um2,184288
 prescreen_1500,die_area_um2,186245
-prescreen_1500,excepted_endpoints,11127
+prescreen_1500,excepted_endpoints,11201
 prescreen_1500,exceptions,9
-prescreen_1500,hold_slack_ns,0.017321
-prescreen_1500,max_delays_ns,40.1384
+prescreen_1500,hold_slack_ns,0.017416
+prescreen_1500,max_delays_ns,40.1035
 prescreen_1500,period_ns,0.666
 prescreen_1500,power_mw,792.37
-prescreen_1500,setup_slack_ns,0.029558
-prescreen_1500,synth_cells,15548
-prescreen_1500,timed_endpoints,26983
-prescreen_1500,wire_length_um,327195
+prescreen_1500,setup_slack_ns,0.011204
+prescreen_1500,synth_cells,15822
+prescreen_1500,timed_endpoints,27168
+prescreen_1500,wire_length_um,328810
 prescreen_1500_rev2,bench_cycles_per_block,64
 prescreen_1500_rev2,bench_verdict_latency_cycles,225
-prescreen_1500_rev2,cell_area_um2,3561.33
+prescreen_1500_rev2,cell_area_um2,3727.39
 prescreen_1500_rev2,core_area_um2,184288
 prescreen_1500_rev2,die_area_um2,186245
-prescreen_1500_rev2,excepted_endpoints,11127
+prescreen_1500_rev2,excepted_endpoints,11201
 prescreen_1500_rev2,exceptions,9
-prescreen_1500_rev2,hold_slack_ns,0.017321
-prescreen_1500_rev2,max_delays_ns,40.1384
+prescreen_1500_rev2,hold_slack_ns,0.017416
+prescreen_1500_rev2,max_delays_ns,40.1036
 prescreen_1500_rev2,period_ns,0.666
 prescreen_1500_rev2,power_mw,792.376
-prescreen_1500_rev2,setup_slack_ns,0.029544
-prescreen_1500_rev2,synth_cells,15484
-prescreen_1500_rev2,timed_endpoints,26983
-prescreen_1500_rev2,wire_length_um,327241
+prescreen_1500_rev2,setup_slack_ns,0.011196
+prescreen_1500_rev2,synth_cells,15747
+prescreen_1500_rev2,timed_endpoints,27168
+prescreen_1500_rev2,wire_length_um,328883
 prescreen_eco,bench_cycles_per_block,64
 prescreen_eco,bench_verdict_latency_cycles,225
-prescreen_eco,cell_area_um2,3634.05
+prescreen_eco,cell_area_um2,3633.89
 prescreen_eco,core_area_um2,184288
 prescreen_eco,die_area_um2,186245
-prescreen_eco,excepted_endpoints,11127
+prescreen_eco,excepted_endpoints,11201
 prescreen_eco,exceptions,9
-prescreen_eco,hold_slack_ns,0.017813
-prescreen_eco,max_delays_ns,40.3166
+prescreen_eco,hold_slack_ns,0.01736
+prescreen_eco,max_delays_ns,40.2304
 prescreen_eco,period_ns,0.714
 prescreen_eco,power_mw,741.2
-prescreen_eco,setup_slack_ns,0.032896
-prescreen_eco,synth_cells,15490
-prescreen_eco,timed_endpoints,26983
-prescreen_eco,wire_length_um,328701
+prescreen_eco,setup_slack_ns,0.047066
+prescreen_eco,synth_cells,15637
+prescreen_eco,timed_endpoints,27168
+prescreen_eco,wire_length_um,325684
 prescreen_w4,bench_cycles_per_block,96
 prescreen_w4,bench_reach_random_h0_max,126
 prescreen_w4,bench_reach_random_h0_min,125
@@ -157,16 +157,16 @@ prescreen_w4,bench_reach_structured_h1_min,0
 prescreen_w4,bench_reach_structured_repeats_max,1020
 prescreen_w4,bench_reach_structured_repeats_min,53
 prescreen_w4,bench_verdict_latency_cycles,353
-prescreen_w4,cell_area_um2,4522.22
+prescreen_w4,cell_area_um2,4559.47
 prescreen_w4,core_area_um2,108043
 prescreen_w4,die_area_um2,109520
-prescreen_w4,excepted_endpoints,13071
+prescreen_w4,excepted_endpoints,13145
 prescreen_w4,exceptions,9
-prescreen_w4,hold_slack_ns,0.017831
-prescreen_w4,max_delays_ns,40.2379
+prescreen_w4,hold_slack_ns,0.017425
+prescreen_w4,max_delays_ns,40.2513
 prescreen_w4,period_ns,0.714
 prescreen_w4,power_mw,415.674
-prescreen_w4,setup_slack_ns,0.055821
-prescreen_w4,synth_cells,18613
-prescreen_w4,timed_endpoints,31587
-prescreen_w4,wire_length_um,303404
+prescreen_w4,setup_slack_ns,0.029819
+prescreen_w4,synth_cells,18943
+prescreen_w4,timed_endpoints,31772
+prescreen_w4,wire_length_um,310685
