@@ -148,8 +148,9 @@ h0 (67) has that bit set and cannot show it.
 Coverage and mutants
 --------------------
 
-Top level, with the forwarding and limit blocks (sign-off's bench, coverage
-and mutants checks, run ``build/signoff/top_mut2``):
+Top level, with the intake's lane hold and the slow_start test (sign-off's
+bench, coverage and mutants checks, run ``build/signoff/prescreen.function``
+of a development clone at commit ``1357671``):
 
 .. list-table::
    :header-rows: 1
@@ -158,10 +159,10 @@ and mutants checks, run ``build/signoff/top_mut2``):
      - result
      - bar
    * - lines
-     - 100% of 849
+     - 100% of 867
      - 90%
    * - branches
-     - 100% of 390
+     - 100% of 399
      - 90%
    * - mutants caught
      - 29 of 30
@@ -170,14 +171,15 @@ and mutants checks, run ``build/signoff/top_mut2``):
      - 18 of 20
      - 14
 
-The figures and survivors are the same as in the earlier runs
-``build/tbmut/run3``, before the fill blocks, and
-``build/signoff/mut29_topmut``, with them. These counts are sign-off's, and
-its mutants check still counts the three below as survivors. The bounded
+The counts and survivors are the same as before the intake repair
+(``build/signoff/top_mut2``). The new code in rtl/feed.sv moved two of the
+survivors' numbers: sign-off now calls 101 and 104 below 102 and 105, and
+the project's files keep the old names. These counts are sign-off's, and
+its mutants check counts the three below as survivors. The bounded
 equivalence proofs are the project's own (``make proofs``, described in the
 note Bounded equivalence proofs). They show two of the three unobservable
-within their bounds, and a top-level case of the project's own catches the
-third.
+within their bounds. The third, 104, no longer shows at the ports in any
+stream we know of.
 
 * ``rtl/cdc_req.sv`` line 23, ``req`` stuck at 1 in ``req && ack_seen``.
   acked is read only by set_delivered and user_inflight. The two forms give
@@ -194,7 +196,7 @@ third.
   fabric end, the end leaving that reset and a set delivered after it. With
   the echo input left free the proof fails at step 67, so it is the echo
   that keeps the mutant out of sight.
-* ``rtl/feed.sv`` line 116, the reset of ``u_feed2.ram_ce`` lost. It gives
+* ``rtl/feed.sv`` line 144, the reset of ``u_feed2.ram_ce`` lost (101). It gives
   extra RAM reads in reset, whose data is dropped because ``data_valid`` is
   reset. The proof starts the feed and its mutant from any state with equal
   registers, with resets of 8 cycles or more. For 64 cycles the two write
@@ -202,7 +204,7 @@ third.
   address in the cycle before, and agree at the lane port
   (``build/proofs/feed_ce_mutant``). A copy whose ram_we loses its reset too
   fails in cycle 1.
-* ``rtl/feed.sv`` line 48, the credit test of ``u_feed0`` stuck true.
+* ``rtl/feed.sv`` line 49, the credit test of ``u_feed0`` stuck true (104).
   Sign-off's bench starts blocks for one lane at least 256 cycles apart, and
   the lane takes a word every update cycle, so the credit never fell below
   10 at lanes 0 to 2 and 6 at lane 3 in any of its runs. The stream of
