@@ -388,7 +388,11 @@ words and then waits for the rest, so the intake holds block 5 by the gap
 less those 8 cycles (23, 33 and 54 cycles), and the test checks exactly
 that. Before the intake held blocks for their lane, the mutants check caught
 104 in this run; it no longer can, as the entry on top mutant 104 above
-explains. In the release run the same bench also
+explains. Sign-off's function checks on revision 2's top with the repaired
+RTL (run ``build/signoff/prescreen_1500_rev2.function`` of a development
+clone at commit ``850160d``) give lines and branches 100%, mutants 29 of 30
+and control 18 of 20, with 16, 101 and 104 left (16, 102 and 105 in
+sign-off's numbering). In the release run the same bench also
 catches lane mutant 110 at the lane level (lane_1500_rev2: mutants 30 of 30,
 control 19 of 20, with 108 left, which the bounded proof shows
 unobservable).
