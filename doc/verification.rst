@@ -458,6 +458,12 @@ of commit ``b311b8a``):
      - 27 of 30, 20 of 20
      - 29 of 30, 19 of 20
 
+With the intake's lane hold and slow_start, the same checks on prescreen_w4
+(run ``build/signoff/prescreen_w4.function`` of a development clone at
+commit ``850160d``) give 12 of 12 runs passed, 96.00 cycles a block and 353
+of latency, lines 100% of 874 and branches 100% of 409, mutants 29 of 30
+and control 19 of 20.
+
 The own checks of the derivative's function:
 
 * ``make budget-probe-w4``: every block of three rounds at full rate takes
@@ -468,7 +474,8 @@ The own checks of the derivative's function:
   latency over 356, a word arriving while a feed's holding word is full, a
   buffer overflow, a credit and depth mismatch or a verdict out of order.
   ``make gap-probe-w4-bad`` shows it failing on latency (357 to 361) with
-  the feed that has no holding word; the holding-word check was seen to fail
+  the feed that has no holding word and lane_free held high; the
+  holding-word check was seen to fail
   on a copy whose pace rule was loosened (one clash a lane, a lost word,
   then the watchdog).
 * ``make w4-bench-bad``: the W = 4 bench on revision 2's W = 8 RTL fails in
