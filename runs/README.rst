@@ -3,8 +3,8 @@ Runs
 
 Every layout run that decided something, failed ones too. Each release run,
 which rebuilt and signed off every level, has its own record,
-release-1.0.rst, release-1.1.rst, release-1.2.rst, release-1.3.rst and
-release-1.3.1.rst.
+release-1.0.rst, release-1.1.rst, release-1.2.rst, release-1.3.rst,
+release-1.3.1.rst (not finished) and release-1.3.2.rst.
 Slacks are in ps at the slow corner (setup) and the fast corner (hold), with
 scan flops, clock gates, 5% derates and the clock uncertainty in. Placed and clock-tree figures
 come from estimated parasitics, routed figures from extraction with the kit's
