@@ -23,9 +23,11 @@ def main():
             in_pin = text.startswith(f'pin("{args.port}")')
         if not in_pin:
             continue
+        # The group's own line names its template, whose number must stay.
         if re.match(r"cell_(rise|fall)\(", text):
             in_delay = True
-        elif in_delay and text.startswith("values("):
+            continue
+        if in_delay and text.startswith("values("):
             in_delay = not text.endswith(";")
         elif in_delay and text.startswith('"'):
             in_delay = not text.endswith(";")
