@@ -174,8 +174,8 @@ by port. The committed port budgets count from a register clock pin inside
 the top, so the layout session writes the wrapper's constraints with that
 pin's clock arrival folded into each number. scan_en and test_mode are held
 in functional mode and are not compared. The figures below are from the
-development build's hand-off of commit ``89a49e5``, on the layouts that
-release 1.3's run built (worst port slack in ps; the difference is the view's
+hand-offs of release 1.3.2's run (``make -j4 handoff handoff-test`` at
+commit ``d940774``; worst port slack in ps; the difference is the view's
 slack minus the layout's):
 
 .. list-table::
@@ -188,44 +188,44 @@ slack minus the layout's):
      - largest difference
    * - release 1.0
      - slow
-     - 53.0 / 52.4
-     - 64.0 / 64.0
-     - +22.4 setup, scan_out[23]
+     - 52.7 / 53.1
+     - 55.8 / 56.1
+     - +28.0 setup, scan_out[3]
    * - release 1.0
      - fast
-     - 181.2 / 181.2
-     - 18.1 / 19.0
-     - +11.9 setup, scan_out[6]
+     - 180.6 / 180.8
+     - 19.3 / 19.3
+     - +16.1 setup, scan_out[7]
    * - 1.5 GHz grade
      - slow
-     - 21.5 / 29.1
-     - 58.3 / 58.7
-     - +28.0 setup, scan_out[6]
+     - 9.6 / 10.0
+     - 47.0 / 47.4
+     - +26.2 setup, scan_out[30]
    * - revision 2
      - slow
-     - 21.1 / 29.6
-     - 58.3 / 58.7
-     - +28.0 setup, scan_out[6]
+     - 9.6 / 10.0
+     - 47.0 / 47.4
+     - +26.2 setup, scan_out[30]
    * - W = 4 derivative
      - slow
-     - 52.3 / 55.9
-     - 61.9 / 61.7
-     - +22.6 hold, scan_out[36]
+     - 30.1 / 33.2
+     - 57.9 / 57.7
+     - +21.1 hold, scan_out[34]
    * - W = 4 derivative
      - fast
-     - 180.9 / 183.9
-     - 22.9 / 22.6
-     - +13.6 hold, scan_out[36]
+     - 168.8 / 171.5
+     - 21.5 / 20.9
+     - +12.6 hold, scan_out[34]
 
-The worst setup and hold through the view agree with the layout within 1 ps
-in release 1.0 and within 4 ps in the derivative. The scan and verdict
-outputs read up to 28 ps optimistic through the view. Their budgets count
-from a register deep in the clk_core tree whose early and late arrivals lie
-about 60 ps apart at the slow corner, and the wrapper can fold only one of
-them into each number. The check allows 30 ps, half that spread. On the
-grade this hides 8 ps of the worst port setup (21.5 ps on the layout, 29.1 ps
-through the view, at scan_out[6]), so keep that margin on outputs launched
-on clk_core. The cause has not been traced further.
+The worst setup and hold through the view agree with the layout within
+0.4 ps in release 1.0, the grade and revision 2, and within 3.1 ps in the
+derivative. The scan outputs read up to 28 ps optimistic through the view.
+Their budgets count from a register deep in the clk_core tree whose early
+and late arrivals lie about 60 ps apart at the slow corner, and the wrapper
+can fold only one of them into each number. The check allows 30 ps, half
+that spread. On the grade the worst scan output reads 34.6 ps of setup on
+the layout and 37.9 ps through the view (scan_out[6]), so keep that margin
+on outputs launched on clk_core. The cause has not been traced further.
 
 Constraints
 ~~~~~~~~~~~
@@ -314,8 +314,7 @@ expects it to fail with its own message.
      - a set_load on a missing port, and the clock 10% faster
 
 Read-back figures at the slow corner of release 1.0 after the ECO, from the
-development build's hand-off of commit ``89a49e5`` on the layouts that
-release 1.3's run built (worst slack in ps, equal with both sets of
+hand-off of release 1.3.2's run (worst slack in ps, equal with both sets of
 constraints):
 
 .. list-table::
@@ -335,25 +334,25 @@ constraints):
      - 34.7
    * - prescreen
      - func
-     - 20.4
-     - 42.2
+     - 47.7
+     - 43.0
    * - prescreen
      - shift
-     - 3416.2
-     - 42.2
+     - 2378.5
+     - 43.0
 
 Shift setup is lower than in release 1.3's hand-off (3734.6 and 6543.2 ps),
 because scan_en is now timed. The lane's worst shift path ends on a scan
 flop's SE pin, and the top's on u_lane0/scan_en.
 
-These figures repeat the router's own timing of the same layouts. Sign-off
-gives the top 32.9 ps of setup after the ECO. The difference is the
-extraction alone: the hand-off's SPEF is the ECO's own extraction with the
-kit update's rules, and sign-off extracts the layout itself. The same timing
-session on sign-off's slow-corner SPEF reads 32.9 ps of setup and 42.1 ps of
-hold, with the committed constraints and with the hand-off file alike (a
-scratch session of commit ``89a49e5``). The delivered SPEF is the more
-pessimistic of the two.
+These figures repeat the router's own timing of the same layouts, on the
+ECO's own extraction with the kit update's rules. Sign-off extracts the
+layout itself and gives the top +47.1 ps of setup and +41.5 ps of hold at
+the slow corner, 0.6 ps of setup below the hand-off's. On release 1.3's
+layout the two differed the other way, +20.4 ps in the hand-off against
++32.9 ps in sign-off, and the same session on sign-off's SPEF then read
++32.9 ps (a scratch session of commit ``89a49e5``), so the extractions
+alone differ. The session was not repeated on the new layout.
 
 Outline and pins
 ----------------
