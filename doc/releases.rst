@@ -4,9 +4,12 @@ Releases
 This note keeps the figures of every release as the README carried them at
 release 1.3, from release 1.3's run of commit ``424947f`` (runs/release-1.3.rst),
 with the pictures of the grade, revision 2 and the derivative. Release 1.3.1
-adds views and checks and changes no layout. Its run and figures are in
-runs/release-1.3.1.rst, and the README carries release 1.0 after the kit
-update's ECO, the design that the hand-off is for.
+adds views and checks and changes no layout; its run did not finish
+(runs/release-1.3.1.rst). Release 1.3.2 changes the tops' RTL, so every
+top was laid out again, and its run gives every configuration's figures
+now (runs/release-1.3.2.rst). The pictures here are of the tops' new
+layouts. The README carries release 1.0 after the kit update's ECO, the
+design that the hand-off is for.
 
 Pictures
 --------
